@@ -1,0 +1,365 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst: function, pipeline, clocking and floorplan
+   ----------------------------------------------------------------------
+
+======================================================
+KOFU-FFE Receive Equalizer Array Specification
+======================================================
+
+1 Design
+========
+
+KOFU-FFE is the receive DSP of a backplane switch chip. It equalizes eight
+4.25 GBd NRZ lanes in ASAP7 at a core clock of 1.0625 GHz. Every clock, each
+lane takes four 6-bit ADC samples and gives four decisions, with no stalls.
+The array holds eight instances of one hardened lane tile (``ffe_lane``,
+instances ``u_lane0`` to ``u_lane7``) and the top logic (``ffe_array``). It
+has no memories and no macros. Ports and registers are given in the
+interface document (KOFU-FFE Receive Equalizer Array Interface).
+
+Each lane is a block-parallel feed-forward equalizer of ``TAPS`` taps with a
+sign-data LMS update. The error reaches the update a fixed number of cycles
+late and each update sums the gradients of all four phases, after the
+delayed, relaxed look-ahead LMS of Shanbhag and Parhi, "Relaxed Look-Ahead
+Pipelined LMS Adaptive Filters and Their Application to ADPCM Coder" (IEEE
+Trans. CAS-II, 1993), section III. The delay keeps the accumulator loop to
+one register.
+
+The parameters below are set in the package ``ffe_pkg``.
+
+.. table:: Design parameters
+
+   ===============  =======  =====================================================
+   Parameter        Value    Meaning
+   ===============  =======  =====================================================
+   ``TAPS``         8        taps per phase, allowed 6 to 12, set by trial synthesis
+   ``CURSOR``       1        tap of the main cursor in the default coefficients
+   ``HIST``         TAPS-1   samples kept from earlier words
+   ``WIN``          TAPS+3   samples in one word's window
+   ``FILL_WORDS``   (TAPS+2)/4, integer   valid words before the window is filled
+   ===============  =======  =====================================================
+
+2 Lane function
+===============
+
+2.1 Samples and window
+----------------------
+
+Sample ``x[m]`` is the m-th sample of the lane, and word ``n`` holds samples
+``x[4n]`` to ``x[4n+3]``. The window of word n is ``W[j] = x[4n + j - HIST]``
+for ``j`` from 0 to ``WIN - 1``. The history advances only on a valid word
+and holds 0 after reset. The window of a word is filled when at least
+``FILL_WORDS`` valid words entered the history before it. A word whose
+window is not filled gives no decision, no error word and no gradient.
+
+2.2 Equations
+-------------
+
+Coefficient ``c[k]`` is bits [19:12] of accumulator ``acc[k]``, a signed
+8-bit value. For phase ``p`` (0 to 3) of word n:
+
+.. table:: Lane equations
+
+   ===============================  ==================================================  =======
+   Quantity                         Definition                                          Bits
+   ===============================  ==================================================  =======
+   product                          ``c[k] * W[HIST + p - k]``                          14
+   output ``y[p]``                  sum of the ``TAPS`` products                        18
+   decision ``d[p]``                +1 when ``y[p] >= 0``, else -1                      1
+   error ``e[p]``                   ``d[p] * LEVEL - y[p]``, saturated to -127 .. +127   8
+   sign ``s(x)``                    +1 when ``x >= 0``, else -1                         1
+   gradient ``g[k]``                sum over p of ``s(W[HIST + p - k]) * e[p]``         10
+   step ``t[k]``                    ``g[k] * 2^min(adapt_shift, 10)``                   20
+   update                           ``acc[k] = sat20(acc[k] + t[k])``                   20
+   ``err_abs``                      sum over p of ``|e[p]|``                            10
+   ``err_over[p]``                  ``|e[p]| > ERR_THRESH``                             1
+   ===============================  ==================================================  =======
+
+The error is the target minus the output, so adding ``t[k]`` moves every
+coefficient against the gradient of the squared error, and the update is the
+sign-data LMS. The error is saturated symmetrically, so ``|g[k]|`` is at
+most 508 and ``508 x 2^10`` fits the 20-bit accumulator. Step codes above 10
+act as 10. ``sat20`` limits the sum to -524288 .. 524287.
+
+2.3 Pipeline
+------------
+
+Edges are counted from the edge that captures a word at the tile's input
+register (edge 0). Every stage advances in every cycle, and a valid bit
+travels with the data.
+
+.. table:: Lane pipeline
+
+   ======  =====================================================================
+   Edge    Registered
+   ======  =====================================================================
+   0       ``adc_data``, ``adc_valid``, history shifted by the previous word
+   1       ``4 x TAPS`` products with the coefficient copies, window sign bits
+   2       redundant pair per phase whose sum is ``y[p]``
+   3       ``y[p]`` and ``d[p]``
+   4       ``e[p]``, output registers ``dec_data`` and ``dec_valid``
+   5       ``g[k]``, output registers ``err_abs``, ``err_over``, ``err_valid``
+   6       ``acc[k]`` (load, update or hold)
+   7       coefficient copies beside the multipliers
+   ======  =====================================================================
+
+A product at edge 1 uses the coefficient copies as they stand before that
+edge. An update made at edge 6 from word n therefore reaches the products of
+the word captured 7 edges after word n. The sign bits of the window travel
+with the products, so every error is paired with the samples that produced
+it, whatever the valid pattern.
+
+The adaptation latency is counted to the last update that a sample takes
+part in. A sample of word n stays in the history and is paired with the
+errors of later words, so the last coefficient that it moves changes at edge
+``7 + floor((TAPS + 2) / 4)``. That is edge 9 for 6 to 9 taps and edge 10
+for 10 to 12 taps, within the limit of 10 edges. A pipeline stage added
+later must keep this count at 10 or less.
+
+2.4 Adaptation inputs
+---------------------
+
+``adapt_enable``, ``adapt_load`` and ``adapt_shift`` are registered at the
+tile's input and act at the next edge, as follows. Reset wins over a load,
+and a load wins over an update.
+
+.. table:: Accumulator at edge 6
+
+   ==============================  =========================================
+   Condition (registered inputs)   ``acc[k]`` becomes
+   ==============================  =========================================
+   tile reset                      default coefficient x 2^12
+   ``adapt_load``                  ``PRESET_k`` x 2^12
+   ``adapt_enable`` and gradient   ``sat20(acc[k] + t[k])``
+   valid
+   otherwise                       unchanged
+   ==============================  =========================================
+
+The default coefficient is 64 at tap ``CURSOR`` and 0 elsewhere.
+
+3 Top function
+==============
+
+3.1 Units
+---------
+
+.. table:: Top units
+
+   ========================  ===============================================================
+   Unit                      Function
+   ========================  ===============================================================
+   ``cfg_stream_decoder``    request buffer, framing, register accesses, responses
+   ``adapt_supervisor``      per-lane state and the lanes' adaptation inputs
+   ``err_stats``             one per lane, counters and snapshot
+   ``pcs_aligner``           per-lane delay of 0 to 7 cycles and the ``pcs_`` registers
+   ``reset_sync``            two-flop synchronizer of ``rst_n``
+   ``clock_mux``             ``scan_clk`` when ``test_mode`` is 1
+   ``clock_gate``            integrated clock gate, test enable on ``scan_en``
+   ========================  ===============================================================
+
+3.2 Latencies
+-------------
+
+The top adds registers between the tiles and its ports, because the tiles
+lie up to 600 um from the east edge. Counted from the tile's edge 0 of a
+word, or from the edge at which the top executes a register access:
+
+.. table:: Top latencies
+
+   =================================================  ===================================
+   Path                                               Edge
+   =================================================  ===================================
+   word captured by the tile                          0
+   tile ``dec_valid``                                 4
+   decision in the spine register under the tile      5
+   decision at the aligner input                      6
+   ``pcs_valid``, with lane delay D                   7 + D
+   tile ``err_valid``                                 5
+   error word in the spine register under the tile    6
+   statistics counters                                7
+   supervisor window sum                              8
+   supervisor state change (command executes)         s
+   adaptation inputs at the supervisor's outputs      s + 1
+   adaptation inputs in the spine register            s + 2
+   adaptation inputs at the tile's input register     s + 3
+   accumulators load or update with the new inputs    s + 4
+   =================================================  ===================================
+
+A tile register access leaves the decoder's request register at edge r,
+passes the spine register at r + 1 and the tile's input register at r + 2,
+executes at r + 3, passes the spine return register at r + 4, and its read
+data reaches the decoder at r + 5.
+
+A change of a lane's delay D acts at the next edge, so the words in the
+delay line at that edge can be repeated or skipped once. The aligner keeps
+``pcs_data`` bits of a lane at 0 while its ``pcs_valid`` bit is 0.
+
+4 Clocks and modes
+==================
+
+.. table:: Modes and clocks
+
+   ==========  ==========================================  ========  ===================================
+   Mode        Clock (SDC name, port)                      Period    Case analysis
+   ==========  ==========================================  ========  ===================================
+   ``func``    ``core_clk`` on ``clk``                     0.941 ns  ``test_mode`` 0, ``scan_en`` 0
+   ``shift``   ``scan_clk`` on ``scan_clk`` (tile: ``clk``)  10 ns   ``test_mode`` 1, ``scan_en`` 1
+   ==========  ==========================================  ========  ===================================
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF. The two clocks are
+asynchronous and never run together, and ``test_mode`` changes only while
+both are stopped. ``clock_mux`` beside the clock pin selects ``scan_clk``
+when ``test_mode`` is 1. There is one functional clock domain.
+
+Scan is full. Scan flops (SDFH, with QN only, so chains invert) replace every
+flop but the two of ``reset_sync`` after the floorplan, and the chains are
+stitched by location after global placement. Each tile has two chains and
+the top has two of its own. Every clock gate takes ``scan_en`` on its test
+enable, so every gated register shifts.
+
+The clock gates are these. Each enable includes the reset, so reset reaches
+every gated register.
+
+.. table:: Clock gates
+
+   ======================  ========================================================
+   Gate                    Enable
+   ======================  ========================================================
+   lane accumulators       reset, registered ``adapt_load``, or registered
+                           ``adapt_enable`` with a valid gradient
+   lane register bank      reset or a register write
+   top register bank       reset or a register write
+   lane statistics         reset, a clear, or ``STATS_ENABLE`` bit L
+   ======================  ========================================================
+
+5 Reset
+=======
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``,
+whose two flops are the only flops with an asynchronous reset. Every other
+flop has a synchronous reset. The released reset is registered once for the
+top logic and once next to each tile, and each tile registers its
+``rst_n`` once more.
+
+Edges below are counted from the release: E1 is the first rising edge of
+``clk`` at which ``rst_n`` is high.
+
+.. table:: Reset release
+
+   ======  ====================================================================
+   Edge    Event
+   ======  ====================================================================
+   E2      synchronizer output high
+   E3      top reset register and the tiles' ``rst_n`` released
+   E4      top logic runs, ``cfg_rx_ready`` is 1 after this edge
+   E4      tile reset register released
+   E5      first tile edge out of reset, ``adc_valid`` taken at E5 and later
+   ======  ====================================================================
+
+A request word can be taken at E5, the first edge at which ``cfg_rx_ready``
+is 1. After an assertion the top logic is in reset from the second edge and
+the tiles from the third, and until then both run normally. During reset no
+port takes a transfer, every valid output is 0, samples are dropped, the
+history holds 0, and registers take the reset values of the interface
+document. Reset ends a request or response in progress (interface,
+section 3).
+
+6 Ports: budgets, drivers and loads
+===================================
+
+The top's budgets are the specification's: 330 ps of input delay on
+``adc_``, 420 ps of output delay on ``pcs_`` and 470 ps each way on
+``cfg_``, counted from the mean clock arrival at the registers, with a
+minimum delay of 0. The test ports carry the same 470 ps in shift mode.
+
+The tile's ports are all registered inside it. Its budgets leave the top a
+spine register and up to 60 um of buffered wire on every tile path.
+
+.. table:: Tile port budgets
+
+   ==================================  ========  ==========  ===============================================
+   Ports                               Input     Output      Reason
+   ==================================  ========  ==========  ===============================================
+   ``adc_*``                           0.400 ns  --          top's 330 ps plus the short drop to the tile pin
+   ``csr_*``, ``adapt_*``, ``rst_n``   0.450 ns  --          spine register clock-to-output and wire
+   ``dec_*``, ``err_*``, ``csr_r*``    --        0.450 ns    wire and setup of the spine register
+   ``scan_*``                          0.450 ns  0.450 ns    as the other spine paths, in shift mode
+   ==================================  ========  ==========  ===============================================
+
+The drivers and loads below model the neighbours of each port.
+
+.. table:: Drivers and loads
+
+   ==============================  ==================  =======  ===========================================
+   Port                            Driver              Load     Reason
+   ==============================  ==================  =======  ===========================================
+   top ``clk``                     BUFx8 (RVT)         --       the PLL's output buffer beside the pin
+   top ``adc_*``                   BUFx4 (RVT)         --       the ADC's retiming buffer at the array edge
+   top ``cfg_*``, test inputs      BUFx2 (RVT)         --       a flop of the management fabric
+   top ``pcs_*``                   --                  4 fF     a PCS flop and about 30 um of wire
+   top ``cfg_*`` outputs           --                  4 fF     a fabric flop and about 30 um of wire
+   tile inputs                     BUFx4 (RVT)         --       the spine's buffer
+   tile outputs                    --                  4 fF     a spine flop and up to 60 um of wire
+   ==============================  ==================  =======  ===========================================
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is square. Its side is the square root of the scan netlist's cell
+area divided by 0.54, rounded up to a whole number of M8 periods (10.8 um,
+40 rows of 0.27 um). The sample pins lie on the south edge (ADC side). All
+other pins lie in the middle of the north edge (spine side), clear of the
+outer 14 um and the keep-out halo at each end.
+
+The data flow sets three bands. The south band holds the input register, the
+history and the sign window. The middle band holds four phase rows of
+``TAPS`` tap columns of multipliers, each phase's adder tree along its row.
+The north band holds the slicers, the gradient, the accumulators, the
+register bank and the output registers beside the spine pins. Each tap's
+coefficient copies sit at the foot of its column.
+
+7.2 Top
+-------
+
+The tiles form two rows of four. Lanes 0 to 3 are the south row (R0, sample
+pins on the die's south edge) and lanes 4 to 7 the north row (MX, sample
+pins on the north edge), both west to east. Channels between tiles are at
+most 12 um. The spine between the rows holds the PLL keep-out, 40 x 40 um,
+blocked for placement and M1 to M7, centred in x on the channel between
+lanes 1 and 2 and 4 um above the south row. An east-west routing corridor
+runs north of it. The die is ``4W + 3c + 2m`` wide and ``2H + S`` tall, with
+``W`` and ``H`` the tile's size, ``c`` the channel, ``m`` the edge margin and
+``S`` the spine height, a whole number of M8 periods.
+
+The top logic sits in the spine: each lane's statistics, reset and spine
+registers under its tile, and the decoder, supervisor and aligner at the east
+end beside the ``pcs_`` and ``cfg_`` pins. The core clock enters at the pin
+on the keep-out, passes ``clock_mux`` beside it, and a trunk runs east and
+west along the spine to each tile's clock pin at the centre of its north
+edge.
+
+8 Power grid
+============
+
+Bumps lie on a 50 um grid, VDD and VSS alternating in both directions. One
+bump row lies on the keep-out's centre line, and the keep-out's centre lies
+midway between two bump columns, so exactly two bumps (one VDD, one VSS)
+serve the PLL and their pads lie inside the spine. They feed nothing of the
+array, and the array's M8 and M9 stay clear of their pads.
+
+The mesh is M8 (horizontal) and M9 (vertical), with a VDD and a VSS strap
+under each bump column. The tile carries M1 and M2 rails, M5 and M6 straps,
+and M7 straps over its full height as its supply pins. Its height is a whole
+number of M8 periods and every tile origin lies on that period, with VDD
+straps on M8 at whole periods and VSS at half periods in tile coordinates.
+The mirrored north row then meets the mesh with the vias of the south row.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's
+power, which is 2.4% at the measured power. The tile takes 0.5% from its M7
+pins and the top 1.9% from the bumps to the tile pins. The peak workload is
+the sustained bench run, all lanes adapting on random full-scale data.

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# ffe_lane.limits.toml: lane tile limits from the specification
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 52000
+
+# The tile's share of 2.4% at peak power, which is 3% at 1.25 times it.
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+# ----------------------------------------------------------------------
+# Clocks by mode
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
