@@ -12,7 +12,7 @@ KOFU-FFE Receive Equalizer Array Interface
 
 Every port is synchronous to the rising edge of ``clk`` (``scan_clk`` in
 shift mode). A transfer on a valid/ready pair happens at an edge where both
-are 1. Edges are counted as in the specification, section 3. All data
+are 1. Edges are counted as in the specification, section 2.3. All data
 outputs are driven to 0 in every cycle in which their valid is 0, so an
 output is defined in every cycle. Reserved register bits read 0 and ignore
 writes.
@@ -189,8 +189,8 @@ window's sum are below ``TRACK_THRESH``. The window restarts when the lane
 enters ``TRAIN``. A command written at the edge of such a change wins.
 
 A change of ``TRAIN_SHIFT`` or ``TRACK_SHIFT`` reaches the lane's
-accumulators after the latency in the specification, section 5, also in mid
-training.
+accumulators after the latency in the specification, section 3.2, also in
+mid training.
 
 5 Statistics (``TARGET`` 9)
 ===========================
@@ -284,7 +284,8 @@ Other addresses read 0 and ignore writes.
   the same edge as the write takes the preset's old value.
 * A read of ``ACC_k`` returns the accumulator as it stands before its
   execution edge, which includes every update made at earlier edges.
-* A write to ``LEVEL`` or ``ERR_THRESH`` acts on the errors computed after
-  its execution edge.
+* A write to ``LEVEL`` acts on the errors registered (edge 4) after its
+  execution edge, and a write to ``ERR_THRESH`` on the ``err_over`` bits
+  registered (edge 5) after its execution edge.
 * ``adapt_load`` wins over an update at the same edge, and reset wins over
   both.

@@ -33,7 +33,7 @@ The parameters below are set in the package ``ffe_pkg``.
    ===============  =======  =====================================================
    Parameter        Value    Meaning
    ===============  =======  =====================================================
-   ``TAPS``         8        taps per phase, allowed 6 to 12, set by trial synthesis
+   ``TAPS``         12       taps per phase, allowed 6 to 12, set by trial synthesis
    ``CURSOR``       1        tap of the main cursor in the default coefficients
    ``HIST``         TAPS-1   samples kept from earlier words
    ``WIN``          TAPS+3   samples in one word's window
@@ -189,7 +189,17 @@ word, or from the edge at which the top executes a register access:
 A tile register access leaves the decoder's request register at edge r,
 passes the spine register at r + 1 and the tile's input register at r + 2,
 executes at r + 3, passes the spine return register at r + 4, and its read
-data reaches the decoder at r + 5.
+data reaches the decoder at r + 5. A top register access executes at r + 1.
+A statistics access passes the spine register at r + 1, takes its snapshot
+or clear at r + 2, and its read data reaches the decoder at r + 3. Reads
+execute one at a time, and a read response is sent once all its reads have
+executed. A write response is sent once the last write has left the
+request register.
+
+The supervisor's training window includes the 256th error word at that
+word's edge 8, and the state changes at edge 9 when the window's sum is
+below the threshold. A nonzero command at that edge wins. Only valid error
+words count, and the window is empty while the lane is not in ``TRAIN``.
 
 A change of a lane's delay D acts at the next edge, so the words in the
 delay line at that edge can be repeated or skipped once. The aligner keeps

@@ -1,0 +1,69 @@
+// ----------------------------------------------------------------------
+// ffe_sample_line.sv: input register, sample history and sign window
+// ----------------------------------------------------------------------
+
+module ffe_sample_line
+  import ffe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic [PHASES*SAMPLE_BITS-1:0] adc_data,
+  input  logic                          adc_valid,
+  output sample_t [WIN-1:0]             window,
+  output logic                          window_valid,
+  output logic                          window_filled,
+  output logic [WIN-1:0]                window_sign
+);
+
+  sample_t [PHASES-1:0] word;
+  logic                 word_valid;
+  sample_t [HIST-1:0]   history;
+  logic [FILL_BITS-1:0] fill_count;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word       <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      word       <= adc_data;
+      word_valid <= adc_valid;
+    end
+  end
+
+  // Oldest sample at index 0
+  assign window = {word, history};
+
+  // History
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history <= '0;
+    end else if (word_valid) begin
+      history <= window[WIN-1:PHASES];
+    end
+  end
+
+  // Fill count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_count <= '0;
+    end else if (word_valid && !window_filled) begin
+      fill_count <= fill_count + 1'b1;
+    end
+  end
+
+  assign window_filled = (fill_count == FILL_BITS'(FILL_WORDS));
+  assign window_valid  = word_valid & window_filled;
+
+  // Sign window, edge 1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_sign <= '0;
+    end else begin
+      for (int j = 0; j < WIN; j++) begin
+        window_sign[j] <= window[j][SAMPLE_BITS-1];
+      end
+    end
+  end
+
+endmodule
