@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# ffe_lane.shift.sdc: lane tile constraints, scan shift mode
+# ----------------------------------------------------------------------
+
+# Times in ps, loads in fF.
+
+# ----------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------
+
+# The top's clock mux hands scan_clk to the tile's clk pin in test mode.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold   8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# Shift mode holds scan_en high, so every flop takes SI and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Spine drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Port budgets from the mean clock arrival
+# ----------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay  {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min   0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
+
+# Functional ports keep their spine budgets against the shift clock.
+set_input_delay {*}$outside -max 400 [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -min   0 [get_ports {adc_data[*] adc_valid}]
+
+set control_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*] adapt_enable adapt_load adapt_shift[*] rst_n}]
+set_input_delay {*}$outside -max 450 $control_inputs
+set_input_delay {*}$outside -min   0 $control_inputs
+
+set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid csr_rdata[*] csr_rvalid}]
+set_output_delay {*}$outside -max 450 $results
+set_output_delay {*}$outside -min   0 $results

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# settings.tcl: lane tile layout settings by stage
+# ----------------------------------------------------------------------
+
+set design      ffe_lane
+set build_dir   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/ffe_lane"}]
+set netlist     $build_dir/synth/ffe_lane.v
+set flow_sdc    constraints/ffe_lane.flow.sdc
+set threads     4
+set platform    $::env(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    lappend liberty_files \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set wire_rc     $platform/setRC.tcl
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG*}
+
+# SLVT is held back until setup repair, which may take it up to the cap.
+set slvt_cells  {*_ASAP7_75t_SL}
+set slvt_cap    0.28
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization_target 0.54
+set m8_period   10.8
+set row_height  0.27
+set site_width  0.054
+set site        asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_R
+set tap_spacing 20
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Plain flops map to the scan flop of the same drive and threshold.
+set scan_swap   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_chains 2
+set scan_column_width 6.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width      0.018
+set m5_strap        {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
+set m6_strap        {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
+
+# VDD and VSS alternate every 5.4 um on M7.
+set m7_strap        {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35}
+
+# The deck wants 45 nm between V6 cuts, and pdngen packs them at 34 nm.
+set m6_m7_cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer       M5
+set sample_ports    {adc_data adc_valid}
+set clock_pin       clk
+
+# The PLL keep-out covers the outer 14 um of the north edge of lanes 1
+# and 2, and its halo adds 4 um more.
+set pin_end_clearance [expr {14.0 + 4.0}]
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density     0.62
+
+# Stock placement is kept. The data-flow guides held their bands, but cost
+# a tenth more wire and no slack over three seeds.
+set use_guides        0
+set place_seed        1
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+set slew_margin       10
+set cap_margin        10
+set setup_margin      0
