@@ -333,6 +333,20 @@ The north band holds the slicers, the gradient, the accumulators, the
 register bank and the output registers beside the spine pins. Each tap's
 coefficient copies sit at the foot of its column.
 
+The tile's size follows from the scan netlist of ``TAPS`` = 12.
+
+.. table:: Tile outline
+
+   ====================================  ================  =========================================
+   Quantity                              Value             Derivation
+   ====================================  ================  =========================================
+   scan netlist cell area                1,982 um2         synthesis, then scan flops swapped in
+   side at 54%                           60.6 um           square root of area / 0.54
+   side                                  64.8 um           rounded up to 6 M8 periods
+   core                                  60.75 x 60.59 um  225 rows of 1,122 sites, centred
+   utilization at placement start        54.5%             cells and taps over the core
+   ====================================  ================  =========================================
+
 7.2 Top
 -------
 
@@ -345,6 +359,25 @@ lanes 1 and 2 and 4 um above the south row. An east-west routing corridor
 runs north of it. The die is ``4W + 3c + 2m`` wide and ``2H + S`` tall, with
 ``W`` and ``H`` the tile's size, ``c`` the channel, ``m`` the edge margin and
 ``S`` the spine height, a whole number of M8 periods.
+
+The die follows from the tile.
+
+.. table:: Die outline
+
+   =================================  ======================  ==========================================
+   Quantity                           Value                   Derivation
+   =================================  ======================  ==========================================
+   channel ``c``                      11.988 um               12 um less the 0.054 um site grid
+   edge margin ``m``                  5.022 um                5 um rounded up to the site grid
+   spine ``S``                        54.0 um                 4 um gap, 40 um keep-out and a 10 um
+                                                              corridor, rounded up to 5 M8 periods
+   die                                305.208 x 183.6 um      ``4W + 3c + 2m`` by ``2H + S``
+   tile origins (x)                   5.022, 81.810,          ``m`` plus whole tile pitches of
+                                      158.598, 235.386 um     76.788 um
+   tile origins (y)                   0 (R0), 118.8 (MX) um   both on the M8 period
+   PLL keep-out                       x 132.604 .. 172.604,   centred on the channel between lanes 1
+                                      y 68.8 .. 108.8 um      and 2, 4 um above the south row
+   =================================  ======================  ==========================================
 
 The top logic sits in the spine: each lane's statistics, reset and spine
 registers under its tile, and the decoder, supervisor and aligner at the east
@@ -368,6 +401,15 @@ and M7 straps over its full height as its supply pins. Its height is a whole
 number of M8 periods and every tile origin lies on that period, with VDD
 straps on M8 at whole periods and VSS at half periods in tile coordinates.
 The mirrored north row then meets the mesh with the vias of the south row.
+
+The bump grid has rows at y = 38.8, 88.8 and 138.8 um and columns at
+x = 27.604 + 50k um (k = 0 to 5), 18 bumps in all. The middle row lies on
+the keep-out's centre line, and the keep-out's centre (x = 152.604 um) lies
+midway between the columns at 127.604 and 177.604 um, whose middle-row bumps
+serve the PLL. The other 16 bumps (8 VDD, 8 VSS) feed the array. M8 straps
+are 1.6 um wide with VSS at 5.4 + 10.8k um and VDD at 10.8k um in die
+coordinates, and M9 carries a strap pair under each bump column, 3 um either
+side of its centre. M8 and M9 are cut over the PLL pads.
 
 The static drop limit is 3% per rail at 1.25 times the peak workload's
 power, which is 2.4% at the measured power. The tile takes 0.5% from its M7

@@ -1,0 +1,64 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst: faults found in the plan and their cover
+   ----------------------------------------------------------------------
+
+==================================
+KOFU-FFE Design Review of the Plan
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work by reviewers who had only
+the requirements and the plan. The table below lists each failing case, its
+severity, the change to the design, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
+
+.. table:: Review findings
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   R1    A frozen lane's gated registers keep old values        high      Every clock gate's enable includes the reset, and     bench ``test=reset_traffic``
+         through a synchronous reset, and a preset on a                   the accumulator gate's enable includes                (reset in mid-traffic with lane 0
+         frozen lane never loads.                                         ``adapt_load``.                                       frozen, defaults read back); the
+                                                                                                                                four-state reset run
+   R2    Samples dropped until the window fills never fill      high      The history fills from the first cycle after reset,   bench ``test=idle_adc`` and
+         it, and ``cfg_rx_ready`` waiting for the window                  and ``cfg_rx_ready`` rises at a fixed edge (E4)       ``test=reset_traffic`` (request at E5)
+         shuts out configuration while the ADCs are idle.                 whatever the samples do.
+   R3    Without framing, a reset between a header and its      high      ``cfg_rx_first`` and ``cfg_rx_last`` frame every      bench ``test=framing``
+         data word, or one short packet, shifts every later               request. A wrong length gives one error response
+         packet.                                                          and decoding restarts at the next header.
+   R4    Step code 11 with a full gradient overflows the        medium    Codes above 10 act as 10.                             bench ``test=saturation``
+         20-bit accumulator, and the coefficient moves the
+         wrong way.
+   R5    A registered ``cfg_tx_ready`` repeats or loses a       medium    ``cfg_tx_ready`` drives the load enable of the        bench ``test=backpressure``
+         response word.                                                   ``cfg_tx`` registers directly.
+   R6    The PLL keep-out blocks the spine pins of lanes 1      medium    Tile spine pins keep off the outer 14 um and the      floorplan checks of both levels in CI;
+         and 2.                                                           halo, and the keep-out stands 4 um off the south      top global route (not yet run)
+                                                                          row.
+   R7    Decisions per cycle counted from reset can never       low       The figure is counted from the first to the last      bench ``test=workload``
+         reach 32.                                                        ``pcs_valid``.                                        (``FIGURE decisions_per_cycle``)
+   R8    A sample paired with later words' errors makes the     high      The latency is counted to the last pairing,           bench ``test=workload`` and
+         adaptation latency edge 9 at 8 taps, not 7.                      ``7 + floor((TAPS + 2) / 4)``, which is 10 at 12      ``test=valid_gaps`` (bit-exact against
+                                                                          taps. No stage is added to the loop.                  the model's edge count)
+   R9    A free bump phase lets a PLL bump's pad overlap        medium    One bump row on the keep-out's centre line, its       top grid check (same M7 to M8 vias at
+         lanes 1 and 2, which then meet M8 with fewer vias.               centre between two bump columns.                      all eight tiles)
+   R10   The requirements ask for a flat grid analysis.         medium    Partly taken. Sign-off sees tiles as loads at their   flat IR script (not yet run)
+                                                                          pins, and the project's own flat analysis adds the
+                                                                          levels' drops or solves all grids at once.
+   R11   Choosing ``TAPS`` to reach a cell count adds taps      not       The tap count is the sizing parameter that the        run 001 (cell count at each tap count)
+         only to reach a size.                                  taken     requirements name, accepted from 6 to 12.
+   S1    With ``e = y - d * L`` and an added step, each         high      The error is ``d * L - y``, so the update moves       bench ``test=convergence`` (mean error
+         coefficient moves with the error and adaptation                  against the gradient.                                 of a lane with intersymbol interference
+         diverges, while a model of the same equations                                                                          falls)
+         agrees with the RTL.
+   S2    The tail of a request cut by a reset can hold a word   high      ``cfg_rx_first`` marks headers. After reset, words    bench ``test=framing`` (tail with a
+         that decodes as a valid header, and it executes.                 without it are dropped.                               header-like word after a reset)
+   S3    A response cut by a reset merges with the next         medium    ``cfg_tx_first`` marks every status word. The         bench ``test=framing`` (monitor runs
+         response at the fabric.                                          fabric drops a partial response when it sees one,     through reset)
+                                                                          and requests outstanding at reset get none.
+   S4    Four errors of -128 with negative samples give a       medium    The error saturates symmetrically to -127 .. +127,    bench ``test=saturation``
+         gradient of +512, which wraps in 10 bits.                        so the gradient stays within -508 .. +508.
+   ====  =====================================================  ========  ====================================================  ======================================
