@@ -71,6 +71,16 @@ define layout_check_fails
 	@grep -h "FAIL" $(1)/checks/$(3).log | head -5
 endef
 
+# A layout session with its own variables, for runs that write more than
+# one file or one file a corner.
+# $(call layout_run,BUILD_DIR,SCRIPT,LOG,VARIABLES)
+define layout_run
+	@mkdir -p $(1)/logs
+	$(4) FLOW_BUILD=$(1) $(PNR) -exit -no_splash -threads $(THREADS) $(2) \
+	    > $(1)/logs/$(3).log 2>&1 || { tail -30 $(1)/logs/$(3).log; exit 1; }
+	@grep -h "^$(3):" $(1)/logs/$(3).log
+endef
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
