@@ -37,9 +37,10 @@ LANE_RTL := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_prod
             rtl/ffe_adder_tree.sv rtl/ffe_slicer.sv rtl/ffe_lms_gradient.sv \
             rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv
 LANE_SDC := constraints/ffe_lane.func.sdc constraints/ffe_lane.shift.sdc constraints/ffe_lane.flow.sdc
-LANE_TCL := flow/ffe_lane/settings.tcl flow/ffe_lane/guides.tcl $(sort $(wildcard flow/common/*.tcl)) $(LANE_SDC)
+LANE_TCL := flow/ffe_lane/settings.tcl flow/ffe_lane/guides.tcl flow/ffe_lane/corners.tcl \
+            $(sort $(wildcard flow/common/*.tcl)) $(LANE_SDC)
 
-.PHONY: synth-ffe_lane place-ffe_lane ci-ffe_lane
+.PHONY: synth-ffe_lane place-ffe_lane layout-ffe_lane views-ffe_lane clocks-ffe_lane ci-ffe_lane
 
 synth-ffe_lane: $(LANE)/synth/ffe_lane.v
 
@@ -56,7 +57,10 @@ LANE_STAGES := 1_floorplan:floorplan:synth/ffe_lane.v \
                4_pins:pins:3_pdn.odb \
                5_global_place:global_place:4_pins.odb \
                5_scan_stitch:scan_stitch:5_global_place.odb \
-               6_detail_place:detail_place:5_scan_stitch.odb
+               6_detail_place:detail_place:5_scan_stitch.odb \
+               7_cts:cts:6_detail_place.odb \
+               8_route:route:7_cts.odb \
+               final:final:8_route.odb
 
 define lane_stage
 $(LANE)/$(1).stamp: flow/ffe_lane/$(2).tcl $(LANE_TCL) $(LANE)/$(3) FORCE
@@ -72,6 +76,69 @@ $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(word 1,$(subst :, ,$(s
 
 
 place-ffe_lane: $(LANE)/6_detail_place.odb
+
+# GDS from the final DEF with the kit's cells
+PYTHON_EXE    ?= python3
+LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS     := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_CELL_GDS := $(foreach vt,R L SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
+
+$(LANE)/final.gds: flow/ffe_lane/stream_gds.py $(LANE)/final.def
+	$(PYTHON_EXE) flow/ffe_lane/stream_gds.py --def $(LANE)/final.def \
+	    --lyt $(LANE_PLATFORM)/KLayout/asap7.lyt --lef $(LANE_LEFS) --gds $(LANE_CELL_GDS) \
+	    --out $@ > $(LANE)/logs/stream_gds.log 2>&1 || { tail -20 $(LANE)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(LANE)/logs/stream_gds.log
+
+layout-ffe_lane: $(LANE)/final.def $(LANE)/final.gds
+
+# ----------------------------------------------------------------------
+# Lane tile views for the top
+# ----------------------------------------------------------------------
+
+LANE_CORNERS := ss ff tt
+LANE_MODES   := func shift
+LANE_VIEWS   := $(LANE)/views/ffe_lane.lef $(LANE)/views/ffe_lane.v $(LANE)/views/ffe_lane.gds \
+                $(LANE_CORNERS:%=$(LANE)/views/ffe_lane.%.lib)
+
+$(LANE)/views/inputs.stamp: flow/ffe_lane/views.tcl flow/ffe_lane/abstract.tcl $(LANE_TCL) \
+                            $(LANE)/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
+
+# The views are timed from copies of the constraints without the driving
+# cell, which the models would count into every input arc.
+$(LANE)/views/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# One session a corner, so that no view takes another corner's delays.
+$(LANE)/views/ffe_lane.%.lib: $(LANE)/views/inputs.stamp \
+                              $(LANE)/views/sdc/ffe_lane.func.sdc $(LANE)/views/sdc/ffe_lane.flow.sdc
+	$(call layout_run,$(LANE),flow/ffe_lane/views.tcl,views_$*,VIEW_CORNER=$*)
+
+$(LANE)/views/ffe_lane.%.spef: $(LANE)/views/ffe_lane.%.lib ;
+
+$(LANE)/views/ffe_lane.lef: $(LANE)/views/inputs.stamp
+	$(call layout_run,$(LANE),flow/ffe_lane/abstract.tcl,abstract)
+
+$(LANE)/views/ffe_lane.v: $(LANE)/final.v
+	cp $< $@
+
+$(LANE)/views/ffe_lane.gds: $(LANE)/final.gds
+	cp $< $@
+
+views-ffe_lane: $(LANE_VIEWS)
+
+# Skew, insertion delay and port register spread on extracted wires
+define lane_clocks
+$(LANE)/reports/final.clock_$(1).$(2).rpt: flow/ffe_lane/clocks.tcl $(LANE)/views/ffe_lane.$(2).lib
+	$$(call layout_run,$(LANE),flow/ffe_lane/clocks.tcl,clocks_$(1)_$(2),CLOCK_STAGE=final CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(LANE)/views/ffe_lane.$(2).spef)
+endef
+$(foreach mode,$(LANE_MODES),$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_clocks,$(mode),$(corner)))))
+
+clocks-ffe_lane: $(foreach mode,$(LANE_MODES),$(LANE_CORNERS:%=$(LANE)/reports/final.clock_$(mode).%.rpt))
 
 # ----------------------------------------------------------------------
 # Lane tile checks

@@ -99,3 +99,27 @@ set place_seed        1
 set slew_margin       10
 set cap_margin        10
 set setup_margin      0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The platform's clock wire estimate is 51 ohm/um, near M2's. The tree's
+# upper levels run on M4 to M6, so M5 stands for them.
+set clock_wire_layer  M5
+set min_clock_layer   M4
+set repair_corners    {ss ff}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew    15
+set hold_margin       10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Signals stay on M2 to M6, and M7 holds only the supply pins.
+set route_threads     8
+set route_adjustment  0.25
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set rc_rules          $platform/rcx_patterns.rules
