@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# bench.mk: build and run the array testbench
+# ----------------------------------------------------------------------
+
+BENCH_DIR    := build/bench
+BENCH_TOP    := ffe_array_tb
+BENCH_PERIOD := 0.941
+BENCH_TESTS  := workload reset_traffic idle_adc framing saturation backpressure \
+                valid_gaps modes aligner convergence registers
+
+# The clock wrappers instantiate kit cells, so the kit's cell models are
+# read as libraries.
+BENCH_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS  := $(wildcard $(BENCH_KIT)/asap7sc7p5t_*_RVT_TT_*.v)
+
+BENCH_RTL    := rtl/ffe_pkg.sv $(filter-out rtl/ffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODEL  := model/ffe_lane_model.sv model/ffe_top_model.sv
+BENCH_FILES  := tb/ffe_array_tb.sv
+BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-lint-model $(addprefix bench-,$(BENCH_TESTS))
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) mk/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
+	  --output-groups 4 --output-split-cfuncs 1000 \
+	  --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line before the simulator's own report is
+# BENCH PASS and no line reports a failure.
+$(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BIN)
+	@$(BENCH_BIN) +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	  verdict=$$(awk '/^- (.*: Verilog [$$]finish|S i m u l a t i o n)/ { exit } { last = $$0 } END { print last }' $(BENCH_DIR)/$*.log); \
+	  if [ "$$verdict" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(BENCH_DIR)/$*.log; then \
+	    echo "PASS $*"; \
+	  else \
+	    echo "FAIL $* (see $(BENCH_DIR)/$*.log)"; grep -m 5 "BENCH FAIL\|%Error" $(BENCH_DIR)/$*.log; exit 1; \
+	  fi
+
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory bench-$$test || failed=1; \
+	done; \
+	exit $$failed
+
+# The model alone, with a parameter package of its own.
+bench-lint-model:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL rtl/ffe_pkg.sv $(BENCH_MODEL)
