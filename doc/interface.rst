@@ -150,8 +150,8 @@ The top registers are listed below. Each field is reset to the value shown.
    0x00     ``ID``            RO      0xFFE0   bits [3:0] hold ``TAPS``
                                       + TAPS
    0x01     ``STATS_ENABLE``  RW      0x00FF   bit L: lane L's statistics count
-   0x02     ``TRAIN_SHIFT``   RW      8        [3:0] step code in training
-   0x03     ``TRACK_SHIFT``   RW      3        [3:0] step code in tracking
+   0x02     ``TRAIN_SHIFT``   RW      1        [3:0] step code in training
+   0x03     ``TRACK_SHIFT``   RW      0        [3:0] step code in tracking
    0x04     ``TRACK_THRESH``  RW      0        [9:0] automatic change from training to tracking, 0 off
    0x06     ``ALIGN_LO``      RW      0        [4L+2:4L] output delay of lane L, lanes 0 to 3
    0x07     ``ALIGN_HI``      RW      0        [4(L-4)+2:4(L-4)] output delay of lane L, lanes 4 to 7
@@ -187,6 +187,11 @@ In ``TRAIN`` the supervisor sums ``err_abs`` over windows of 256 error words.
 At the end of a window it moves the lane to ``TRACK`` when bits [17:8] of the
 window's sum are below ``TRACK_THRESH``. The window restarts when the lane
 enters ``TRAIN``. A command written at the edge of such a change wins.
+
+The reset step codes keep the loop stable with the update's delay of 8 to
+10 cycles. At code 1 a coefficient moves by at most a quarter of its LSB per
+update, while codes of 3 and more let the coefficients wander on a lane with
+strong intersymbol interference (bench run ``test=convergence``).
 
 A change of ``TRAIN_SHIFT`` or ``TRACK_SHIFT`` reaches the lane's
 accumulators after the latency in the specification, section 3.2, also in

@@ -65,8 +65,8 @@ module cfg_top_regs (
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       stats_enable <= 8'hFF;
-      train_shift  <= 4'd8;
-      track_shift  <= 4'd3;
+      train_shift  <= 4'd1;
+      track_shift  <= 4'd0;
       track_thresh <= '0;
       for (int lane = 0; lane < 8; lane++) begin
         align_delay[lane] <= '0;
