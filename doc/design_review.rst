@@ -21,7 +21,7 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
    Id    Failing case                                           Severity  Fix                                                   Covered by
    ====  =====================================================  ========  ====================================================  ======================================
    R1    A frozen lane's gated registers keep old values        high      Every clock gate's enable includes the reset, and     bench ``test=reset_traffic``
-         through a synchronous reset, and a preset on a                   the accumulator gate's enable includes                (reset in mid-traffic with lane 0
+         through a synchronous reset, and a preset on a                   the accumulator gate's enable includes                (reset in mid-traffic with lane 3
          frozen lane never loads.                                         ``adapt_load``.                                       frozen, defaults read back); the
                                                                                                                                 four-state reset run
    R2    Samples dropped until the window fills never fill      high      The history fills from the first cycle after reset,   bench ``test=idle_adc`` and

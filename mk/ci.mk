@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# ci.mk: the test command and early sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test function-ffe_array function-ffe_lane early-ffe_lane early-ffe_array
+
+# ----------------------------------------------------------------------
+# Sign-off's function group on the RTL
+# ----------------------------------------------------------------------
+
+function-ffe_array:
+	$(SIGNOFF) run signoff/ffe_array.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function_ffe_array
+
+function-ffe_lane:
+	$(SIGNOFF) run signoff/ffe_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function_ffe_lane
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# ----------------------------------------------------------------------
+# Early sign-off on the placed databases
+# ----------------------------------------------------------------------
+
+early-ffe_lane: $(LANE)/5_scan_stitch.def
+	$(SIGNOFF) run signoff/ffe_lane.toml --early $(LANE)/5_scan_stitch.def -j $(SIGNOFF_JOBS)
+
+early-ffe_array: $(BUILD)/ffe_array/7_detail_place.def
+	$(SIGNOFF) run signoff/ffe_array.toml --early $(BUILD)/ffe_array/7_detail_place.def -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------
+# Test command
+# ----------------------------------------------------------------------
+
+# Every step runs even after a failure, and the last line counts them.
+TEST_STEPS := function-ffe_array function-ffe_lane ci-ffe_lane ci-ffe_array \
+              early-ffe_lane early-ffe_array reset-x reset-x-bad \
+              scan-shift-ffe_lane scan-shift-bad
+
+test:
+	@mkdir -p $(BUILD)/test
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/test/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; \
+	    tail -25 $(BUILD)/test/$$step.log; \
+	  fi; \
+	  grep -h "^SIGNOFF\|^FAIL \|^PASS \|^figures:" $(BUILD)/test/$$step.log | tail -12; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]

@@ -1,0 +1,79 @@
+include = "signoff/ffe_array.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ffe_array/synth/ffe_array.v"
+def   = "build/ffe_array/final.def"
+gds   = "build/ffe_array/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ffe_array.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ffe_array.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Hardened lane tile
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "ffe_lane"
+lef  = "build/ffe_array/tile/ffe_lane.lef"
+
+# ----------------------------------------------------------------------
+# Drivers and loads (specification, section 6)
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "adc_*"
+input_ns = [0.0, 0.330]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "pcs_*"
+output_ns = [0.0, 0.420]
+load_ff   = 4
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------
+# Scan and reset
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"

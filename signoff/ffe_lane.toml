@@ -1,0 +1,42 @@
+include = "signoff/ffe_lane.limits.toml"
+design  = "designs/ffe_lane.json"
+
+[files]
+synth = "build/ffe_lane/synth/ffe_lane.v"
+def   = "build/ffe_lane/final.def"
+gds   = "build/ffe_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ffe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ffe_lane.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Tile port budgets (specification, section 6)
+# ----------------------------------------------------------------------
+
+# Samples first, since a later entry can only tighten an earlier one.
+[[timing.port]]
+name     = "adc_*"
+input_ns = [0.0, 0.400]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
