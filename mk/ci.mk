@@ -25,10 +25,11 @@ FUNCTION_CHECKS ?= lock,design,bench
 # Early sign-off on the placed databases
 # ----------------------------------------------------------------------
 
-early-ffe_lane: $(LANE)/5_scan_stitch.def
-	$(SIGNOFF) run signoff/ffe_lane.toml --early $(LANE)/5_scan_stitch.def -j $(SIGNOFF_JOBS)
+# The DEF is written with the stage's database.
+early-ffe_lane: $(BUILD)/ffe_lane/5_scan_stitch.odb
+	$(SIGNOFF) run signoff/ffe_lane.toml --early $(BUILD)/ffe_lane/5_scan_stitch.def -j $(SIGNOFF_JOBS)
 
-early-ffe_array: $(BUILD)/ffe_array/7_detail_place.def
+early-ffe_array: $(BUILD)/ffe_array/7_detail_place.odb
 	$(SIGNOFF) run signoff/ffe_array.toml --early $(BUILD)/ffe_array/7_detail_place.def -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------
@@ -44,13 +45,14 @@ test:
 	@mkdir -p $(BUILD)/test
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/test/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; \
 	    tail -25 $(BUILD)/test/$$step.log; \
 	  fi; \
+	  echo "   $$(( $$(date +%s) - start )) s"; \
 	  grep -h "^SIGNOFF\|^FAIL \|^PASS \|^figures:" $(BUILD)/test/$$step.log | tail -12; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \

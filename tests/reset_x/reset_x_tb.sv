@@ -317,7 +317,7 @@ module reset_x_tb;
     logic [15:0] states [$];
 
     $display("reset_x_tb: %s, %0d edges after release checked, reading defaults", phase, edge_count);
-    read_regs(8, 'h00, '{16'hFFE0 + 16'(TAPS), 16'h00FF, 16'd8, 16'd3, 16'h0, 16'h0, 16'h0, 16'h0});
+    read_regs(8, 'h00, '{16'hFFE0 + 16'(TAPS), 16'h00FF, 16'd1, 16'd0, 16'h0, 16'h0, 16'h0, 16'h0});
     states = '{8{16'd0}};
     read_regs(8, 'h08, states);
     for (int lane = 0; lane < 8; lane++) begin
