@@ -12,11 +12,12 @@ ARRAY_RTL  := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.s
 ARRAY_SDC  := constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc \
               constraints/ffe_array.flow.sdc
 ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \
+              flow/ffe_array/corners.tcl \
               $(sort $(wildcard flow/common/*.tcl)) $(ARRAY_SDC)
 
 .PHONY: synth-ffe_array tile-abstract-ffe_array bumps-ffe_array place-ffe_array \
-        timing-ffe_array check-constraints-ffe_array check-array-ffe_array \
-        test-check-array-ffe_array ci-ffe_array
+        layout-ffe_array timing-ffe_array check-constraints-ffe_array check-array-ffe_array \
+        test-check-array-ffe_array test-check-chains-ffe_array check-final-ffe_array ci-ffe_array
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -62,7 +63,10 @@ ARRAY_STAGES := 1_floorplan:floorplan:synth/ffe_array.v \
                 4_pins:pins:3_power_grid.odb \
                 5_global_place:global_place:4_pins.odb \
                 6_scan_stitch:scan_stitch:5_global_place.odb \
-                7_detail_place:detail_place:6_scan_stitch.odb
+                7_detail_place:detail_place:6_scan_stitch.odb \
+                8_cts:cts:7_detail_place.odb \
+                9_route:route:8_cts.odb \
+                10_final:final:9_route.odb
 
 define array_stage
 $(ARRAY)/$(1).stamp: flow/ffe_array/$(2).tcl $(ARRAY_TCL) $(ARRAY_LEF) $(ARRAY)/$(3) FORCE
@@ -76,7 +80,78 @@ $(subst _,-,$(2))-ffe_array: $(ARRAY)/$(1).odb
 endef
 $(foreach stage,$(ARRAY_STAGES),$(eval $(call array_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
+# From the tree on, the stages time the tiles by the tile's own views.
+ARRAY_TILE_VIEWS := $(BUILD)/ffe_lane/views
+ARRAY_TILE_LIBS  := $(foreach corner,ss ff tt,$(ARRAY_TILE_VIEWS)/ffe_lane.$(corner).lib)
+ARRAY_ROUTED     := $(ARRAY)/8_cts $(ARRAY)/9_route $(ARRAY)/10_final
+
+$(ARRAY_ROUTED:%=%.stamp): $(ARRAY_TILE_LIBS)
+$(ARRAY_ROUTED:%=%.odb): export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+
 place-ffe_array: $(ARRAY)/7_detail_place.odb bumps-ffe_array
+
+layout-ffe_array: $(ARRAY)/10_final.odb $(ARRAY)/final.gds bumps-ffe_array
+
+$(ARRAY)/final.def $(ARRAY)/final.v $(ARRAY)/final.spef: $(ARRAY)/10_final.odb ;
+
+# GDS from the final DEF with the kit's cells, and the tile's own GDS as
+# the layout of every tile instance
+ARRAY_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ARRAY_LEFS     := $(ARRAY_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(ARRAY_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ARRAY_LEF)
+ARRAY_CELL_GDS := $(foreach vt,R L SL,$(ARRAY_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ARRAY_TILE_GDS := $(ARRAY_TILE_VIEWS)/ffe_lane.gds
+
+.PHONY: gds-ffe_array
+gds-ffe_array: $(ARRAY)/final.gds
+
+$(ARRAY)/final.gds: flow/ffe_array/merge_gds.py $(ARRAY)/final.def $(ARRAY_TILE_GDS)
+	@mkdir -p $(ARRAY)/logs
+	$(PYTHON_EXE) flow/ffe_array/merge_gds.py --def $(ARRAY)/final.def \
+	    --lyt $(ARRAY_PLATFORM)/KLayout/asap7.lyt --lef $(ARRAY_LEFS) --gds $(ARRAY_CELL_GDS) \
+	    --tile $(ARRAY_TILE_GDS) --out $@ > $(ARRAY)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(ARRAY)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(ARRAY)/logs/merge_gds.log
+
+# ----------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------
+
+# The tile's power comes from a run of its own routed database, until
+# sign-off's power check measures the workload.
+.PHONY: ir-ffe_array
+ir-ffe_array: $(ARRAY)/ir/ir.rpt
+
+$(ARRAY)/ir/tile_power.txt: export TILE_DB := $(BUILD)/ffe_lane/final.odb
+$(ARRAY)/ir/tile_power.txt: export TILE_SDC := constraints/ffe_lane.flow.sdc
+$(ARRAY)/ir/tile_power.txt: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+$(ARRAY)/ir/tile_power.txt: flow/ffe_array/tile_power.tcl $(BUILD)/ffe_lane/final.odb \
+                            $(ARRAY_TILE_VIEWS)/ffe_lane.tt.spef
+	$(call layout_step,$(ARRAY),flow/ffe_array/tile_power.tcl,tile_power)
+
+$(ARRAY)/ir/ir.rpt: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+$(ARRAY)/ir/ir.rpt: flow/ffe_array/ir.tcl $(ARRAY)/10_final.odb $(ARRAY)/ir/tile_power.txt \
+                    $(ARRAY)/bumps/power_sources.toml $(ARRAY_TILE_VIEWS)/ffe_lane.tt.lib
+	$(call layout_step,$(ARRAY),flow/ffe_array/ir.tcl,ir)
+
+# ----------------------------------------------------------------------
+# Clock figures by mode and corner
+# ----------------------------------------------------------------------
+
+ARRAY_MODES   := func shift
+ARRAY_CORNERS := ss tt ff
+ARRAY_CLOCKS  := $(foreach mode,$(ARRAY_MODES),$(ARRAY_CORNERS:%=$(ARRAY)/reports/10_final.clock_$(mode).%.rpt))
+
+.PHONY: clocks-ffe_array
+clocks-ffe_array: $(ARRAY_CLOCKS)
+
+define array_clocks
+$(ARRAY)/reports/10_final.clock_$(1).$(2).rpt: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+$(ARRAY)/reports/10_final.clock_$(1).$(2).rpt: flow/ffe_array/clocks.tcl $(ARRAY)/10_final.odb \
+        $(ARRAY_TILE_VIEWS)/ffe_lane.$(2).lib constraints/ffe_array.$(1).sdc
+	$$(call layout_check,$(ARRAY),flow/ffe_array/clocks.tcl,clocks_$(1)_$(2),CLOCK_MODE=$(1) CLOCK_CORNER=$(2))
+endef
+$(foreach mode,$(ARRAY_MODES),$(foreach corner,$(ARRAY_CORNERS),$(eval $(call array_clocks,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------
 # Timing
@@ -110,4 +185,16 @@ test-check-array-ffe_array: $(ARRAY)/4_pins.odb
 	    $(ARRAY)/4_pins.def > $(ARRAY)/checks/lane5_r0.def
 	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_lane5_r0,CHECK_DEF=$(ARRAY)/checks/lane5_r0.def)
 
-ci-ffe_array: check-constraints-ffe_array check-array-ffe_array test-check-array-ffe_array
+# A copy of the stitched DEF with lane 1's chain outputs crossed must fail.
+test-check-chains-ffe_array: $(ARRAY)/$(ARRAY_CHECKED).odb
+	@mkdir -p $(ARRAY)/checks
+	sed 's/( u_lane1 scan_out\[1\] )/( u_lane1 scan_out[0] )/' \
+	    $(ARRAY)/$(ARRAY_CHECKED).def > $(ARRAY)/checks/lane1_crossed.def
+	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_lane1_crossed,CHECK_DEF=$(ARRAY)/checks/lane1_crossed.def CHECK_CHAINS=1)
+
+# The same targets on the routed top, with the routing layers
+check-final-ffe_array: $(ARRAY)/final.def
+	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_final,CHECK_DEF=$(ARRAY)/final.def CHECK_CHAINS=1)
+
+ci-ffe_array: check-constraints-ffe_array check-array-ffe_array test-check-array-ffe_array \
+              test-check-chains-ffe_array

@@ -29,7 +29,7 @@ close $file
 # Each array bump feeds the M9 strap of its own net under its pad, VDD
 # west of the column and VSS east of it. Points along the strap under the
 # pad stand in for the pad's contact, which one point would understate.
-set reach [expr {[dict get $floorplan bump_pad] / 2 - $mesh_width}]
+set reach [expr {[dict get $floorplan bump_pad] / 2 - $m9_width}]
 set steps {-1.0 -0.5 0.0 0.5 1.0}
 set points {VDD {} VSS {}}
 foreach bump $bumps {

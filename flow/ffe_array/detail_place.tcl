@@ -15,6 +15,51 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every port that switches must meet buffers alone. A port that meets
+# anything else gets a buffer at its pin. The sample ports are left out,
+# because they lie on their tile pins under the tile's obstruction, and
+# the tile buffers them inside. The clocks meet clock_mux, and test_mode
+# and scan_en are constant in each mode.
+proc port_buffer {port cell} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set name [string map {[ _ ] {}} $port]_port
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }
+    }
+    if {![llength $others]} { return 0 }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
+            -location $location -buffer_name $name -net_name $name]
+    } else {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $port] \
+            -location $location -buffer_name $name -net_name $name]
+    }
+    set_dont_touch $buffer
+    return 1
+}
+
+set buffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [string match adc_* $name] || $name in $unbuffered_ports} continue
+    incr buffered [port_buffer $name $port_buffer_cell]
+}
+puts "detail_place: $buffered port buffers"
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

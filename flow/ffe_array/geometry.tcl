@@ -22,14 +22,16 @@ proc snap_up   {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 
 proc array_geometry {tile_width tile_height} {
     global floorplan
-    set site    [dict get $floorplan site_width]
     set period  [dict get $floorplan strap_period]
     set pitch   [dict get $floorplan bump_pitch]
     set keepout [dict get $floorplan keepout_size]
     set gap     [dict get $floorplan keepout_gap]
 
-    # Tile pitch on the site grid, with the channel at most its limit
-    set tile_pitch [snap_down [expr {$tile_width + [dict get $floorplan channel_max]}] $site]
+    # Tile pitch and origins on the M5 track pitch, since the tile pins
+    # lie on the tile's own M5 tracks and must meet the top's. The channel
+    # stays within its limit.
+    set grid [dict get $floorplan tile_grid]
+    set tile_pitch [snap_down [expr {$tile_width + [dict get $floorplan channel_max]}] $grid]
     set channel [expr {$tile_pitch - $tile_width}]
 
     # Spine: gap, keep-out and corridor, in whole strap periods
@@ -39,7 +41,7 @@ proc array_geometry {tile_width tile_height} {
     # half a pitch either side of it lie symmetric on the die whatever the
     # margin, and the margin is only the room for the east edge pins.
     set rows_width [expr {3 * $tile_pitch + $tile_width}]
-    set margin [snap_up [dict get $floorplan edge_margin] $site]
+    set margin [snap_up [dict get $floorplan edge_margin] $grid]
     set die_width [expr {$rows_width + 2 * $margin}]
     set die_height [expr {2 * $tile_height + $spine}]
 

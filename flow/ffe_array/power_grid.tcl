@@ -59,19 +59,20 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     add_pdn_stripe -grid array -layer $layer {*}$options
 }
 
-# M8 VDD centred on whole strap periods from the die origin and VSS on
-# half periods, from the VSS strap half a period up. The straps on the
-# die edges would hang off it and are left out at both ends alike.
+# M8 VDD on whole and half strap periods from the die origin and VSS on
+# the quarters between. The pattern is its own mirror image about any
+# whole period, which the north row's tile origins are. It starts on the
+# first VSS strap, so that no strap lies on a die edge.
 set period [dict get $floorplan strap_period]
-add_pdn_stripe -grid array -layer M8 -width $mesh_width -pitch $period \
-    -spacing [expr {$period / 2 - $mesh_width}] -offset [expr {$period / 2}] \
+add_pdn_stripe -grid array -layer M8 -width $m8_width -pitch [expr {$period / 2}] \
+    -spacing [expr {$period / 4 - $m8_width}] -offset [expr {$period / 4}] \
     -starts_with GROUND -extend_to_boundary
 
-# M9 pair under each bump column, VDD to the west
+# M9 pairs, VDD to the west, with one pair under each bump column
 set first_column [expr {$keepout_x - $pitch / 2 - $pitch * floor(($keepout_x - $pitch / 2) / $pitch)}]
-add_pdn_stripe -grid array -layer M9 -width $mesh_width -pitch $pitch \
-    -spacing [expr {2 * $m9_pair_offset - $mesh_width}] \
-    -offset [expr {$first_column - $m9_pair_offset}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid array -layer M9 -width $m9_width -pitch $m9_pitch \
+    -spacing [expr {2 * $m9_pair_offset - $m9_width}] \
+    -offset [expr {fmod($first_column - $m9_pair_offset, $m9_pitch)}] -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid array -layers {M1 M2}
 add_pdn_connect -grid array -layers {M2 M5}

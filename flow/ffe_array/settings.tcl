@@ -33,6 +33,11 @@ set tile_lef    [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "$buil
 set tile_libs   [expr {[info exists ::env(TILE_LIBS)] ? $::env(TILE_LIBS) : ""}]
 lappend liberty_files {*}$tile_libs
 
+# Tile Liberty by corner for the stages after placement
+set tile_view_dir [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/ffe_lane/views"}]
+set tile_views  [dict create SS $tile_view_dir/ffe_lane.ss.lib FF $tile_view_dir/ffe_lane.ff.lib \
+                             TT $tile_view_dir/ffe_lane.tt.lib]
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
@@ -40,6 +45,7 @@ lappend liberty_files {*}$tile_libs
 # Lengths in um. The strap period is 40 rows of 0.27 um.
 set floorplan [dict create \
     site_width      0.054 \
+    tile_grid       0.048 \
     row_height      0.27  \
     strap_period    10.8  \
     channel_max     12.0  \
@@ -71,10 +77,15 @@ set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
 set m6_strap       {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap       {width 0.544               pitch 10.8 offset 1.35}
 
-# M8 VDD on whole strap periods and VSS on half periods, and an M9 pair
-# under each bump column
-set mesh_width     1.6
+# M8 every quarter strap period, VDD on whole and half periods and VSS
+# between, so that the pattern is its own mirror image about the north
+# row's tile origins. Its straps stand 1.1 um apart, over the 1.0 um that
+# wide metal needs. M9 in pairs under the bump columns, VDD west, and on
+# a quarter of the bump pitch between them.
+set m8_width       1.6
+set m9_width       2.0
 set m9_pair_offset 3.0
+set m9_pitch       12.5
 set pll_clearance  2.0
 
 # The deck wants 45 nm between V6 cuts and more room between V8 cuts than
@@ -102,11 +113,74 @@ set place_density     0.55
 # Repair
 # ----------------------------------------------------------------------
 
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set unbuffered_ports {clk scan_clk test_mode scan_en}
+
 set slew_margin     10
 set cap_margin      10
 set max_wire_length 150
 set setup_margin    20
 set repair_effort   normal
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Units at the east end, which take their clock from a branch of their own
+set east_end_units {u_decoder.* u_top_regs.* u_supervisor.* u_aligner.* u_reset_sync.*}
+
+set trunk_cell        BUFx12f_ASAP7_75t_R
+set delay_cell        BUFx4_ASAP7_75t_R
+set leaf_cells        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set trim_cells        [lmap size {3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx$size _ASAP7_75t_R }]
+set clock_wire_layer  M5
+set clock_max_slew    50
+
+# Mean clock arrival at the tile's registers from its clk pin in ps, on
+# the tile's extracted wires
+set tile_insertion    {ss 188.7 tt 131.3 ff 99.2}
+
+# The tile's registers are balanced this far ahead of the top's at SS.
+# From SS to FF the top's trunk wires shrink less than the tile's tree,
+# so balanced exactly at SS the tile would see the clock after the top's
+# registers at FF, which the sample ports' hold can't bear. Their setup
+# has over 300 ps to spare.
+set tile_lead         40
+
+# First guess of one delay cell's delay at SS in ps, and the most rounds
+# of the branch balance
+set delay_step        35
+set balance_rounds    6
+
+# ----------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------
+
+set hold_margin       10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_threads     8
+set clock_min_layer   M4
+set layer_adjustment  0.25
+set fill_cells        {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                       DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Cells without logic, which the final netlist leaves out
+set physical_cells    [list $tap_cell {*}$fill_cells]
+
+# ----------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance. These are the extraction
+# rules' values, in the units of setRC.tcl.
+set m8_resistance  8.4e-3
+set m9_resistance  8.9e-3
+set supply_voltage 0.7
+set power_cycles   512
 
 # ----------------------------------------------------------------------
 # Scan

@@ -2,11 +2,8 @@
 # check_array.tcl: top floorplan, grid and pin targets
 # ----------------------------------------------------------------------
 
-# Run on a DEF of the top from the pin stage on, with CHECK_CHAINS set
-# once the chains are stitched. A copy of 4_pins.def with u_lane5 turned
-# to N fails with:
-#   FAIL u_lane5 has orientation R0, expected MX
-#   FAIL u_lane5 meets M8 with other vias than u_lane0 (72 against 72)
+# Runs on a DEF of the top from the pin stage on, with CHECK_CHAINS set
+# once the chains are stitched.
 
 source flow/ffe_array/settings.tcl
 source flow/ffe_array/geometry.tcl
@@ -186,7 +183,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
         set layer [[$shape getTechLayer] getName]
         if {$layer in {M8 M9 Pad}} { fail "net [$net getName] is routed on $layer"; break }
@@ -278,7 +278,7 @@ foreach bump [bump_map $geometry] {
 proc chain_next {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
@@ -334,6 +334,50 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     if {[dict size $visited] != $flops} { fail "chains hold [dict size $visited] of $flops scan flops" }
     if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { fail "chain lengths $lengths differ" }
     puts "check_array: chains $scan_chains hold $lengths scan flops"
+
+    # Chain 2L + C runs through lane L's chain C, from the top's scan_in
+    # bit to the tile pin and from the tile pin to the top's scan_out bit,
+    # through buffers alone.
+    foreach lane {0 1 2 3 4 5 6 7} {
+        foreach tile_chain {0 1} {
+            set chain [expr {2 * $lane + $tile_chain}]
+            set tile [$block findInst u_lane$lane]
+            set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+            set reached 0
+            for {set depth 0} {$depth < 32 && [llength $nets] && !$reached} {incr depth} {
+                set further {}
+                foreach net $nets {
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set instance [$iterm getInst]
+                        if {$instance eq $tile && [[$iterm getMTerm] getName] eq "scan_in\[$tile_chain\]"} { set reached 1 }
+                        if {[regexp {^BUF} [[$instance getMaster] getName]]} {
+                            lappend further [[$instance findITerm Y] getNet]
+                        }
+                    }
+                }
+                set nets $further
+            }
+            if {!$reached} { fail "scan_in\[$chain\] does not reach u_lane$lane/scan_in\[$tile_chain\]" }
+
+            set net [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]
+            set reached 0
+            for {set depth 0} {$depth < 32 && $net ne "NULL" && !$reached} {incr depth} {
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getName] eq "scan_out\[$chain\]"} { set reached 1 }
+                }
+                set next "NULL"
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                set net $next
+            }
+            if {!$reached} { fail "u_lane$lane/scan_out\[$tile_chain\] does not reach scan_out\[$chain\]" }
+        }
+    }
+    puts "check_array: chains 0 to 15 reach the tiles from the top's ports"
 }
 
 # ----------------------------------------------------------------------
