@@ -19,6 +19,10 @@ package ffe_lane_model_pkg;
   localparam int ACC_MAX      = 524287;
   localparam int ACC_MIN      = -524288;
 
+  // top register reset values
+  localparam int TRAIN_SHIFT_RESET = 1;
+  localparam int TRACK_SHIFT_RESET = 0;
+
   // supervisor states
   localparam int FREEZE = 0;
   localparam int PRESET = 1;
@@ -30,6 +34,10 @@ package ffe_lane_model_pkg;
   localparam int EV_TRAIN_SHIFT  = 1;
   localparam int EV_TRACK_SHIFT  = 2;
   localparam int EV_TRACK_THRESH = 3;
+  localparam int EV_DELAY        = 4;
+  localparam int EV_CLEAR        = 5;
+  localparam int EV_SNAPSHOT     = 6;
+  localparam int EV_CAPTURE      = 7;
 
   // no edge chosen among the hypotheses yet
   localparam int NOT_TAKEN = -99;
@@ -73,6 +81,7 @@ package ffe_lane_model_pkg;
     bit     auto_pending;
     int     auto_offset_taken;
     int     change_offset_taken;
+    int     read_offset_taken;
 
     // top registers as this lane sees them
     int train_shift;
@@ -88,6 +97,11 @@ package ffe_lane_model_pkg;
     bit [31:0] snap_words;
     bit [31:0] snap_errsum;
     int        snap_over;
+    bit        clear_met;
+    bit        snapshot_met;
+
+    // tile reads taken at their execution edge
+    bit [15:0] captured [$];
 
     // pending register changes
     longint event_edge  [$];
@@ -105,7 +119,25 @@ package ffe_lane_model_pkg;
       auto_pending        = 0;
       auto_offset_taken   = NOT_TAKEN;
       change_offset_taken = NOT_TAKEN;
+      read_offset_taken   = NOT_TAKEN;
+      clear_met           = 0;
+      snapshot_met        = 0;
       edge_count          = 0;
+      pcs_valid           = 0;
+      pcs_bits            = 0;
+      clamped_high        = 0;
+      clamped_low         = 0;
+      dec_ok              = '{default: 0};
+      dec_bits            = '{default: 0};
+      err_ok              = '{default: 0};
+      err_abs             = '{default: 0};
+      err_over            = '{default: 0};
+      grad_ok             = '{default: 0};
+      adapt_enable        = '{default: 0};
+      adapt_load          = '{default: 0};
+      adapt_shift         = '{default: 0};
+      foreach (grad[j, k])
+        grad[j][k] = 0;
       reset_tile();
       reset_top();
     endfunction
@@ -131,8 +163,8 @@ package ffe_lane_model_pkg;
       window_sum   = 0;
       window_count = 0;
       auto_edge    = -1;
-      train_shift  = 8;
-      track_shift  = 3;
+      train_shift  = TRAIN_SHIFT_RESET;
+      track_shift  = TRACK_SHIFT_RESET;
       track_thresh = 0;
       stats_enable = 1;
       delay        = 0;
@@ -177,6 +209,10 @@ package ffe_lane_model_pkg;
       other.auto_pending        = auto_pending;
       other.auto_offset_taken   = auto_offset_taken;
       other.change_offset_taken = change_offset_taken;
+      other.read_offset_taken   = read_offset_taken;
+      other.clear_met           = clear_met;
+      other.snapshot_met        = snapshot_met;
+      other.captured            = captured;
       other.train_shift         = train_shift;
       other.track_shift         = track_shift;
       other.track_thresh        = track_thresh;
@@ -200,8 +236,14 @@ package ffe_lane_model_pkg;
     endfunction
 
     // Snapshots and clamp counters are left out, as they never change what
-    // the lane does next.
-    function bit same_as(ffe_lane_model other);
+    // the lane does next. A strict compare keeps apart the edges still being
+    // learnt.
+    function bit same_as(ffe_lane_model other, bit strict = 0);
+      if (strict && (change_offset_taken != other.change_offset_taken
+                     || read_offset_taken != other.read_offset_taken))
+        return 0;
+      if (captured != other.captured)
+        return 0;
       if (acc != other.acc || preset != other.preset || history != other.history)
         return 0;
       if (level != other.level || err_thresh != other.err_thresh || words_seen != other.words_seen)
@@ -260,11 +302,25 @@ package ffe_lane_model_pkg;
 
     // field 0 takes the snapshot
     function bit [15:0] read_stats(int field);
-      if (field == 0) begin
-        snap_words  = live_words;
-        snap_errsum = live_errsum;
-        snap_over   = live_over;
-      end
+      if (field == 0)
+        take_snapshot();
+      return snapshot_field(field);
+    endfunction
+
+    function void clear_stats();
+      live_words  = 0;
+      live_errsum = 0;
+      live_over   = 0;
+    endfunction
+
+    function void take_snapshot();
+      snap_words  = live_words;
+      snap_errsum = live_errsum;
+      snap_over   = live_over;
+    endfunction
+
+    // a field of the last snapshot, without taking one
+    function bit [15:0] snapshot_field(int field);
       case (field)
         0:       return snap_words[15:0];
         1:       return snap_words[31:16];
@@ -273,12 +329,6 @@ package ffe_lane_model_pkg;
         4:       return 16'(snap_over);
         default: return 16'h0;
       endcase
-    endfunction
-
-    function void clear_stats();
-      live_words  = 0;
-      live_errsum = 0;
-      live_over   = 0;
     endfunction
 
     function void apply(int kind, int value);
@@ -293,6 +343,10 @@ package ffe_lane_model_pkg;
         EV_TRAIN_SHIFT:  train_shift  = value;
         EV_TRACK_SHIFT:  track_shift  = value;
         EV_TRACK_THRESH: track_thresh = value;
+        EV_DELAY:        delay        = value;
+        EV_CLEAR:        clear_stats();
+        EV_SNAPSHOT:     take_snapshot();
+        EV_CAPTURE:      captured.push_back(read_tile(value));
         default: ;
       endcase
     endfunction
@@ -301,6 +355,22 @@ package ffe_lane_model_pkg;
       event_edge.push_back(at_edge);
       event_kind.push_back(kind);
       event_value.push_back(value);
+    endfunction
+
+    // Applies and removes the events of one kind due at this edge.
+    function bit apply_due(int kind);
+      bit found = 0;
+      for (int i = 0; i < event_edge.size(); i++) begin
+        if (event_edge[i] == edge_count && event_kind[i] == kind) begin
+          apply(kind, event_value[i]);
+          event_edge.delete(i);
+          event_kind.delete(i);
+          event_value.delete(i);
+          found = 1;
+          i--;
+        end
+      end
+      return found;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -325,6 +395,9 @@ package ffe_lane_model_pkg;
       int       count;
 
       edge_count++;
+
+      // tile reads see the accumulators before this edge's update
+      void'(apply_due(EV_CAPTURE));
 
       // word captured at this edge, with the copies of the last edge
       new_ok   = adc_valid && !tile_reset && (words_seen >= FILL_WORDS);
@@ -385,11 +458,19 @@ package ffe_lane_model_pkg;
         snap_words  = 0;
         snap_errsum = 0;
         snap_over   = 0;
-      end else if (err_ok[6] && stats_enable) begin
-        live_words  = live_words + 1;
-        live_errsum = live_errsum + 32'(err_abs[6]);
-        count       = live_over + $countones(err_over[6]);
-        live_over   = (count > 65535) ? 65535 : count;
+      end else begin
+        // A snapshot holds the words before its edge, and a clear wins
+        // over the word at its edge.
+        if (apply_due(EV_SNAPSHOT) && err_ok[6] && stats_enable)
+          snapshot_met = 1;
+        if (err_ok[6] && stats_enable) begin
+          live_words  = live_words + 1;
+          live_errsum = live_errsum + 32'(err_abs[6]);
+          count       = live_over + $countones(err_over[6]);
+          live_over   = (count > 65535) ? 65535 : count;
+        end
+        if (apply_due(EV_CLEAR) && err_ok[6] && stats_enable)
+          clear_met = 1;
       end
 
       // supervisor outputs from the state of the last edge
@@ -488,8 +569,8 @@ package ffe_lane_model_pkg;
 
       // top registers
       if (top_reset) begin
-        train_shift  = 8;
-        track_shift  = 3;
+        train_shift  = TRAIN_SHIFT_RESET;
+        track_shift  = TRACK_SHIFT_RESET;
         track_thresh = 0;
         stats_enable = 1;
         delay        = 0;

@@ -11,9 +11,11 @@ package ffe_top_model_pkg;
   localparam int MAX_HYPOTHESES = 1024;
 
   // read checks resolved when the data arrives
-  localparam int CHECK_NONE  = 0;
-  localparam int CHECK_TILE  = 1;
-  localparam int CHECK_STATE = 2;
+  localparam int CHECK_NONE     = 0;
+  localparam int CHECK_TILE     = 1;
+  localparam int CHECK_STATE    = 2;
+  localparam int CHECK_CAPTURED = 3;
+  localparam int CHECK_SNAPSHOT = 4;
 
   // ----------------------------------------------------------------------
   // Expected response
@@ -78,6 +80,16 @@ package ffe_top_model_pkg;
     bit [7:0] change_lanes;
     int     auto_offsets [$];
 
+    // Edges from the last word of an idle request to the effect of its
+    // first access, learnt from the ports: an ALIGN write for writes and an
+    // ACC read for reads. The decoder latency up to the request register
+    // is not specified, so it is measured once and then held to.
+    int     write_offset;
+    int     read_offset;
+    bit     calibrate_reads;
+    int     calibrate_span;
+    bit     strict_merge;
+
     longint edge_count;
     string  message;
 
@@ -89,6 +101,11 @@ package ffe_top_model_pkg;
       change_span  = 0;
       change_lanes = 8'hff;
       auto_offsets.push_back(0);
+      write_offset    = -1;
+      read_offset     = -1;
+      calibrate_reads = 0;
+      calibrate_span  = 0;
+      strict_merge    = 0;
       edge_count   = 0;
       current      = null;
       current_open = 0;
@@ -97,8 +114,8 @@ package ffe_top_model_pkg;
 
     function void reset_top();
       stats_enable = 8'hff;
-      train_shift  = 8;
-      track_shift  = 3;
+      train_shift  = 4'(TRAIN_SHIFT_RESET);
+      track_shift  = 4'(TRACK_SHIFT_RESET);
       track_thresh = 0;
       align_lo     = 0;
       align_hi     = 0;
@@ -174,7 +191,7 @@ package ffe_top_model_pkg;
       for (int l = 0; l < LANES; l++) begin
         for (int i = 0; i < hypo[l].size(); i++)
           for (int j = hypo[l].size() - 1; j > i; j--)
-            if (hypo[l][i].same_as(hypo[l][j]))
+            if (hypo[l][i].same_as(hypo[l][j], strict_merge))
               hypo[l].delete(j);
       end
     endfunction
@@ -194,13 +211,17 @@ package ffe_top_model_pkg;
     // Register changes
     // ----------------------------------------------------------------------
 
-    // With no span the change acts at once. Otherwise every hypothesis of
-    // the lanes named is split over the next span edges.
-    function void change(int l, int kind, int value);
+    // With no span the change acts at once, or after a learnt offset.
+    // Otherwise every hypothesis of the lanes named is split over the next
+    // span edges.
+    function void change(int l, int kind, int value, int offset = -1);
       ffe_lane_model split [$];
       if (change_span == 0 || !change_lanes[l]) begin
         for (int h = 0; h < hypo[l].size(); h++)
-          hypo[l][h].apply(kind, value);
+          if (offset > 0)
+            hypo[l][h].schedule(edge_count + longint'(offset), kind, value);
+          else
+            hypo[l][h].apply(kind, value);
         return;
       end
       for (int h = 0; h < hypo[l].size(); h++)
@@ -232,7 +253,56 @@ package ffe_top_model_pkg;
       endcase
     endfunction
 
-    function void write_top(int addr, bit [15:0] data);
+    // Hands every hypothesis of a lane a tile read at its execution edge.
+    // While reads are calibrated, a hypothesis without an offset is split
+    // over the span.
+    function void capture_read(int l, int addr);
+      ffe_lane_model split [$];
+      for (int h = 0; h < hypo[l].size(); h++) begin
+        if (hypo[l][h].read_offset_taken != NOT_TAKEN) begin
+          hypo[l][h].schedule(edge_count + longint'(hypo[l][h].read_offset_taken), EV_CAPTURE, addr);
+          split.push_back(hypo[l][h]);
+        end else if (calibrate_reads) begin
+          for (int e = 1; e <= calibrate_span; e++) begin
+            ffe_lane_model next = hypo[l][h].copy();
+            next.read_offset_taken = e;
+            next.schedule(edge_count + longint'(e), EV_CAPTURE, addr);
+            split.push_back(next);
+          end
+        end else begin
+          hypo[l][h].read_offset_taken = read_offset;
+          hypo[l][h].schedule(edge_count + longint'(read_offset), EV_CAPTURE, addr);
+          split.push_back(hypo[l][h]);
+        end
+      end
+      hypo[l] = split;
+    endfunction
+
+    // Returns 0 unless every hypothesis of the lanes agrees on one offset.
+    function bit learn_offset(bit [7:0] lanes, bit reads);
+      int found = NOT_TAKEN;
+      int taken;
+      for (int l = 0; l < LANES; l++) begin
+        if (!lanes[l])
+          continue;
+        for (int h = 0; h < hypo[l].size(); h++) begin
+          taken = reads ? hypo[l][h].read_offset_taken : hypo[l][h].change_offset_taken;
+          if (taken == NOT_TAKEN || (found != NOT_TAKEN && taken != found)) begin
+            message = $sformatf("lane %0d: %0d hypotheses, %s offset not resolved",
+                                l, hypo[l].size(), reads ? "read" : "write");
+            return 0;
+          end
+          found = taken;
+        end
+      end
+      if (reads)
+        read_offset = found;
+      else
+        write_offset = found;
+      return 1;
+    endfunction
+
+    function void write_top(int addr, bit [15:0] data, int offset = -1);
       case (6'(addr))
         6'h01: begin
           stats_enable = data[7:0];
@@ -255,14 +325,15 @@ package ffe_top_model_pkg;
           for (int l = 0; l < LANES; l++)
             change(l, EV_TRACK_THRESH, int'(track_thresh));
         end
-        6'h06, 6'h07: begin
-          if (addr == 'h06)
-            align_lo = data & 16'h7777;
-          else
-            align_hi = data & 16'h7777;
-          for (int l = 0; l < LANES; l++)
-            for (int h = 0; h < hypo[l].size(); h++)
-              hypo[l][h].delay = (l < 4) ? int'(align_lo[4*l +: 3]) : int'(align_hi[4*(l-4) +: 3]);
+        6'h06: begin
+          align_lo = data & 16'h7777;
+          for (int l = 0; l < 4; l++)
+            change(l, EV_DELAY, int'(align_lo[4*l +: 3]), offset);
+        end
+        6'h07: begin
+          align_hi = data & 16'h7777;
+          for (int l = 4; l < LANES; l++)
+            change(l, EV_DELAY, int'(align_hi[4*(l-4) +: 3]), offset);
         end
         default: begin
           if (addr >= 8 && addr < 16)
@@ -291,19 +362,27 @@ package ffe_top_model_pkg;
       int          l;
       bit [15:0]   value;
       bit          agree;
+      bit          timed;
+      bit          snapshot_due;
 
       if (target > 9) begin
         respond_status(2);
         return;
       end
       response.add({4'h0, header[11:0]});
+      snapshot_due = 0;
       for (int i = 0; i < count; i++) begin
         a = (addr + i) % 64;
+        // only the first access of a request has an edge known to the bench
+        timed = (i == 0) && (write ? write_offset > 0 : (read_offset > 0 || (calibrate_reads && target < 8)));
         if (target < 8) begin
           l = target;
           if (write) begin
             for (int h = 0; h < hypo[l].size(); h++)
               hypo[l][h].write_tile(a, write_data[i]);
+          end else if (timed) begin
+            capture_read(l, a);
+            response.add(16'h0, 16'h0, CHECK_CAPTURED, l, a);
           end else begin
             value = lane(l).read_tile(a);
             agree = 1;
@@ -317,7 +396,7 @@ package ffe_top_model_pkg;
           end
         end else if (target == 8) begin
           if (write) begin
-            write_top(a, write_data[i]);
+            write_top(a, write_data[i], timed ? write_offset : -1);
           end else begin
             value = read_top(a);
             agree = 1;
@@ -332,10 +411,21 @@ package ffe_top_model_pkg;
           end
         end else begin
           l = a / 8;
-          if (write) begin
+          if (write && timed) begin
+            if (a % 8 == 0)
+              for (int h = 0; h < hypo[l].size(); h++)
+                hypo[l][h].schedule(edge_count + longint'(write_offset), EV_CLEAR, 0);
+          end else if (write) begin
             if (a % 8 == 0)
               for (int h = 0; h < hypo[l].size(); h++)
                 hypo[l][h].clear_stats();
+          end else if ((timed && a % 8 == 0) || snapshot_due) begin
+            // the statistics act one edge before a tile read of the same request
+            if (!snapshot_due)
+              for (int h = 0; h < hypo[l].size(); h++)
+                hypo[l][h].schedule(edge_count + longint'(read_offset) - 1, EV_SNAPSHOT, 0);
+            snapshot_due = 1;
+            response.add(16'h0, 16'h0, CHECK_SNAPSHOT, l, a);
           end else begin
             value = lane(l).read_stats(a % 8);
             agree = 1;
@@ -402,6 +492,7 @@ package ffe_top_model_pkg;
       int            l;
       int            a;
       bit [15:0]     value;
+      bit [15:0]     first_value;
 
       if (first) begin
         if (current_open && !current_cut) begin
@@ -444,13 +535,26 @@ package ffe_top_model_pkg;
       a = current.addr[current_index];
       if (current.check[current_index] != CHECK_NONE) begin
         for (int h = 0; h < hypo[l].size(); h++) begin
-          value = (current.check[current_index] == CHECK_TILE) ? hypo[l][h].read_tile(a) : 16'(hypo[l][h].state);
+          value = 16'h0;
+          case (current.check[current_index])
+            CHECK_TILE:     value = hypo[l][h].read_tile(a);
+            CHECK_STATE:    value = 16'(hypo[l][h].state);
+            CHECK_SNAPSHOT: value = hypo[l][h].snapshot_field(a % 8);
+            default: begin
+              if (hypo[l][h].captured.size() == 0)
+                continue;
+              value = hypo[l][h].captured.pop_front();
+            end
+          endcase
+          if (h == 0)
+            first_value = value;
           if (value == data)
             kept.push_back(hypo[l][h]);
         end
         if (kept.size() == 0) begin
-          message = $sformatf("lane %0d read of %02h gave %04h, no hypothesis has it (first %04h)",
-                              l, a, data, current.value[current_index]);
+          message = $sformatf("lane %0d %s read of %02h gave %04h, no hypothesis has it (first %04h)",
+                              l, (current.check[current_index] == CHECK_SNAPSHOT) ? "statistics" : "register",
+                              a, data, first_value);
           return 0;
         end
         hypo[l] = kept;

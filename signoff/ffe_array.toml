@@ -77,3 +77,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cfg_stream_decoder"
+text   = ["default: begin"]
+reason = "the decoder's state register has six states in three bits, and no input leads from reset to codes 6 or 7"

@@ -8,6 +8,7 @@ module ffe_array_tb;
   timeprecision 1ps;
 
   import ffe_pkg::TAPS;
+  import ffe_pkg::CURSOR;
   import ffe_lane_model_pkg::*;
   import ffe_top_model_pkg::*;
 
@@ -105,6 +106,8 @@ module ffe_array_tb;
   bit           top_reset;
   bit           tile_reset;
   longint       release_edge;
+  longint       judge_edge;
+  bit           judging;
 
   // samples
   int           sample_mode   [8];
@@ -124,6 +127,7 @@ module ffe_array_tb;
   bit           rx_pending;
   cfg_word_t    rx_word;
   longint       rx_first_edge;
+  longint       rx_taken;
   longint       last_transfer_edge;
 
   // response monitor
@@ -248,6 +252,13 @@ module ffe_array_tb;
     top_reset   = !(rst_history[1] && rst_history[2] && rst_history[3]);
     tile_reset  = !(rst_history[2] && rst_history[3] && rst_history[4]);
 
+    // Outputs are judged from the edge at which the top logic first takes
+    // reset. Until then a netlist started in a random state drives its own
+    // values, and a transfer seen then is no transfer of the design.
+    if (judge_edge < 0 && !rst_history[0])
+      judge_edge = cycle + 1;
+    judging = judge_edge >= 0 && cycle >= judge_edge;
+
     // response word taken at this edge
     if (tx_pending || rx_pending)
       last_transfer_edge = cycle;
@@ -267,6 +278,7 @@ module ffe_array_tb;
 
     // request word taken at this edge
     if (rx_pending) begin
+      rx_taken++;
       void'(rx_queue.pop_front());
       if (verbose)
         $display("%0d rx %b%b %04h%s", cycle, rx_word.first, rx_word.last, rx_word.data, top_reset ? " in reset" : "");
@@ -277,7 +289,7 @@ module ffe_array_tb;
       end
     end
 
-    if (cycle >= 4) begin
+    if (judging) begin
       // decisions
       for (int l = 0; l < 8; l++) begin
         if (!model.check_pcs(l, pcs_valid[l], pcs_data[4*l +: 4]))
@@ -335,12 +347,12 @@ module ffe_array_tb;
         {cfg_rx_first, cfg_rx_last, cfg_rx_data} = '0;
       end
     end
-    rx_pending = cfg_rx_valid && cfg_rx_ready === 1'b1;
+    rx_pending = judging && cfg_rx_valid && cfg_rx_ready === 1'b1;
     rx_word    = {cfg_rx_first, cfg_rx_last, cfg_rx_data};
 
     cfg_tx_ready = ($urandom_range(99) < tx_ready_percent);
-    tx_pending   = cfg_tx_valid === 1'b1 && cfg_tx_ready;
-    tx_hold      = cfg_tx_valid === 1'b1 && !cfg_tx_ready;
+    tx_pending   = judging && cfg_tx_valid === 1'b1 && cfg_tx_ready;
+    tx_hold      = judging && cfg_tx_valid === 1'b1 && !cfg_tx_ready;
     tx_word      = {cfg_tx_first, cfg_tx_last, cfg_tx_data};
   endfunction
 
@@ -727,6 +739,11 @@ module ffe_array_tb;
     reset_dut();
     write_regs(8, 2, '{16'h000f, 16'h000c});
 
+    // Every error saturates at this level, so each window sums to
+    // 508 x 256. A threshold of 508 keeps the lanes training and 509
+    // moves them to tracking.
+    write_reg(8, 4, 16'd508);
+
     // lanes 0 and 1 constant negative samples, 2 and 3 constant positive,
     // 4 to 7 uniform full-scale samples
     constant[0] = -32;
@@ -769,6 +786,12 @@ module ffe_array_tb;
     $display("random lanes clamped %0d times high and %0d times low", clamped_high, clamped_low);
     if (clamped_high == 0 || clamped_low == 0)
       fail("random lanes did not reach both accumulator limits");
+    read_regs(8, 8, 8);
+    settle(2);
+    for (int l = 0; l < 8; l++)
+      if (model.lane(l).state != TRAIN)
+        fail($sformatf("lane %0d left training with TRACK_THRESH at the window sum", l));
+    write_reg(8, 4, 16'd509);
 
     // tracking at code 12, smaller level so that decisions matter
     command_lanes(8'hf0, 2);
@@ -784,12 +807,36 @@ module ffe_array_tb;
       read_regs(l, 6'h20, TAPS);
       read_stats(l);
     end
+    read_regs(8, 8, 8);
     settle(2);
+    for (int l = 0; l < 4; l++)
+      if (model.lane(l).state != TRACK)
+        fail($sformatf("lane %0d still training with TRACK_THRESH above the window sum", l));
+
+    // Four crossings a word take the crossing count past 65535 after
+    // 16,384 words, where it must stop.
+    for (int l = 0; l < 8; l++) begin
+      write_regs(l, 6'h10, '{16'hffff, 16'h0000});
+      write_reg(9, 8 * l, 16'h0);
+    end
+    settle();
+    samples_on(8'hff, SAMPLES_UNIFORM, 100);
+    tick(16400);
+    samples_off();
+    tick(20);
+    for (int l = 0; l < 8; l++)
+      read_stats(l);
+    settle(2);
+    for (int l = 0; l < 8; l++)
+      if (model.lane(l).snap_over != 65535 || model.lane(l).snap_words <= 16384)
+        fail($sformatf("lane %0d counted %0d crossings in %0d words, expected to stop at 65535",
+                       l, model.lane(l).snap_over, model.lane(l).snap_words));
   endtask
 
   task automatic run_backpressure();
-    int choice;
-    int l;
+    int     choice;
+    int     l;
+    longint taken;
 
     reset_dut();
     tx_ready_percent = 35;
@@ -818,6 +865,23 @@ module ffe_array_tb;
     settle(2);
     if (model.responses_seen < 70)
       fail($sformatf("%0d responses seen, expected at least 70", model.responses_seen));
+
+    // A response held by cfg_tx_ready stops the decoder, so the buffer
+    // takes two more words and cfg_rx_ready then stays low.
+    rx_gap_percent   = 0;
+    tx_ready_percent = 0;
+    read_regs(8, 0, 4);
+    for (int k = 1; k <= 4; k++)
+      read_regs(8, k, 1);
+    while (rx_queue.size() > 4)
+      tick(1);
+    taken = rx_taken;
+    tick(40);
+    if (rx_taken - taken != 2 || cfg_rx_ready !== 1'b0)
+      fail($sformatf("%0d words taken while a response was held, cfg_rx_ready %b; expected 2 and 0",
+                     rx_taken - taken, cfg_rx_ready));
+    tx_ready_percent = 100;
+    settle(2);
   endtask
 
   task automatic run_valid_gaps();
@@ -935,6 +999,76 @@ module ffe_array_tb;
     tick(300);
     samples_off();
     tick(30);
+    read_regs(8, 6, 2);
+    settle(2);
+
+    // Delay changes with words in the delay line, each lane's edge unknown
+    // at first. Every lane moves, so that its words are repeated or
+    // skipped and the edge is seen on pcs.
+    model.strict_merge = 1;
+    model.change_span  = 12;
+    model.change_lanes = 8'hff;
+    samples_on(8'hff, SAMPLES_UNIFORM, 100);
+    tick(40);
+    write_reg(8, 6, 16'h0527);
+    wait_idle();
+    tick(40);
+    write_reg(8, 7, 16'h0362);
+    wait_idle();
+    tick(40);
+    samples_off();
+    tick(30);
+    model.change_span = 0;
+    report_change("ALIGN", 8'hff);
+    if (!model.learn_offset(8'hff, 0))
+      fail(model.message);
+
+    // A far level and constant samples give the same gradient at every
+    // edge, so at step code 0 each ACC read pins its own execution edge.
+    write_reg(8, 2, 16'd0);
+    for (int l = 0; l < 4; l++) begin
+      write_reg(l, 6'h10, 16'hffff);
+      constant[l] = 9 - 6 * l;
+    end
+    settle();
+    samples_on(8'h0f, SAMPLES_CONSTANT);
+    tick(40);
+    model.calibrate_reads = 1;
+    model.calibrate_span  = 12;
+    for (int l = 0; l < 4; l++) begin
+      read_regs(l, 6'h20 + CURSOR, 1);
+      wait_idle();
+    end
+    model.calibrate_reads = 0;
+    model.strict_merge    = 0;
+    if (!model.learn_offset(8'h0f, 1))
+      fail(model.message);
+    samples_off();
+    tick(30);
+    $display("first access of an idle request acts %0d edges after its last word (write), %0d (tile read)",
+             model.write_offset, model.read_offset);
+
+    // Statistics clear and snapshot, each at the edge of an error word
+    write_reg(8, 2, 16'd1);
+    for (int l = 0; l < 4; l++)
+      write_reg(l, 6'h10, 16'h0600);
+    settle();
+    samples_on(8'hff, SAMPLES_UNIFORM, 100);
+    tick(20);
+    for (int l = 0; l < 4; l++) begin
+      write_reg(9, 8 * l, 16'h0);
+      wait_idle();
+      tick(3 + 5 * l);
+      read_stats(l);
+      wait_idle();
+    end
+    samples_off();
+    tick(20);
+    for (int l = 0; l < 4; l++) begin
+      if (!model.lane(l).clear_met || !model.lane(l).snapshot_met)
+        fail($sformatf("lane %0d: no error word at the edge of its clear or snapshot", l));
+      read_stats(l);
+    end
     read_regs(8, 6, 2);
     settle(2);
   endtask
@@ -1073,14 +1207,20 @@ module ffe_array_tb;
     model               = new();
     errors              = 0;
     cycle               = 0;
-    cycle_limit         = 20000;
-    rst_drive           = 1'b0;
+    cycle_limit         = 24000;
     rst_history         = 8'h0;
-    rst_n               = 1'b0;
+    judge_edge          = -1;
+    judging             = 1'b0;
+
+    // The reset is asserted at the first falling edge rather than at time
+    // zero, so that the synchronizer sees a falling rst_n from any start.
+    rst_n               = 1'b1;
+    rst_drive           = 1'b0;
     rx_pause            = 1'b0;
     rx_gap_percent      = 0;
     rx_pending          = 1'b0;
     rx_first_edge       = -1;
+    rx_taken            = 0;
     last_transfer_edge  = 0;
     tx_ready_percent    = 100;
     tx_pending          = 1'b0;
