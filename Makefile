@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .PHONY: FORCE all ci
 
 # Each level's include adds its own targets to these two.
-all: place-ffe_lane
+all: layout-ffe_lane views-ffe_lane layout-ffe_array
 ci: ci-ffe_lane
 
 # ----------------------------------------------------------------------

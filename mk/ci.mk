@@ -11,15 +11,16 @@ SIGNOFF_JOBS ?= 8
 # Sign-off's function group on the RTL
 # ----------------------------------------------------------------------
 
+# Coverage joins with the RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
 function-ffe_array:
 	$(SIGNOFF) run signoff/ffe_array.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_ffe_array
 
 function-ffe_lane:
-	$(SIGNOFF) run signoff/ffe_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/ffe_lane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_ffe_lane
-
-FUNCTION_CHECKS ?= lock,design,bench
 
 # ----------------------------------------------------------------------
 # Early sign-off on the placed databases

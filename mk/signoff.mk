@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# signoff.mk: whole sign-off of both levels and the project's checks
+# ----------------------------------------------------------------------
+
+.PHONY: signoff signoff-ffe_lane signoff-ffe_array pictures
+
+# The tile is signed off first, since the top's levels check reads its run.
+signoff-ffe_lane: layout-ffe_lane views-ffe_lane
+	$(SIGNOFF) run signoff/ffe_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-ffe_array: layout-ffe_array
+	$(SIGNOFF) run signoff/ffe_array.toml -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+PICTURE_LEFS    := $(BUILD)/ffe_lane/views/ffe_lane.lef
+PICTURE_SESSION := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
+
+doc/images/ffe_lane.png: flow/common/picture.tcl $(BUILD)/ffe_lane/final.def
+	PICTURE_DEF=$(BUILD)/ffe_lane/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+	    $(PICTURE_SESSION) > $(BUILD)/ffe_lane/logs/picture.log 2>&1 || { tail -5 $(BUILD)/ffe_lane/logs/picture.log; exit 1; }
+
+doc/images/ffe_array.png: flow/common/picture.tcl $(BUILD)/ffe_array/final.def $(PICTURE_LEFS)
+	EXTRA_LEF=$(PICTURE_LEFS) PICTURE_DEF=$(BUILD)/ffe_array/final.def PICTURE_PNG=$(abspath $@) \
+	    PICTURE_RESOLUTION=0.6 $(PICTURE_SESSION) > $(BUILD)/ffe_array/logs/picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/ffe_array/logs/picture.log; exit 1; }
+
+pictures: doc/images/ffe_lane.png doc/images/ffe_array.png
+
+# ----------------------------------------------------------------------
+# Sign-off run
+# ----------------------------------------------------------------------
+
+# Each level's sign-off, then the checks that the command does not make.
+# Every step runs even after a failure, and the last line counts them.
+SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array flat-timing flat-ir \
+                 scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
+                 check-final-ffe_array clocks-ffe_lane clocks-ffe_array pictures
+
+signoff:
+	@mkdir -p $(BUILD)/signoff_steps
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; \
+	    tail -15 $(BUILD)/signoff_steps/$$step.log; \
+	  fi; \
+	  echo "   $$(( $$(date +%s) - start )) s"; \
+	  grep -h "^SIGNOFF\|^FAIL \|^figures:" $(BUILD)/signoff_steps/$$step.log | tail -6; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
