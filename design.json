@@ -66,7 +66,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ffe_lane_model.sv",
-  "macros": [],
+  "macros": ["ffe_lane"],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

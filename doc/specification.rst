@@ -40,6 +40,9 @@ The parameters below are set in the package ``ffe_pkg``.
    ``FILL_WORDS``   (TAPS+2)/4, integer   valid words before the window is filled
    ===============  =======  =====================================================
 
+The RTL is frozen. From the freeze on, a change of the RTL needs a reason
+from a report, a review or a failing test, named in its commit.
+
 2 Lane function
 ===============
 
@@ -351,14 +354,27 @@ The tile's size follows from the scan netlist of ``TAPS`` = 12.
 -------
 
 The tiles form two rows of four. Lanes 0 to 3 are the south row (R0, sample
-pins on the die's south edge) and lanes 4 to 7 the north row (MX, sample
-pins on the north edge), both west to east. Channels between tiles are at
-most 12 um. The spine between the rows holds the PLL keep-out, 40 x 40 um,
+pins facing the die's south edge) and lanes 4 to 7 the north row (MX, sample
+pins facing the north edge), both west to east. Channels between tiles are
+at most 12 um. The spine between the rows holds the PLL keep-out, 40 x 40 um,
 blocked for placement and M1 to M7, centred in x on the channel between
 lanes 1 and 2 and 4 um above the south row. An east-west routing corridor
-runs north of it. The die is ``4W + 3c + 2m`` wide and ``2H + S`` tall, with
-``W`` and ``H`` the tile's size, ``c`` the channel, ``m`` the edge margin and
-``S`` the spine height, a whole number of M8 periods.
+runs north of it.
+
+A band of standard-cell rows runs along the south and the north die edge,
+between the edge and its tile row. It holds the port buffers of the sample
+ports, one BUFx4 (RVT) for each ``adc_data_L`` and ``adc_valid_L`` bit,
+placed under the tile pin that it drives. The sample port is drawn on the
+die edge on the M5 track of that tile pin. No other cell is placed in the
+bands. The band is half an M8 period tall, which is the repeat of the M8
+pattern, so every tile edge stays on that pattern and all eight tiles meet
+M8 with the same vias.
+
+The die is ``4W + 3c + 2m`` wide and ``2H + S + 2B`` tall, with ``W`` and
+``H`` the tile's size, ``c`` the channel, ``m`` the edge margin, ``S`` the
+spine height, a whole number of M8 periods, and ``B`` the band height. The
+tile pitch and the margin are multiples of the 0.048 um M5 track pitch,
+because the tile's pins lie on its own M5 tracks and must meet the top's.
 
 The die follows from the tile.
 
@@ -367,16 +383,22 @@ The die follows from the tile.
    =================================  ======================  ==========================================
    Quantity                           Value                   Derivation
    =================================  ======================  ==========================================
-   channel ``c``                      11.988 um               12 um less the 0.054 um site grid
-   edge margin ``m``                  5.022 um                5 um rounded up to the site grid
+   channel ``c``                      12.0 um                 tile pitch of 76.8 um, the largest on the
+                                                              M5 track pitch within a 12 um channel
+   edge margin ``m``                  5.04 um                 5 um rounded up to the M5 track pitch
+   band ``B``                         5.4 um                  half an M8 period (20 rows of 0.27 um),
+                                                              18 rows, one row clear of the die edge
+                                                              and of the tile
    spine ``S``                        54.0 um                 4 um gap, 40 um keep-out and a 10 um
                                                               corridor, rounded up to 5 M8 periods
-   die                                305.208 x 183.6 um      ``4W + 3c + 2m`` by ``2H + S``
-   tile origins (x)                   5.022, 81.810,          ``m`` plus whole tile pitches of
-                                      158.598, 235.386 um     76.788 um
-   tile origins (y)                   0 (R0), 118.8 (MX) um   both on the M8 period
-   PLL keep-out                       x 132.604 .. 172.604,   centred on the channel between lanes 1
-                                      y 68.8 .. 108.8 um      and 2, 4 um above the south row
+   die                                305.28 x 194.4 um       ``4W + 3c + 2m`` by ``2H + S + 2B``
+   tile origins (x)                   5.04, 81.84,            ``m`` plus whole tile pitches of
+                                      158.64, 235.44 um       76.8 um
+   tile origins (y)                   5.4 (R0), 124.2 (MX)    ``B`` and ``B + H + S``, both on the
+                                      um                      M8 pattern, as is the north row's top
+                                                              edge at 189.0 um
+   PLL keep-out                       x 132.64 .. 172.64,     centred on the channel between lanes 1
+                                      y 74.2 .. 114.2 um      and 2, 4 um above the south row
    =================================  ======================  ==========================================
 
 The top logic sits in the spine: each lane's statistics, reset and spine
@@ -395,21 +417,37 @@ midway between two bump columns, so exactly two bumps (one VDD, one VSS)
 serve the PLL and their pads lie inside the spine. They feed nothing of the
 array, and the array's M8 and M9 stay clear of their pads.
 
-The mesh is M8 (horizontal) and M9 (vertical), with a VDD and a VSS strap
-under each bump column. The tile carries M1 and M2 rails, M5 and M6 straps,
-and M7 straps over its full height as its supply pins. Its height is a whole
-number of M8 periods and every tile origin lies on that period, with VDD
-straps on M8 at whole periods and VSS at half periods in tile coordinates.
-The mirrored north row then meets the mesh with the vias of the south row.
+The mesh is M8 (horizontal) and M9 (vertical) over the whole die, bands
+included. The tile carries M1 and M2 rails, M5 and M6 straps, and M7 straps
+over its full height as its supply pins. The spine and the bands carry their
+own M1 and M2 rails and M5 to M7 straps up to M8. In the bands the M5 straps
+are cut over the columns of sample pins, whose nets run on M5. M8 has a
+strap every quarter period, VDD on whole and half periods and VSS on the
+quarters between. That pattern is its own mirror image about every half
+period, so the mirrored north row meets the mesh with the vias of the south
+row.
 
-The bump grid has rows at y = 38.8, 88.8 and 138.8 um and columns at
-x = 27.604 + 50k um (k = 0 to 5), 18 bumps in all. The middle row lies on
-the keep-out's centre line, and the keep-out's centre (x = 152.604 um) lies
-midway between the columns at 127.604 and 177.604 um, whose middle-row bumps
-serve the PLL. The other 16 bumps (8 VDD, 8 VSS) feed the array. M8 straps
-are 1.6 um wide with VSS at 5.4 + 10.8k um and VDD at 10.8k um in die
-coordinates, and M9 carries a strap pair under each bump column, 3 um either
-side of its centre. M8 and M9 are cut over the PLL pads.
+The bump map and the mesh follow from the die outline.
+
+.. table:: Bumps and mesh
+
+   =================================  ======================  ==========================================
+   Quantity                           Value                   Derivation
+   =================================  ======================  ==========================================
+   bump rows (y)                      44.2, 94.2, 144.2 um    middle row on the keep-out's centre line
+   bump columns (x)                   27.64 + 50k um          keep-out centre (152.64 um) midway
+                                      (k = 0 to 5)            between the columns at 127.64 and
+                                                              177.64 um
+   bumps                              18: 16 array (8 VDD,    the middle-row bumps of the two columns
+                                      8 VSS), 2 PLL           beside the keep-out serve the PLL
+   M8 straps                          1.6 um, every 2.7 um,   VDD at 5.4k um and VSS at 2.7 + 5.4k um
+                                      VDD and VSS             in die coordinates
+   M9 straps                          2.0 um VDD/VSS pairs    one pair under each bump column, 3 um
+                                      every 12.5 um           either side of its centre, VDD west
+   PLL clearance                      M8 and M9 cut over      pads of 16 um and 2 um clearance
+                                      both PLL pads and the
+                                      keep-out between them
+   =================================  ======================  ==========================================
 
 The static drop limit is 3% per rail at 1.25 times the peak workload's
 power, which is 2.4% at the measured power. The tile takes 0.5% from its M7
