@@ -178,12 +178,18 @@ check-array-ffe_array: $(ARRAY)/4_pins.odb $(ARRAY)/$(ARRAY_CHECKED).odb
 	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_pins,CHECK_DEF=$(ARRAY)/4_pins.def)
 	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_placed,CHECK_DEF=$(ARRAY)/$(ARRAY_CHECKED).def CHECK_CHAINS=1)
 
-# The same check on a copy with u_lane5 turned from MX to R0 must fail.
+# The same check on a copy with u_lane5 turned from MX to R0 must fail,
+# and on a copy with the buffer of adc_valid_6 moved out of the north band
+# into the spine.
 test-check-array-ffe_array: $(ARRAY)/4_pins.odb
 	@mkdir -p $(ARRAY)/checks
 	sed 's/^\( *- u_lane5 ffe_lane + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
 	    $(ARRAY)/4_pins.def > $(ARRAY)/checks/lane5_r0.def
 	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_lane5_r0,CHECK_DEF=$(ARRAY)/checks/lane5_r0.def)
+	sed 's/^\( *- adc_valid_6_port [^ ]* + SOURCE TIMING + FIXED ( [0-9]*\) [0-9]* )/\1 100170 )/' \
+	    $(ARRAY)/4_pins.def > $(ARRAY)/checks/valid6_buffer.def
+	! cmp -s $(ARRAY)/4_pins.def $(ARRAY)/checks/valid6_buffer.def
+	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_valid6_buffer,CHECK_DEF=$(ARRAY)/checks/valid6_buffer.def)
 
 # A copy of the stitched DEF with lane 1's chain outputs crossed must fail.
 test-check-chains-ffe_array: $(ARRAY)/$(ARRAY_CHECKED).odb

@@ -1,4 +1,4 @@
-include = "signoff/ffe_array.limits.toml"
+include = ["signoff/ffe_array.limits.toml", "signoff/ffe_array.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -21,6 +21,8 @@ sdc  = ["constraints/ffe_array.shift.sdc"]
 [[macro]]
 name = "ffe_lane"
 lef  = "build/ffe_array/tile/ffe_lane.lef"
+gds  = "build/ffe_lane/views/ffe_lane.gds"
+lib  = { slow = "build/ffe_lane/views/ffe_lane.ss.lib", typical = "build/ffe_lane/views/ffe_lane.tt.lib", fast = "build/ffe_lane/views/ffe_lane.ff.lib" }
 
 # ----------------------------------------------------------------------
 # Drivers and loads (specification, section 6)
@@ -86,3 +88,13 @@ reason = "rst_n is asserted asynchronously and released through the two-flop syn
 module = "cfg_stream_decoder"
 text   = ["default: begin"]
 reason = "the decoder's state register has six states in three bits, and no input leads from reset to codes 6 or 7"
+
+# ----------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------
+
+# The feed points in the included file are written by the bump map's
+# script, so the committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/ffe_array.bumps.toml"
+built     = "build/ffe_array/bumps/power_sources.toml"

@@ -37,10 +37,12 @@ proc centroid {instances} {
 # number to the names that it is given.
 proc drive_pins {name cell pins location} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_clock]
     set instance [[ord::get_db_block] findInst [get_full_name $buffer]]
+
+    # A netlist may not hold an instance and a net of one name.
     $instance rename $name
-    [output_net $instance] rename $name
+    [output_net $instance] rename ${name}_clock
     return $instance
 }
 
@@ -311,8 +313,9 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A sample port lies on its tile pin, under the tile's obstruction, so a
-# repair buffer on it could never be reached.
+# The sample nets keep their band buffer alone. Repair would otherwise
+# pull a buffer for the tile's input load into the spine, out of reach
+# of the band.
 set_dont_touch [get_nets {adc_data_* adc_valid_*}]
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

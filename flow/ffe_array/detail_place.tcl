@@ -9,8 +9,10 @@ open_stage 6_scan_stitch
 
 # The guides have done their work in global placement. Legalisation keeps
 # cells that are not members out of them, which would push every repair
-# buffer into the channels, so they are taken off before repair.
+# buffer into the channels, so they are taken off before repair. The
+# fence of the edge bands stays.
 foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getName] eq "bands"} continue
     foreach instance [$region getRegionInsts] { $region removeInst $instance }
     odb::dbRegion_destroy $region
 }
@@ -20,10 +22,9 @@ foreach region [[ord::get_db_block] getRegions] {
 # ----------------------------------------------------------------------
 
 # Every port that switches must meet buffers alone. A port that meets
-# anything else gets a buffer at its pin. The sample ports are left out,
-# because they lie on their tile pins under the tile's obstruction, and
-# the tile buffers them inside. The clocks meet clock_mux, and test_mode
-# and scan_en are constant in each mode.
+# anything else gets a buffer at its pin. The sample ports have theirs in
+# the edge bands already. The clocks meet clock_mux, and test_mode and
+# scan_en are constant in each mode.
 proc port_buffer {port cell} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set net [$bterm getNet]
@@ -39,10 +40,10 @@ proc port_buffer {port cell} {
     if {![llength $others]} { return 0 }
     if {[$bterm getIoType] eq "INPUT"} {
         set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
-            -location $location -buffer_name $name -net_name $name]
+            -location $location -buffer_name $name -net_name ${name}_net]
     } else {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $port] \
-            -location $location -buffer_name $name -net_name $name]
+            -location $location -buffer_name $name -net_name ${name}_net]
     }
     set_dont_touch $buffer
     return 1
@@ -51,7 +52,7 @@ proc port_buffer {port cell} {
 set buffered 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || [string match adc_* $name] || $name in $unbuffered_ports} continue
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports} continue
     incr buffered [port_buffer $name $port_buffer_cell]
 }
 puts "detail_place: $buffered port buffers"

@@ -30,22 +30,28 @@ initialize_floorplan -site $site \
     -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 
-# Rows stay only in the spine, one row clear of each tile row so that the
-# edge rails meet the spine straps. The channels carry no cells, because
-# rows that narrow beside a macro get no taps.
+# Rows stay only in the spine and the two edge bands, one row clear of
+# each tile row so that the edge rails meet the straps, and one row clear
+# of the die edge, where the sample ports stand. The channels carry no
+# cells, because rows that narrow beside a macro get no taps.
 set row_height [dict get $floorplan row_height]
+set row_spans [list [list $spine_low $spine_high] $band_south $band_north]
 foreach row [$block getRows] {
     set row_y [expr {[[$row getBBox] yMin] / double($dbu)}]
-    if {$row_y < $spine_low + $row_height - 1e-6 || $row_y > $spine_high - 2 * $row_height + 1e-6} {
-        odb::dbRow_destroy $row
+    set kept 0
+    foreach span $row_spans {
+        lassign $span low high
+        if {$row_y > $low + $row_height - 1e-6 && $row_y < $high - 2 * $row_height + 1e-6} { set kept 1 }
     }
+    if {!$kept} { odb::dbRow_destroy $row }
 }
 
 # ----------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------
 
-# South row R0 and north row MX, west to east, origins on the strap period
+# South row R0 and north row MX, west to east, every tile edge on the M8
+# pattern's repeat of half a strap period
 dict for {lane origin} $origins {
     lassign $origin x y orientation
     set instance [$block findInst u_lane$lane]
@@ -85,6 +91,18 @@ foreach row [$block getRows] {
 }
 
 # ----------------------------------------------------------------------
+# Edge bands
+# ----------------------------------------------------------------------
+
+# The bands hold the sample port buffers alone. Soft blockages keep the
+# global placer's cells out of them, where they could reach the spine
+# only through the channels. A hard blockage would fail the legality
+# check on the taps and buffers inside it.
+foreach span [list $band_south $band_north] {
+    create_blockage -soft -region [list 0 [lindex $span 0] $die_width [lindex $span 1]]
+}
+
+# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 
@@ -92,5 +110,5 @@ tapcell -distance $tap_spacing -tapcell_master $tap_cell -endcap_master $tap_cel
     -halo_width_x 0 -halo_width_y 0
 
 save_stage 1_floorplan
-puts [format "1_floorplan: die %.3f x %.3f um, tile %.3f x %.3f, channel %.3f, margin %.3f, spine %.3f" \
-    $die_width $die_height $tile_width $tile_height $channel $margin $spine]
+puts [format "1_floorplan: die %.3f x %.3f um, tile %.3f x %.3f, channel %.3f, margin %.3f, spine %.3f, bands %.3f" \
+    $die_width $die_height $tile_width $tile_height $channel $margin $spine $band]

@@ -43,17 +43,22 @@ proc array_geometry {tile_width tile_height} {
     set rows_width [expr {3 * $tile_pitch + $tile_width}]
     set margin [snap_up [dict get $floorplan edge_margin] $grid]
     set die_width [expr {$rows_width + 2 * $margin}]
-    set die_height [expr {2 * $tile_height + $spine}]
+
+    # A band of port buffer rows lies between each tile row and its die edge.
+    set band [dict get $floorplan band_height]
+    set spine_low [expr {$band + $tile_height}]
+    set spine_high [expr {$spine_low + $spine}]
+    set die_height [expr {$spine_high + $tile_height + $band}]
 
     set origins {}
     foreach lane {0 1 2 3} {
         set x [expr {$margin + $lane * $tile_pitch}]
-        dict set origins $lane       [list $x 0.0 R0]
-        dict set origins [expr {$lane + 4}] [list $x [expr {$tile_height + $spine}] MX]
+        dict set origins $lane       [list $x $band R0]
+        dict set origins [expr {$lane + 4}] [list $x $spine_high MX]
     }
 
     set keepout_x [expr {$margin + $tile_pitch + $tile_width + $channel / 2}]
-    set keepout_y [expr {$tile_height + $gap + $keepout / 2}]
+    set keepout_y [expr {$spine_low + $gap + $keepout / 2}]
     set half [expr {$keepout / 2}]
     set guard [expr {$half + [dict get $floorplan keepout_halo]}]
 
@@ -62,7 +67,10 @@ proc array_geometry {tile_width tile_height} {
         tile_pitch  $tile_pitch  channel     $channel \
         margin      $margin      spine       $spine \
         die_width   $die_width   die_height  $die_height \
-        spine_low   $tile_height spine_high  [expr {$tile_height + $spine}] \
+        spine_low   $spine_low   spine_high  $spine_high \
+        band        $band \
+        band_south  [list 0.0 $band] \
+        band_north  [list [expr {$die_height - $band}] $die_height] \
         origins     $origins \
         keepout_x   $keepout_x   keepout_y   $keepout_y \
         keepout     [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \

@@ -100,7 +100,7 @@ for {set round 0} {$round < 4 && [llength $free]} {incr round} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
             foreach other [$net getITerms] {
                 set region [[$other getInst] getRegion]
-                if {$region ne "NULL"} { dict incr votes [$region getName] }
+                if {$region ne "NULL" && [$region getName] ne "bands"} { dict incr votes [$region getName] }
             }
         }
         if {![dict size $votes]} { lappend left $instance; continue }

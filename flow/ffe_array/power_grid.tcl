@@ -40,15 +40,46 @@ create_obstruction -region $pll_region -layer M9
 # ----------------------------------------------------------------------
 
 # The core area spans the die, so that the mesh covers the tiles. While
-# pdngen runs, obstructions over both tile rows keep the spine's own M5
-# to M7 straps out of the tiles, the channels and the margins.
+# pdngen runs, obstructions over both tile rows keep the M5 to M7 straps
+# of the spine and the bands out of the tiles, the channels and the
+# margins.
 set row_guards {}
-foreach span [list [list 0 $spine_low] [list $spine_high $die_height]] {
+foreach span [list [list $band $spine_low] [list $spine_high [lindex $band_north 0]]] {
     foreach layer {M5 M6 M7} {
         lappend row_guards [create_obstruction -layer $layer \
             -region [list 0 [lindex $span 0] $die_width [lindex $span 1]]]
     }
 }
+
+# Each sample port reaches its buffer and the buffer its tile pin on the
+# pin's own M5 track, so the band's M5 straps are cut over every column
+# of sample pins.
+set column_reach 0.3
+set columns {}
+foreach lane {0 1 2 3} {
+    foreach iterm [[$block findInst u_lane$lane] getITerms] {
+        if {![string match adc_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend columns [list [expr {$center - $column_reach}] [expr {$center + $column_reach}]]
+    }
+}
+set merged {}
+foreach column [lsort -real -index 0 $columns] {
+    lassign $column low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+        lappend merged $column
+    }
+}
+foreach column $merged {
+    foreach span [list $band_south $band_north] {
+        lappend row_guards [create_obstruction -layer M5 \
+            -region [list [lindex $column 0] [lindex $span 0] [lindex $column 1] [lindex $span 1]]]
+    }
+}
+puts "power_grid: M5 cut over [llength $merged] sample pin columns in each band"
 
 define_pdn_grid -name array -voltage_domains CORE
 add_pdn_stripe -grid array -layer M1 -width $rail_width -followpins

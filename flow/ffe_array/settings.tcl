@@ -42,7 +42,9 @@ set tile_views  [dict create SS $tile_view_dir/ffe_lane.ss.lib FF $tile_view_dir
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Lengths in um. The strap period is 40 rows of 0.27 um.
+# Lengths in um. The strap period is 40 rows of 0.27 um. Each edge band
+# of port buffer rows is half a period, the repeat of the M8 pattern, so
+# that every tile still meets M8 as before.
 set floorplan [dict create \
     site_width      0.054 \
     tile_grid       0.048 \
@@ -53,6 +55,7 @@ set floorplan [dict create \
     keepout_gap     4.0   \
     keepout_halo    2.0   \
     corridor_min    8.0   \
+    band_height     5.4   \
     edge_margin     5.0   \
     bump_pitch      50.0  \
     bump_pad        16.0  \

@@ -26,6 +26,11 @@ set tile [[ord::get_db] findMaster ffe_lane]
 set geometry [array_geometry [um [$tile getWidth]] [um [$tile getHeight]]]
 set period [dict get $floorplan strap_period]
 
+# M8 repeats every half period, VDD on whole and half periods and VSS on
+# the quarters between.
+set repeat [expr {$period / 2}]
+proc on_grid {value grid} { expr {abs($value / $grid - round($value / $grid)) < 1e-6} }
+
 # ----------------------------------------------------------------------
 # Die and tiles
 # ----------------------------------------------------------------------
@@ -35,9 +40,9 @@ if {![near [um [$die xMax]] [dict get $geometry die_width]] || ![near [um [$die 
     fail "die [um [$die xMax]] x [um [$die yMax]] um, expected [dict get $geometry die_width] x [dict get $geometry die_height]"
 }
 foreach length {tile_height spine} {
-    set periods [expr {[dict get $geometry $length] / $period}]
-    if {abs($periods - round($periods)) > 1e-6} { fail "$length is not a whole number of $period um periods" }
+    if {![on_grid [dict get $geometry $length] $period]} { fail "$length is not a whole number of $period um periods" }
 }
+if {![on_grid [dict get $geometry band] $repeat]} { fail "band is not a whole number of $repeat um M8 repeats" }
 
 set tiles {}
 foreach lane {0 1 2 3 4 5 6 7} {
@@ -52,10 +57,11 @@ foreach lane {0 1 2 3 4 5 6 7} {
     if {[$instance getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "u_lane$lane is not fixed"
     }
-    set row_y [expr {$lane < 4 ? 0.0 : [dict get $geometry spine_high]}]
+    set row_y [expr {$lane < 4 ? [dict get $geometry band] : [dict get $geometry spine_high]}]
     if {![near [um [$box yMin]] $row_y]} { fail "u_lane$lane starts at y [um [$box yMin]], expected $row_y" }
-    set periods [expr {[um [$box yMin]] / $period}]
-    if {abs($periods - round($periods)) > 1e-6} { fail "u_lane$lane origin is off the $period um period" }
+    if {![on_grid [um [$box yMin]] $repeat] || ![on_grid [um [$box yMax]] $repeat]} {
+        fail "u_lane$lane edges lie off the $repeat um M8 repeat"
+    }
 }
 
 # Lanes run west to east in each row, with channels at most the limit
@@ -109,9 +115,43 @@ foreach row [$block getRows] {
         [um [$box yMax]] > $keepout_y0 && [um [$box yMin]] < $keepout_y1} {
         fail "row [$row getName] runs through the keep-out"
     }
-    if {[um [$box yMin]] < [dict get $geometry spine_low] - 1e-6 || [um [$box yMax]] > [dict get $geometry spine_high] + 1e-6} {
-        fail "row [$row getName] lies outside the spine"
+    set inside 0
+    foreach span [list [list [dict get $geometry spine_low] [dict get $geometry spine_high]] \
+                       [dict get $geometry band_south] [dict get $geometry band_north]] {
+        if {[um [$box yMin]] >= [lindex $span 0] - 1e-6 && [um [$box yMax]] <= [lindex $span 1] + 1e-6} { set inside 1 }
     }
+    if {!$inside} { fail "row [$row getName] lies outside the spine and the bands" }
+}
+
+# ----------------------------------------------------------------------
+# Taps and edge bands
+# ----------------------------------------------------------------------
+
+set tapped {}
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $tap_cell} continue
+    dict set tapped [lindex [$instance getLocation] 1] 1
+}
+foreach row [$block getRows] {
+    if {![dict exists $tapped [[$row getBBox] yMin]]} { fail "row [$row getName] has no taps" }
+}
+
+# The bands hold the sample port buffers, taps and fill alone.
+proc in_band {y0 y1} {
+    foreach span [list [dict get $::geometry band_south] [dict get $::geometry band_north]] {
+        if {$y0 >= [lindex $span 0] - 1e-6 && $y1 <= [lindex $span 1] + 1e-6} { return 1 }
+    }
+    return 0
+}
+foreach instance [$block getInsts] {
+    if {![$instance isPlaced]} continue
+    set box [$instance getBBox]
+    if {![in_band [um [$box yMin]] [um [$box yMax]]]} continue
+    set master [[$instance getMaster] getName]
+    if {[string match adc_*_port [$instance getName]] || $master eq $tap_cell} continue
+    set filler 0
+    foreach pattern $fill_cells { if {[string match $pattern $master]} { set filler 1 } }
+    if {!$filler} { fail "[$instance getName] ($master) lies in an edge band" }
 }
 
 # No spine pin of the south row may lie under the keep-out or its halo,
@@ -156,8 +196,34 @@ foreach bterm [$block getBTerms] {
         set bit [string map [list "adc_data_$lane" adc_data "adc_valid_$lane" adc_valid] $name]
         set iterm [[$block findInst u_lane$lane] findITerm $bit]
         set tile_box [$iterm getBBox]
-        if {![near [expr {($x0 + $x1) / 2}] [um [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]] 0.05]} {
-            fail "port $name is not over u_lane$lane/$bit"
+        set pin_x [um [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]]
+        if {![near [expr {($x0 + $x1) / 2}] $pin_x 0.05]} {
+            fail "port $name is not on the track of u_lane$lane/$bit"
+        }
+
+        # The port meets one buffer in its band, under the tile pin, and
+        # that buffer drives the tile pin alone.
+        set loads [[$bterm getNet] getITerms]
+        set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            fail "port $name meets [llength $loads] pins, not one port buffer"
+            continue
+        }
+        set buffer_box [$buffer getBBox]
+        set band [dict get $geometry [expr {$lane < 4 ? "band_south" : "band_north"}]]
+        if {[um [$buffer_box yMin]] < [lindex $band 0] - 1e-6 || [um [$buffer_box yMax]] > [lindex $band 1] + 1e-6} {
+            fail "buffer [$buffer getName] of port $name is not in the [expr {$lane < 4 ? "south" : "north"}] band"
+        }
+        if {[um [$buffer_box xMax]] < $pin_x - 0.5 || [um [$buffer_box xMin]] > $pin_x + 0.5} {
+            fail "buffer [$buffer getName] of port $name is not under u_lane$lane/$bit"
+        }
+        set output [[$buffer findITerm Y] getNet]
+        set driven {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { lappend driven [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        }
+        if {$driven ne [list u_lane$lane/$bit]} {
+            fail "buffer [$buffer getName] of port $name drives {$driven}, not u_lane$lane/$bit"
         }
     } elseif {$name eq "clk"} {
         if {![near [expr {($x0 + $x1) / 2}] [dict get $geometry keepout_x] 0.05] ||
@@ -228,6 +294,24 @@ if {![llength $reference]} { fail "u_lane0 has no M7 to M8 vias" }
 dict for {lane vias} $signatures {
     if {$vias ne $reference} {
         fail "u_lane$lane meets M8 with other vias than u_lane0 ([llength $vias] against [llength $reference])"
+    }
+}
+
+# Each band carries rails, M5 straps and M8 of both nets.
+foreach side {south north} {
+    lassign [dict get $geometry band_$side] band_y0 band_y1
+    foreach net {VDD VSS} {
+        set found {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} continue
+                set layer [[$shape getTechLayer] getName]
+                if {[um [$shape yMax]] > $band_y0 && [um [$shape yMin]] < $band_y1} { dict set found $layer 1 }
+            }
+        }
+        foreach layer {M1 M2 M5 M8} {
+            if {![dict exists $found $layer]} { fail "$net has no $layer in the $side band" }
+        }
     }
 }
 
