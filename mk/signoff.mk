@@ -4,12 +4,15 @@
 
 .PHONY: signoff signoff-ffe_lane signoff-ffe_array pictures
 
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 # The tile is signed off first, since the top's levels check reads its run.
 signoff-ffe_lane: layout-ffe_lane views-ffe_lane
-	$(SIGNOFF) run signoff/ffe_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ffe_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-ffe_array: layout-ffe_array
-	$(SIGNOFF) run signoff/ffe_array.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ffe_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # ----------------------------------------------------------------------
 # Pictures
