@@ -74,6 +74,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
 
+# In functional mode scan_en is 0, so every scan flop takes its D input
+# and the scan inputs reach no register's captured data.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs move only in shift mode, and scan_en holds every scan flop on its D input in functional mode"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

@@ -144,11 +144,11 @@ set clock_max_slew    50
 set tile_insertion    {ss 188.7 tt 131.3 ff 99.2}
 
 # The tile's registers are balanced this far ahead of the top's at SS.
-# From SS to FF the top's trunk wires shrink less than the tile's tree,
-# so balanced exactly at SS the tile would see the clock after the top's
-# registers at FF, which the sample ports' hold can't bear. Their setup
-# has over 300 ps to spare.
-set tile_lead         40
+# Without the band buffers the sample ports missed hold at FF unless the
+# tiles led by 40 ps. The buffers now give that hold, and a lead would
+# move the array's mean clock arrival ahead of the top's own registers,
+# against which the port budgets of flat timing count.
+set tile_lead         0
 
 # First guess of one delay cell's delay at SS in ps, and the most rounds
 # of the branch balance

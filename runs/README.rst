@@ -1,0 +1,35 @@
+..
+   ----------------------------------------------------------------------
+   README.rst: run table of KOFU-FFE
+   ----------------------------------------------------------------------
+
+==================
+KOFU-FFE Run Table
+==================
+
+Each run that decided something has a record in this folder, named by its
+number. The table gives the stage that each run reached and its main
+figures. Setup is the worst setup slack at SS and hold the worst hold slack
+at any corner, from sign-off's extraction where the stage is final and from
+the flow's placement estimate otherwise. Area is the cell area without
+fill and taps. ``runs/signoff.csv`` holds the figures that sign-off
+compares (its ``record`` check).
+
+.. table:: Runs
+
+   ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
+   Run  Level     Stage reached        Setup      TNS    Hold      Overflow  DRC          Area um2   Decided
+   ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
+   001  tile      synthesis            -105 ps    --     --        --        --           --         ``TAPS`` = 12
+                                       (ideal)
+   002  tile      detailed placement   +29.8 ps   0      --        0         --           1,988      no guides
+   003  tile      routed, views        +24.7 ps   0      +10.1 ps  0         0            2,019      first route
+   004  top       routed               --         --     --        0         201 markers  --         pitch on M5
+                                                                             then 0                  tracks
+   005  top       routed               +90.7 ps   0      +9.1 ps   0         0            2,222      trunk balance
+   006  top       routed, drop         --         --     --        0         --           --         mesh density
+   007  top       GDS                  --         --     --        --        --           --         merge fix
+   008  tile      whole sign-off       +24.7 ps   0      +10.1 ps  0         0            2,019      bench fixes
+   009  tile      whole sign-off PASS  +24.7 ps   0      +10.1 ps  0         0            2,019      tile signed off
+   010  top       routed, DRC          +88.1 ps   0      +9.6 ps   0         0            --         port bands
+   ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
