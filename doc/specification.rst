@@ -30,15 +30,15 @@ The parameters below are set in the package ``ffe_pkg``.
 
 .. table:: Design parameters
 
-   ===============  =======  =====================================================
-   Parameter        Value    Meaning
-   ===============  =======  =====================================================
-   ``TAPS``         12       taps per phase, allowed 6 to 12, set by trial synthesis
-   ``CURSOR``       1        tap of the main cursor in the default coefficients
-   ``HIST``         TAPS-1   samples kept from earlier words
-   ``WIN``          TAPS+3   samples in one word's window
-   ``FILL_WORDS``   (TAPS+2)/4, integer   valid words before the window is filled
-   ===============  =======  =====================================================
+   ===============  ============  ===========================================================
+   Parameter        Value         Meaning
+   ===============  ============  ===========================================================
+   ``TAPS``         12            taps per phase, allowed 6 to 12, set by trial synthesis
+   ``CURSOR``       1             tap of the main cursor in the default coefficients
+   ``HIST``         TAPS-1        samples kept from earlier words
+   ``WIN``          TAPS+3        samples in one word's window
+   ``FILL_WORDS``   (TAPS+2)/4    valid words before the window is filled, integer division
+   ===============  ============  ===========================================================
 
 The RTL is frozen. From the freeze on, a change of the RTL needs a reason
 from a report, a review or a failing test, named in its commit.
@@ -213,12 +213,12 @@ delay line at that edge can be repeated or skipped once. The aligner keeps
 
 .. table:: Modes and clocks
 
-   ==========  ==========================================  ========  ===================================
-   Mode        Clock (SDC name, port)                      Period    Case analysis
-   ==========  ==========================================  ========  ===================================
-   ``func``    ``core_clk`` on ``clk``                     0.941 ns  ``test_mode`` 0, ``scan_en`` 0
-   ``shift``   ``scan_clk`` on ``scan_clk`` (tile: ``clk``)  10 ns   ``test_mode`` 1, ``scan_en`` 1
-   ==========  ==========================================  ========  ===================================
+   ==========  ==============================================  ========  ===================================
+   Mode        Clock (SDC name, port)                          Period    Case analysis
+   ==========  ==============================================  ========  ===================================
+   ``func``    ``core_clk`` on ``clk``                         0.941 ns  ``test_mode`` 0, ``scan_en`` 0
+   ``shift``   ``scan_clk`` on ``scan_clk`` (tile: ``clk``)    10 ns     ``test_mode`` 1, ``scan_en`` 1
+   ==========  ==============================================  ========  ===================================
 
 Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF. The two clocks are

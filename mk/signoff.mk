@@ -21,14 +21,19 @@ signoff-ffe_array: layout-ffe_array
 PICTURE_LEFS    := $(BUILD)/ffe_lane/views/ffe_lane.lef
 PICTURE_SESSION := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
 
+# The picture session only warns when it can't write, so the file is checked.
 doc/images/ffe_lane.png: flow/common/picture.tcl $(BUILD)/ffe_lane/final.def
+	@mkdir -p $(@D) && rm -f $@
 	PICTURE_DEF=$(BUILD)/ffe_lane/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
 	    $(PICTURE_SESSION) > $(BUILD)/ffe_lane/logs/picture.log 2>&1 || { tail -5 $(BUILD)/ffe_lane/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "FAIL no picture written to $@"; exit 1; }
 
 doc/images/ffe_array.png: flow/common/picture.tcl $(BUILD)/ffe_array/final.def $(PICTURE_LEFS)
+	@mkdir -p $(@D) && rm -f $@
 	EXTRA_LEF=$(PICTURE_LEFS) PICTURE_DEF=$(BUILD)/ffe_array/final.def PICTURE_PNG=$(abspath $@) \
 	    PICTURE_RESOLUTION=0.6 $(PICTURE_SESSION) > $(BUILD)/ffe_array/logs/picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/ffe_array/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "FAIL no picture written to $@"; exit 1; }
 
 pictures: doc/images/ffe_lane.png doc/images/ffe_array.png
 

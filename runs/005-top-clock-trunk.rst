@@ -42,12 +42,12 @@ the balance is done.
 
 .. table:: Sign-off hold, worst of each mode (ns)
 
-   ======================  =========  =========  =========
-   Layout                  func FF    shift TT   shift FF
-   ======================  =========  =========  =========
-   balanced at SS, lead 30  +0.009    -0.006     -0.010
-   trunk kept, lead 40      +0.006    +0.015     +0.006
-   ======================  =========  =========  =========
+   =======================  =========  =========  =========
+   Layout                   func FF    shift TT   shift FF
+   =======================  =========  =========  =========
+   balanced at SS, lead 30  +0.009     -0.006     -0.010
+   trunk kept, lead 40      +0.006     +0.015     +0.006
+   =======================  =========  =========  =========
 
 On the final layout the tile registers lead the mean of the top's registers
 by 36 to 44 ps at SS, 24 to 30 ps at TT and 16 to 22 ps at FF, and the

@@ -32,4 +32,7 @@ compares (its ``record`` check).
    008  tile      whole sign-off       +24.7 ps   0      +10.1 ps  0         0            2,019      bench fixes
    009  tile      whole sign-off PASS  +24.7 ps   0      +10.1 ps  0         0            2,019      tile signed off
    010  top       routed, DRC          +88.1 ps   0      +9.6 ps   0         0            --         port bands
+   011  both      whole sign-off       +78.7 ps   0      +8.8 ps   0         0            2,192      crossing entry,
+                                                                                                        no tile lead
+   012  both      whole sign-off PASS  +98.3 ps   0      +5.0 ps   0         0            2,192      signed off
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

@@ -1,4 +1,18 @@
 name,figure,value
+ffe_array,bench_decisions_per_cycle,32
+ffe_array,cell_area_um2,2192.16
+ffe_array,core_area_um2,59178.1
+ffe_array,die_area_um2,59346.4
+ffe_array,excepted_endpoints,44
+ffe_array,exceptions,12
+ffe_array,hold_slack_ns,0.005042
+ffe_array,max_delays_ns,0.941
+ffe_array,period_ns,0.941
+ffe_array,power_mw,70.3597
+ffe_array,setup_slack_ns,0.098269
+ffe_array,synth_cells,9901
+ffe_array,timed_endpoints,12548
+ffe_array,wire_length_um,131280
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2019.16
 ffe_lane,core_area_um2,3680.72
