@@ -87,6 +87,8 @@ set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
 # The chains shift only in shift mode, on scan_clk. With scan_en at 0 no
 # flop takes SI and no one samples scan_out, but the timer still checks
 # SI, and the chain ends lie up to 300 um from the east edge, so setup is
-# not timed on these ports in this mode. Hold stays timed.
+# not timed on these ports in this mode. Hold stays timed. The equivalence
+# proof of the netlist with scan_en at 0 against the RTL, which has no scan
+# path, shows that no register takes SI in this mode.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]

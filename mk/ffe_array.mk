@@ -178,6 +178,10 @@ check-array-ffe_array: $(ARRAY)/4_pins.odb $(ARRAY)/$(ARRAY_CHECKED).odb
 	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_pins,CHECK_DEF=$(ARRAY)/4_pins.def)
 	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_placed,CHECK_DEF=$(ARRAY)/$(ARRAY_CHECKED).def CHECK_CHAINS=1)
 
+# The final check with the SLVT cap set to 1% of cells must fail.
+test-check-array-slvt-ffe_array: $(ARRAY)/10_final.odb
+	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_slvt_cap,CHECK_DEF=$(ARRAY)/final.def CHECK_SLVT_CAP=0.01)
+
 # The same check on a copy with u_lane5 turned from MX to R0 must fail,
 # and on a copy with the buffer of adc_valid_6 moved out of the north band
 # into the spine.

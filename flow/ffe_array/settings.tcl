@@ -27,6 +27,7 @@ foreach vt {RVT LVT SLVT} {
 set wire_rc     $platform/setRC.tcl
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG*}
 set slvt_cells  {*_ASAP7_75t_SL}
+set slvt_cap    [expr {[info exists ::env(CHECK_SLVT_CAP)] ? $::env(CHECK_SLVT_CAP) : 0.28}]
 
 # The tile abstract, and its slow view once the tile flow writes one
 set tile_lef    [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "$build_dir/tile/ffe_lane.lef"}]

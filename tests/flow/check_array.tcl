@@ -465,6 +465,22 @@ if {[info exists ::env(CHECK_CHAINS)]} {
 }
 
 # ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match $slvt_cells [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$cells ? double($slvt) / $cells : 0.0}]
+if {$slvt_share > $slvt_cap} { fail [format "SLVT share %.3f of the top's cells is over %.2f" $slvt_share $slvt_cap] }
+puts [format "check_array: SLVT %.3f of %d cells" $slvt_share $cells]
+
+# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
