@@ -36,7 +36,7 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
    R5    A registered ``cfg_tx_ready`` repeats or loses a       medium    ``cfg_tx_ready`` drives the load enable of the        bench ``test=backpressure``
          response word.                                                   ``cfg_tx`` registers directly.
    R6    The PLL keep-out blocks the spine pins of lanes 1      medium    Tile spine pins keep off the outer 14 um and the      floorplan checks of both levels in CI;
-         and 2.                                                           halo, and the keep-out stands 4 um off the south      top global route (not yet run)
+         and 2.                                                           halo, and the keep-out stands 4 um off the south      top routed, no overflow (run 004)
                                                                           row.
    R7    Decisions per cycle counted from reset can never       low       The figure is counted from the first to the last      bench ``test=workload``
          reach 32.                                                        ``pcs_valid``.                                        (``FIGURE decisions_per_cycle``)
@@ -45,9 +45,9 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
                                                                           taps. No stage is added to the loop.                  the model's edge count)
    R9    A free bump phase lets a PLL bump's pad overlap        medium    One bump row on the keep-out's centre line, its       top grid check (same M7 to M8 vias at
          lanes 1 and 2, which then meet M8 with fewer vias.               centre between two bump columns.                      all eight tiles)
-   R10   The requirements ask for a flat grid analysis.         medium    Partly taken. Sign-off sees tiles as loads at their   flat IR script (not yet run)
-                                                                          pins, and the project's own flat analysis adds the
-                                                                          levels' drops or solves all grids at once.
+   R10   The requirements ask for a flat grid analysis.         medium    Partly taken. Sign-off sees tiles as loads at their   flat IR script, all grids solved at
+                                                                          pins, and the project's own flat analysis adds the    once (run 012: 2.007% at 1.25 times
+                                                                          levels' drops or solves all grids at once.            the workload's power)
    R11   Choosing ``TAPS`` to reach a cell count adds taps      not       The tap count is the sizing parameter that the        run 001 (cell count at each tap count)
          only to reach a size.                                  taken     requirements name, accepted from 6 to 12.
    S1    With ``e = y - d * L`` and an added step, each         high      The error is ``d * L - y``, so the update moves       bench ``test=convergence`` (mean error
