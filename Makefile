@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .PHONY: FORCE all ci
 
 # Each level's include adds its own targets to these two.
-all: layout-ffe_lane views-ffe_lane layout-ffe_array
+all: layout-ffe_lane views-ffe_lane layout-ffe_array views-ffe_array
 ci: ci-ffe_lane
 
 # ----------------------------------------------------------------------

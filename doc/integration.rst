@@ -20,15 +20,15 @@ repository into ``build/``.
    View      Top (``ffe_array``)                     Tile (``ffe_lane``)
    ========  ======================================  ==============================================
    GDS       build/ffe_array/final.gds               build/ffe_lane/views/ffe_lane.gds
-   LEF       build/ffe_array/tile/ffe_lane.lef       build/ffe_lane/views/ffe_lane.lef
-             (the tile's abstract at the top)
-   Liberty   --                                      build/ffe_lane/views/ffe_lane.{ss,tt,ff}.lib
+   LEF       build/ffe_array/views/ffe_array.lef     build/ffe_lane/views/ffe_lane.lef
+   Liberty   build/ffe_array/views/                  build/ffe_lane/views/ffe_lane.{ss,tt,ff}.lib
+             ffe_array.{ss,tt,ff}.lib
    Netlist   build/ffe_array/final.v                 build/ffe_lane/views/ffe_lane.v
    SPEF      build/ffe_array/final.spef              build/ffe_lane/views/ffe_lane.{ss,tt,ff}.spef
    SDC       constraints/ffe_array.{func,shift}.sdc  constraints/ffe_lane.{func,shift}.sdc
    ========  ======================================  ==============================================
 
-The tile's Liberty views are written one corner a session from constraints
+The Liberty views of both levels are written one corner a session from constraints
 without a driving cell, so that the clock port's driver is not counted
 into every arc.
 

@@ -208,3 +208,30 @@ check-final-ffe_array: $(ARRAY)/final.def
 
 ci-ffe_array: check-constraints-ffe_array check-array-ffe_array test-check-array-ffe_array \
               test-check-chains-ffe_array
+
+# ----------------------------------------------------------------------
+# Hand-off views of the array
+# ----------------------------------------------------------------------
+
+ARRAY_CORNERS_VIEW := ss ff tt
+ARRAY_VIEWS := $(ARRAY)/views/ffe_array.lef $(ARRAY_CORNERS_VIEW:%=$(ARRAY)/views/ffe_array.%.lib)
+
+.PHONY: views-ffe_array
+views-ffe_array: $(ARRAY_VIEWS)
+
+$(ARRAY)/views/inputs.stamp: flow/ffe_array/views.tcl flow/ffe_array/abstract.tcl $(ARRAY_TCL) \
+                             $(ARRAY)/10_final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
+
+# As for the tile, the views are timed without the driving cell.
+$(ARRAY)/views/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ARRAY)/views/ffe_array.%.lib: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+$(ARRAY)/views/ffe_array.%.lib: $(ARRAY)/views/inputs.stamp $(ARRAY)/views/sdc/ffe_array.func.sdc \
+                               $(ARRAY)/views/sdc/ffe_array.flow.sdc
+	$(call layout_run,$(ARRAY),flow/ffe_array/views.tcl,views_$*,VIEW_CORNER=$*)
+
+$(ARRAY)/views/ffe_array.lef: $(ARRAY)/views/inputs.stamp
+	$(call layout_run,$(ARRAY),flow/ffe_array/abstract.tcl,abstract)
