@@ -61,3 +61,16 @@ At SS the tile clock pins see the clock at 169 to 176 ps and their
 registers lie within 4.5 ps of the top registers' mean (362 ps). DRC runs
 on the windows that sign-off samples, 36 of 49 on the tile and 124 of 620
 on the array, and not on the rest.
+
+The same ``make signoff`` ran again from a clean checkout of commit
+``2ef6cfe``, without ``--record``, so that the ``record`` check compared
+the figures with runs/signoff.csv. Both levels passed again, with that
+check included.
+
+.. code-block:: text
+
+   SIGNOFF PASS ffe_lane: 27 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, goals, faults                     (434 s)
+   SIGNOFF PASS ffe_array: 31 passed; not applicable: frozen, antenna,
+                faults                                             (775 s)
+   signoff: 11 passed, 0 failed
