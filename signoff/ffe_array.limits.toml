@@ -56,3 +56,11 @@ output_ns = [0.0, 0.470]
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min    = 32
+
+# ----------------------------------------------------------------------
+# Outline: 305.28 x 194.4 um from the tile, channels and spine
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 59350

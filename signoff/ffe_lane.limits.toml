@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 52000
+
+# Twice the tile's 12,749 cells at TAPS = 12, the largest tap count.
+cells = 25500
 
 # The tile's share of 2.4% at peak power, which is 3% at 1.25 times it.
 [limits]
@@ -28,3 +30,11 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------
+# Outline: 64.8 um square, 54% utilization at placement start
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4200
