@@ -162,3 +162,29 @@ test-flat-ir: $(FLAT)/ir/ffe_array_flat.def $(filter $(FLAT)/%,$(FLAT_TOP_POWER)
 	$(call layout_check_fails,$(FLAT),tests/flat/flat_ir.tcl,ir_10x,$(flat_ir_inputs) FLAT_IR_SCALE=10 \
 	    FLAT_REPORT=$(FLAT)/checks/ir_10x/flat_ir.rpt)
 	@grep -q '^FAIL V.. drops' $(FLAT)/checks/ir_10x.log
+
+# ----------------------------------------------------------------------
+# Drop map
+# ----------------------------------------------------------------------
+
+.PHONY: flat-ir-map test-flat-ir-map
+
+FLAT_IR_MAP := $(FLAT)/ir/drop_map.png
+
+drop_map_inputs = --def $(FLAT_TOP_DEF) --tile-lef $(FLAT_TILE_LEF) --report $(FLAT)/ir/flat_ir.rpt \
+                  --supply $(FLAT_SUPPLY) --limit $(FLAT_IR_LIMIT)
+
+# The map is drawn from the voltages that flat-ir has just written.
+flat-ir-map: flat-ir
+	python3 tests/flat/drop_map.py --vdd $(FLAT)/ir/VDD.voltage.csv --vss $(FLAT)/ir/VSS.voltage.csv \
+	    $(drop_map_inputs) --output $(FLAT_IR_MAP)
+
+# A VDD node whose voltage is cut off must fail:
+#   FAIL VDD: .../VDD_broken.voltage.csv line 1000 does not parse: ...
+test-flat-ir-map:
+	@mkdir -p $(FLAT)/checks
+	sed '1000s/,[^,]*$$/,/' $(FLAT)/ir/VDD.voltage.csv > $(FLAT)/checks/VDD_broken.voltage.csv
+	if python3 tests/flat/drop_map.py --vdd $(FLAT)/checks/VDD_broken.voltage.csv --vss $(FLAT)/ir/VSS.voltage.csv \
+	    $(drop_map_inputs) --output $(FLAT)/checks/drop_map_broken.png > $(FLAT)/checks/drop_map_broken.log 2>&1; \
+	    then echo "drop_map: the check passed a bad input"; exit 1; fi
+	@grep -h '^FAIL VDD: .* line 1000 does not parse' $(FLAT)/checks/drop_map_broken.log

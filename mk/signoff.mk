@@ -35,7 +35,13 @@ doc/images/ffe_array.png: flow/common/picture.tcl $(BUILD)/ffe_array/final.def $
 	    || { tail -5 $(BUILD)/ffe_array/logs/picture.log; exit 1; }
 	@test -s $@ || { echo "FAIL no picture written to $@"; exit 1; }
 
-pictures: doc/images/ffe_lane.png doc/images/ffe_array.png
+# The drop map comes from the last flat-ir-map, which must have run.
+.PHONY: picture-ir
+picture-ir:
+	@test -s $(FLAT_IR_MAP) || { echo "FAIL no drop map at $(FLAT_IR_MAP), run make flat-ir-map"; exit 1; }
+	cp $(FLAT_IR_MAP) doc/images/ffe_array_ir.png
+
+pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 
 # ----------------------------------------------------------------------
 # Sign-off run
@@ -43,7 +49,7 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png
 
 # Each level's sign-off, then the checks that the command does not make.
 # Every step runs even after a failure, and the last line counts them.
-SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array flat-timing flat-ir \
+SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array flat-timing flat-ir-map test-flat-ir-map \
                  scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
                  check-final-ffe_array clocks-ffe_lane clocks-ffe_array pictures
 
