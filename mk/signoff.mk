@@ -51,7 +51,8 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array flat-timing flat-ir-map test-flat-ir-map \
                  scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
-                 check-final-ffe_array clocks-ffe_lane clocks-ffe_array pictures
+                 check-final-ffe_array clocks-ffe_lane clocks-ffe_array \
+                 handoff-tables test-handoff-tables pictures
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps
