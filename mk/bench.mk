@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# bench.mk: build and run the array testbench
+# bench.mk: build and run the array and tile testbenches
 # ----------------------------------------------------------------------
 
 BENCH_DIR    := build/bench
@@ -42,10 +42,44 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BIN)
 	    echo "FAIL $* (see $(BENCH_DIR)/$*.log)"; grep -m 5 "BENCH FAIL\|%Error" $(BENCH_DIR)/$*.log; exit 1; \
 	  fi
 
-bench: $(BENCH_BIN)
+# ----------------------------------------------------------------------
+# Tile testbench
+# ----------------------------------------------------------------------
+
+TILE_BENCH_TOP   := ffe_lane_tb
+TILE_BENCH_TESTS := registers adaptation reset_traffic samples
+TILE_BENCH_RTL   := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_products.sv \
+                    rtl/ffe_adder_tree.sv rtl/ffe_slicer.sv rtl/ffe_lms_gradient.sv \
+                    rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv
+TILE_BENCH_FILES := model/ffe_lane_model.sv tb/ffe_lane_tb.sv
+TILE_BENCH_BIN   := $(BENCH_DIR)/tile_obj/$(TILE_BENCH_TOP)
+
+.PHONY: $(addprefix bench-tile-,$(TILE_BENCH_TESTS))
+
+$(TILE_BENCH_BIN): $(TILE_BENCH_RTL) $(TILE_BENCH_FILES) mk/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --top-module $(TILE_BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(BENCH_DIR)/tile_obj -o $(TILE_BENCH_TOP) \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(TILE_BENCH_RTL) $(TILE_BENCH_FILES) > $(BENCH_DIR)/tile_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/tile_build.log; exit 1; }
+
+$(addprefix bench-tile-,$(TILE_BENCH_TESTS)): bench-tile-%: $(TILE_BENCH_BIN)
+	@$(TILE_BENCH_BIN) +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/tile_$*.log 2>&1; \
+	  verdict=$$(awk '/^- (.*: Verilog [$$]finish|S i m u l a t i o n)/ { exit } { last = $$0 } END { print last }' $(BENCH_DIR)/tile_$*.log); \
+	  if [ "$$verdict" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(BENCH_DIR)/tile_$*.log; then \
+	    echo "PASS tile $*"; \
+	  else \
+	    echo "FAIL tile $* (see $(BENCH_DIR)/tile_$*.log)"; grep -m 5 "BENCH FAIL\|%Error" $(BENCH_DIR)/tile_$*.log; exit 1; \
+	  fi
+
+bench: $(BENCH_BIN) $(TILE_BENCH_BIN)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  $(MAKE) --no-print-directory bench-$$test || failed=1; \
+	done; \
+	for test in $(TILE_BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory bench-tile-$$test || failed=1; \
 	done; \
 	exit $$failed
 

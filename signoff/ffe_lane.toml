@@ -40,3 +40,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Tile testbench at its own ports
+# ----------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "ffe_lane_tb"
+files    = ["model/ffe_lane_model.sv", "tb/ffe_lane_tb.sv"]
+plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples"]
