@@ -101,7 +101,7 @@ layout-ffe_lane: $(LANE)/final.def $(LANE)/final.gds
 LANE_CORNERS := ss ff tt
 LANE_MODES   := func shift
 LANE_VIEWS   := $(LANE)/views/ffe_lane.lef $(LANE)/views/ffe_lane.v $(LANE)/views/ffe_lane.gds \
-                $(LANE_CORNERS:%=$(LANE)/views/ffe_lane.%.lib)
+                $(LANE_CORNERS:%=$(LANE)/views/ffe_lane.%.lib) $(LANE_CORNERS:%=$(LANE)/views/ffe_lane.%.spef)
 
 $(LANE)/views/inputs.stamp: flow/ffe_lane/views.tcl flow/ffe_lane/abstract.tcl $(LANE_TCL) \
                             $(LANE)/final.odb FORCE
@@ -118,8 +118,6 @@ $(LANE)/views/ffe_lane.%.lib: $(LANE)/views/inputs.stamp \
                               $(LANE)/views/sdc/ffe_lane.func.sdc $(LANE)/views/sdc/ffe_lane.flow.sdc
 	$(call layout_run,$(LANE),flow/ffe_lane/views.tcl,views_$*,VIEW_CORNER=$*)
 
-$(LANE)/views/ffe_lane.%.spef: $(LANE)/views/ffe_lane.%.lib ;
-
 $(LANE)/views/ffe_lane.lef: $(LANE)/views/inputs.stamp
 	$(call layout_run,$(LANE),flow/ffe_lane/abstract.tcl,abstract)
 
@@ -133,7 +131,8 @@ views-ffe_lane: $(LANE_VIEWS)
 
 # Skew, insertion delay and port register spread on extracted wires
 define lane_clocks
-$(LANE)/reports/final.clock_$(1).$(2).rpt: flow/ffe_lane/clocks.tcl $(LANE)/views/ffe_lane.$(2).lib
+$(LANE)/reports/final.clock_$(1).$(2).rpt: flow/ffe_lane/clocks.tcl $(LANE)/views/ffe_lane.$(2).lib \
+                                          $(LANE)/views/ffe_lane.$(2).spef
 	$$(call layout_run,$(LANE),flow/ffe_lane/clocks.tcl,clocks_$(1)_$(2),CLOCK_STAGE=final CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(LANE)/views/ffe_lane.$(2).spef)
 endef
 $(foreach mode,$(LANE_MODES),$(foreach corner,$(LANE_CORNERS),$(eval $(call lane_clocks,$(mode),$(corner)))))

@@ -214,7 +214,9 @@ ci-ffe_array: check-constraints-ffe_array check-array-ffe_array test-check-array
 # ----------------------------------------------------------------------
 
 ARRAY_CORNERS_VIEW := ss ff tt
-ARRAY_VIEWS := $(ARRAY)/views/ffe_array.lef $(ARRAY_CORNERS_VIEW:%=$(ARRAY)/views/ffe_array.%.lib)
+ARRAY_VIEWS := $(ARRAY)/views/ffe_array.lef $(ARRAY)/views/ffe_array.v $(ARRAY)/views/ffe_array.gds \
+               $(ARRAY_CORNERS_VIEW:%=$(ARRAY)/views/ffe_array.%.lib) \
+               $(ARRAY_CORNERS_VIEW:%=$(ARRAY)/views/ffe_array.%.spef)
 
 .PHONY: views-ffe_array
 views-ffe_array: $(ARRAY_VIEWS)
@@ -235,3 +237,11 @@ $(ARRAY)/views/ffe_array.%.lib: $(ARRAY)/views/inputs.stamp $(ARRAY)/views/sdc/f
 
 $(ARRAY)/views/ffe_array.lef: $(ARRAY)/views/inputs.stamp
 	$(call layout_run,$(ARRAY),flow/ffe_array/abstract.tcl,abstract)
+
+$(ARRAY)/views/ffe_array.v: $(ARRAY)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ARRAY)/views/ffe_array.gds: $(ARRAY)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
