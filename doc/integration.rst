@@ -11,59 +11,207 @@ KOFU-FFE Integration Notes
 ==========
 
 The array is delivered as one hard block, ``ffe_array``, with the lane tile
-``ffe_lane`` hardened inside it. ``make`` builds every view below from the
-repository into ``build/``.
+``ffe_lane`` hardened inside it eight times. ``make`` builds every view below
+from the repository into ``build/``. The figures in these notes come from
+the release sign-off, run 013, unless a table names another run.
 
 .. table:: Hand-off views
 
-   ========  ======================================  ==============================================
-   View      Top (``ffe_array``)                     Tile (``ffe_lane``)
-   ========  ======================================  ==============================================
-   GDS       build/ffe_array/final.gds               build/ffe_lane/views/ffe_lane.gds
-   LEF       build/ffe_array/views/ffe_array.lef     build/ffe_lane/views/ffe_lane.lef
-   Liberty   build/ffe_array/views/                  build/ffe_lane/views/ffe_lane.{ss,tt,ff}.lib
-             ffe_array.{ss,tt,ff}.lib
-   Netlist   build/ffe_array/final.v                 build/ffe_lane/views/ffe_lane.v
-   SPEF      build/ffe_array/final.spef              build/ffe_lane/views/ffe_lane.{ss,tt,ff}.spef
-   SDC       constraints/ffe_array.{func,shift}.sdc  constraints/ffe_lane.{func,shift}.sdc
-   ========  ======================================  ==============================================
+   ==========  ==========================================  ==========================================
+   View        Array, in ``build/ffe_array/views/``        Tile, in ``build/ffe_lane/views/``
+   ==========  ==========================================  ==========================================
+   GDS         ``ffe_array.gds``, tiles merged in          ``ffe_lane.gds``
+   LEF         ``ffe_array.lef``                           ``ffe_lane.lef``
+   Liberty     ``ffe_array.{ss,tt,ff}.lib``                ``ffe_lane.{ss,tt,ff}.lib``
+   Netlist     ``ffe_array.v``, tiles as instances         ``ffe_lane.v``
+   SPEF        ``ffe_array.{ss,tt,ff}.spef``, top only     ``ffe_lane.{ss,tt,ff}.spef``
+   SDC         ``ffe_array.{func,shift}.{ss,tt,ff}.sdc``   ``ffe_lane.{func,shift}.{ss,tt,ff}.sdc``
+   ==========  ==========================================  ==========================================
 
-The Liberty views of both levels are written one corner a session from constraints
-without a driving cell, so that the clock port's driver is not counted
-into every arc.
+The array's netlist and SPEF hold the top level only. A flat analysis reads
+them with the tile's netlist and SPEF for each of ``u_lane0`` to
+``u_lane7``. The kit's rules have one extraction corner, so the three SPEF
+files of a level hold the same parasitics.
 
-2 Clocks and reset
-==================
-
-``clk`` comes from the PLL and enters at the pin on the north edge of the
-PLL keep-out. ``scan_clk`` enters on the east edge and is selected by
-``test_mode``, which must change only while both clocks are stopped.
-``rst_n`` may be asserted at any time and must be released with ``clk``
-running. The block takes its first configuration word at the fifth edge
-after release (specification, section 5).
-
-3 Power
-=======
-
-The block is fed from the bump map of the specification, section 8, on
-M9. The two bumps over the PLL keep-out belong to the PLL and feed nothing
-of the array. The M8 and M9 mesh is part of the block, and the chip's
-bumps land on its M9 straps.
-
-4 Test
+2 Pins
 ======
 
-There are 18 scan chains with ``scan_in`` and ``scan_out`` on the east
-edge. Chain ``2L + C`` runs through lane L's chain C, and chains 16 and 17
-through the top's own flops. The flops of ``reset_sync`` are on no chain.
-Every chain inverts or not according to its number of scan flops, whose
-only output is QN. ``scan_en`` must be 1 and ``test_mode`` 1 to shift.
+Every signal pin of the array lies on the die edge, except ``clk``, which
+lies on the north edge of the PLL keep-out inside the die. The sample pins
+of lanes 0 to 3 face south and those of lanes 4 to 7 face north, and every
+other signal pin is on the east edge. The tables give positions along the
+edge from the die's south-west corner.
 
-5 Constraints for the chip
-==========================
+.. include:: tables/pins_ffe_array.rst
 
-The port budgets of the specification, section 6, count from the mean
-clock arrival at the block's registers. A chip-level flow that times the
-block by its views must give ``clk`` the same insertion at the pin as the
-block's own tree assumes, which the block's clock reports give by corner
-(``make clocks-ffe_array``).
+The tile's pins are given for a chip team that places the tile on its own.
+
+.. include:: tables/pins_ffe_lane.rst
+
+3 Clocks, reset and test mode
+=============================
+
+3.1 Clocks
+----------
+
+``clk`` carries the core clock (``core_clk``, 0.941 ns) from the PLL, and
+``scan_clk`` the shift clock (10 ns). ``clock_mux`` beside the ``clk`` pin
+selects ``scan_clk`` while ``test_mode`` is 1. The insertion delay below is
+the mean clock arrival at the block's registers, counted from the pin. The
+port budgets count from this mean arrival, so a chip-level clock tree that
+balances the block against its neighbours must take the delay of the
+block's corner into account.
+
+.. include:: tables/clocks.rst
+
+3.2 Reset and test mode
+-----------------------
+
+The sequences below hold at the block's pins. Edges are counted as in the
+specification, section 5.
+
+.. table:: Reset and test mode sequences
+
+   ========================  ===============================================================
+   Step                      Condition at the pins
+   ========================  ===============================================================
+   power-up                  ``test_mode`` 0, ``scan_en`` 0, ``rst_n`` 0, ``clk`` running
+                             for at least 3 cycles before release
+   reset release             ``rst_n`` rises at any time, ``clk`` running
+   first request word        taken at edge E5, the first edge with ``cfg_rx_ready`` 1
+   first sample word         taken at edge E5 and later
+   reset in operation        ``rst_n`` may fall at any time; responses in progress are cut
+   enter shift mode          stop ``clk``, set ``test_mode`` 1, set ``scan_en`` 1, run
+                             ``scan_clk``
+   leave shift mode          stop ``scan_clk``, set ``scan_en`` 0 and ``test_mode`` 0, then
+                             reset the block before functional use
+   ========================  ===============================================================
+
+``test_mode`` must change only while both clocks are stopped, because
+``clock_mux`` is a plain multiplexer. The two flops of ``reset_sync`` are on
+no scan chain.
+
+4 Power
+=======
+
+4.1 Workload power
+------------------
+
+The power below is that of the sustained workload (all eight lanes adapting
+on random full-scale data, bench run ``test=workload``) at each corner. It
+comes from the sign-off run's switching activity and parasitics, evaluated
+with each corner's Liberty. Sign-off itself reports the TT figure.
+
+.. include:: tables/power.rst
+
+4.2 Bump map
+------------
+
+The chip's bumps land on the block's M9 straps. The block takes its supply
+from the 16 array bumps below, each feeding the M9 strap under it. The two
+PLL bumps feed only the PLL. The bump pads are 16 um across on a 50 um
+pitch, and the coordinates are their centres from the die's south-west
+corner (generated by ``make bumps-ffe_array`` into
+``build/ffe_array/bumps/bumps.tsv``).
+
+.. table:: Bumps by row and column (net and role)
+
+   ===========  ===========  ===========  ===========  ===========  ===========  ===========
+   y \\ x (um)  27.64        77.64        127.64       177.64       227.64       277.64
+   ===========  ===========  ===========  ===========  ===========  ===========  ===========
+   144.2        VSS          VDD          VSS          VDD          VSS          VDD
+   94.2         VDD          VSS          VDD (PLL)    VSS (PLL)    VDD          VSS
+   44.2         VSS          VDD          VSS          VDD          VSS          VDD
+   ===========  ===========  ===========  ===========  ===========  ===========  ===========
+
+4.3 PLL keep-out
+----------------
+
+The PLL keep-out is 40 x 40 um at x 132.64 to 172.64 um and y 74.2 to
+114.2 um. The block leaves the following free for the PLL.
+
+.. table:: What the block leaves free at the PLL
+
+   ================================  ===============================  ================================
+   Region                            Free layers                      Use by the chip
+   ================================  ===============================  ================================
+   keep-out, 40 x 40 um              placement, M1 to M7 (no cell,    the PLL macro and its own
+                                     no wire of the block), with a    wiring on M1 to M7
+                                     2 um placement halo around it
+   PLL pads, x 117.64 to 187.64 um,  M8 and M9 (the block's mesh is   the two PLL bumps (VDD at
+   y 84.2 to 104.2 um                cut out over both pads and the   127.64 um, VSS at 177.64 um)
+                                     keep-out between them)           and the PLL's supply from them
+   ================================  ===============================  ================================
+
+Over the rest of the keep-out the block's M8 and M9 mesh passes, and the
+PLL must not connect to it. The PLL drives ``clk`` at its pin on the
+keep-out's north edge, on M5.
+
+5 Scan
+======
+
+Chain ``2L + C`` of the array runs through chain C of lane L, and chains 16
+and 17 through the top's own flops. The scan flops have a QN output only, so
+a chain with an odd number of flops inverts. Shifting needs ``test_mode`` 1
+and ``scan_en`` 1, with ``scan_clk`` running and ``clk`` stopped.
+
+.. include:: tables/scan.rst
+
+6 Constraints
+=============
+
+The constraints in ``constraints/`` compute the port delays at run time from
+the mean clock arrival, through a helper of the sign-off command. The
+hand-off SDC in the views holds every constraint as plain SDC: clocks,
+uncertainty, derates, case analysis, drivers and loads, the exceptions with
+their reasons, and the port delays as numbers. Times are in ps and loads in
+fF.
+
+The port budgets count from the clock at a reference register whose arrival
+is nearest the mean, and that arrival differs by 168 ps between SS and FF at
+the array. Each corner therefore has its own file, whose comment names the
+reference register with its late and early arrival. An input delay is the
+budget plus the late arrival for ``-max`` and plus the early arrival for
+``-min``, and an output delay is the budget less the same arrival.
+
+Each file was read by OpenSTA with the level's netlist, its hand-off SPEF
+and the kit's Liberty (and the tile's Liberty view at the array) and no
+other file, and gave the signed-off slacks below.
+
+.. include:: tables/handoff_sdc.rst
+
+7 Timing views
+==============
+
+The Liberty views are written by the layout tool from the routed level, one
+corner a session, in functional mode. They give setup and hold at every
+input against ``clk``, clock-to-output of every output, the minimum period
+and pulse width of ``clk``, and the clock insertion delay (minimum and
+maximum clock tree path). They are timed without the driving cell of the
+constraints, so that the chip's own driver is not counted twice.
+
+The views are timed on the layout tool's own extraction, which holds 10 to
+12% more wire capacitance than the hand-off SPEF. Their arcs are therefore
+slower than the SPEF gives, by up to 6 ps of setup slack at SS on the tile.
+The array was signed off with these tile views.
+
+The views leave out the following.
+
+* Shift mode: no arc is related to ``scan_clk``. The chip must time scan
+  shift from the netlist and SPEF with the shift SDC.
+* Power: the views hold no internal, switching or leakage power. Section 4
+  gives the power.
+* On-chip variation and signal integrity: the views hold no derate or noise
+  data. They were written with the constraints' 5% derates in force.
+
+8 Not checked
+=============
+
+These were not checked, or checked only in part.
+
+* DRC runs on the windows that sign-off samples (36 of 49 on the tile and
+  124 of 620 on the array), not on the whole layout.
+* Scan capture is not simulated. Shift is simulated through every chain.
+* The Liberty views are not compared with a flat timing of the block by
+  the chip's timer. The project's flat timing reads netlists and SPEF.
+* Electromigration of the mesh and the dynamic drop are not analyzed.

@@ -467,6 +467,33 @@ def scan_table(arguments, designs, sources):
 # Main
 # ----------------------------------------------------------------------
 
+def handoff_sdc_table(arguments, sources):
+    folder = Path(arguments.build) / "checks/handoff_sdc"
+    pattern = re.compile(r"^(PASS|FAIL) (\S+) (\S+) (\S+) setup (\S+) ps \(signed off (\S+)\) "
+                         r"hold (\S+) ps \(signed off (\S+)\)$")
+    rows = []
+    paths = []
+    for level in (TOP, TILE):
+        for mode in ("func", "shift"):
+            for corner in ("ss", "tt", "ff"):
+                path = require(folder / f"{level}.{mode}.{corner}.log")
+                paths.append(path)
+                verdicts = [line for line in path.read_text().splitlines() if line.startswith(("PASS ", "FAIL "))]
+                if len(verdicts) != 1:
+                    raise TableError(f"{path}: {len(verdicts)} verdict lines, expected one")
+                found = pattern.match(verdicts[0])
+                if not found:
+                    raise TableError(f"{path}: cannot read '{verdicts[0]}'")
+                verdict, name, found_mode, found_corner, setup, setup_signed, hold, hold_signed = found.groups()
+                if (name, found_mode, found_corner) != (level, mode, corner):
+                    raise TableError(f"{path}: verdict of {name} {found_mode} {found_corner}")
+                rows.append(["array" if level == TOP else "tile", mode, corner.upper(), setup, setup_signed,
+                             hold, hold_signed, verdict.lower()])
+    header = ["Level", "Mode", "Corner", "Setup", "Signed off", "Hold", "Signed off", "Check"]
+    title = f"Hand-off SDC slacks in ps against sign-off, run {arguments.run}"
+    return table(title, header, rows, [sources.show(folder) + "/*.log"])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-off tables in reStructuredText.")
     parser.add_argument("--build", required=True)
@@ -497,6 +524,7 @@ def main():
             "clocks.rst": clocks_table(arguments, designs, sources),
             "power.rst": power_table(arguments),
             "scan.rst": scan_table(arguments, designs, sources),
+            "handoff_sdc.rst": handoff_sdc_table(arguments, sources),
         }
     except (TableError, OSError) as error:
         print(f"FAIL {error}")
