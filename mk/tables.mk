@@ -45,7 +45,7 @@ $(BUILD)/$(1)/power/inputs.stamp: FORCE
 	$$(call power_stamp,$(POWER_INPUTS_$(1)) $(call power_activity,$(1)) \
 	    $(foreach corner,$(POWER_CORNERS),$(call power_spef,$(1),$(corner))))
 
-$(BUILD)/$(1)/power/workload.%.rpt: flow/$(1)/power.tcl flow/$(1)/settings.tcl flow/$(1)/corners.tcl \
+$(BUILD)/$(1)/power/workload.%.rpt: flow/$(1)/power.tcl flow/views/workload_power.tcl flow/$(1)/settings.tcl flow/$(1)/corners.tcl \
                                     constraints/$(1).func.sdc $(BUILD)/$(1)/power/inputs.stamp
 	$$(call layout_run,$(BUILD)/$(1),flow/$(1)/power.tcl,power_$$*,TILE_VIEWS=$(BUILD)/ffe_lane/views \
 	    POWER_CORNER=$$* POWER_ACTIVITY=$(call power_activity,$(1)) POWER_SPEF=$$(call power_spef,$(1),$$*))
