@@ -105,6 +105,22 @@ define equivalence
 	@grep -h "Verdict" $(1)/run.log
 endef
 
+# Two designs compared from a reset: the reference from RTL, the candidate
+# a synthesized netlist with the hints of its synthesis in STAGES.
+# $(call equivalence_reset,DIR,TOP,SOURCES,NETLIST,STAGES,RESET,CYCLES,CONSTANTS,CLOCKS)
+define equivalence_reset
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(2) $(LIBERTY_SS:%=--lib %) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) \
+	    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(4) $(1)/in/net.v
+	cp -r $(5) $(1)/in/stages
+	sed -e 's|@TOP@|$(2)|g' -e 's|@RESET@|$(6)|g' -e 's|@RESET_CYCLES@|$(7)|g' -e 's|@CONSTANTS@|$(8)|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' -e "s|@CLOCKS@|$(call yaml_list,$(9))|" \
+	    -e "s|@LIBERTY@|$(call yaml_list,$(LIBERTY_SS))|" tools/eqcheck/reset.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit; }
+	@grep -h "Verdict" $(1)/run.log || { tail -20 $(1)/run.log; exit 1; }
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
