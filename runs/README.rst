@@ -35,4 +35,5 @@ compares (its ``record`` check).
    011  both      whole sign-off       +78.7 ps   0      +8.8 ps   0         0            2,192      crossing entry,
                                                                                                         no tile lead
    012  both      whole sign-off PASS  +98.3 ps   0      +5.0 ps   0         0            2,192      signed off
+   013  both      whole sign-off PASS  +98.3 ps   0      +5.0 ps   0         0            2,192      release 1.0
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
