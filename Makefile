@@ -114,9 +114,9 @@ $(LANE)/views/sdc/%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # One session a corner, so that no view takes another corner's delays.
-$(LANE)/views/ffe_lane.%.lib: $(LANE)/views/inputs.stamp \
+$(LANE)/views/ffe_lane.%.lib: $(LANE)/views/inputs.stamp $(LANE)/views/handoff/ffe_lane.spef \
                               $(LANE)/views/sdc/ffe_lane.func.sdc $(LANE)/views/sdc/ffe_lane.flow.sdc
-	$(call layout_run,$(LANE),flow/ffe_lane/views.tcl,views_$*,VIEW_CORNER=$*)
+	$(call layout_run,$(LANE),flow/ffe_lane/views.tcl,views_$*,VIEW_CORNER=$* VIEW_SPEF=$(LANE)/views/handoff/ffe_lane.spef)
 
 $(LANE)/views/ffe_lane.lef: $(LANE)/views/inputs.stamp
 	$(call layout_run,$(LANE),flow/ffe_lane/abstract.tcl,abstract)

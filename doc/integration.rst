@@ -190,10 +190,11 @@ and pulse width of ``clk``, and the clock insertion delay (minimum and
 maximum clock tree path). They are timed without the driving cell of the
 constraints, so that the chip's own driver is not counted twice.
 
-The views are timed on the layout tool's own extraction, which holds 10 to
-12% more wire capacitance than the hand-off SPEF. Their arcs are therefore
-slower than the SPEF gives, by up to 6 ps of setup slack at SS on the tile.
-The array was signed off with these tile views.
+The views are timed on the hand-off SPEF, which is extracted as sign-off
+extracts, so the array's layout, its sign-off and a chip team's timing all
+see the tile through the same parasitics. The layout tool's own extraction
+holds 10 to 12% more wire capacitance, and views timed on it were slower by
+up to 6 ps of setup slack at SS.
 
 The views leave out the following.
 

@@ -20,11 +20,10 @@ foreach file [corner_liberty $corner] { read_liberty $file }
 read_sdc $views/sdc/ffe_lane.flow.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics and model. The hand-off SPEF is a separate extraction.
-extract_parasitics -ext_model_file $rc_rules
-file mkdir $views/flow
-write_spef $views/flow/ffe_lane.$corner.spef
-read_spef $views/flow/ffe_lane.$corner.spef
+# The model is timed on the hand-off SPEF, so that the top and a chip
+# team see the parasitics that sign-off extracts. The layout tool's own
+# extraction holds 10 to 12% more wire capacitance.
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ffe_lane_$corner -cell_name ffe_lane $views/ffe_lane.$corner.lib
 puts [format "views_%s: setup wns %.1f ps, hold wns %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
