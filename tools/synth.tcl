@@ -63,6 +63,10 @@ foreach module [dict get $options blackbox] { lappend read_options -blackbox $mo
 read_rtl -top $top {*}$read_options {*}[dict get $options sources]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Both ties of every metal revision bit stay, the open one included, so
+# that a metal-only change can move the bit to its other tie.
+set_dont_touch [get_cells -quiet -hierarchical {u_tiehi u_tielo}]
+
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
