@@ -19,6 +19,7 @@
     "rtl/ffe_sample_line.sv",
     "rtl/ffe_slicer.sv",
     "rtl/lane_spine.sv",
+    "rtl/metal_rev_bit.sv",
     "rtl/pcs_aligner.sv",
     "rtl/reset_sync.sv"
   ],

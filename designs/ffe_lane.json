@@ -36,6 +36,7 @@
       "rtl/err_stats.sv",
       "rtl/ffe_array.sv",
       "rtl/lane_spine.sv",
+      "rtl/metal_rev_bit.sv",
       "rtl/pcs_aligner.sv",
       "rtl/reset_sync.sv",
       "model/ffe_lane_model.sv",

@@ -159,6 +159,7 @@ The default coefficient is 64 at tap ``CURSOR`` and 0 elsewhere.
    ``reset_sync``            two-flop synchronizer of ``rst_n``
    ``clock_mux``             ``scan_clk`` when ``test_mode`` is 1
    ``clock_gate``            integrated clock gate, test enable on ``scan_en``
+   ``metal_rev_bit``         one bit of ``METAL_REV`` on a kit tie-high and tie-low cell
    ========================  ===============================================================
 
 3.2 Latencies
@@ -207,6 +208,32 @@ words count, and the window is empty while the lane is not in ``TRAIN``.
 A change of a lane's delay D acts at the next edge, so the words in the
 delay line at that edge can be repeated or skipped once. The aligner keeps
 ``pcs_data`` bits of a lane at 0 while its ``pcs_valid`` bit is 0.
+
+3.3 Metal revision
+------------------
+
+The top register ``METAL_REV`` is read straight from 16 instances of
+``metal_rev_bit`` in the register bank, with no flops between them and the
+read data. Instance ``u_top_regs.u_metal_rev_bit_N`` gives bit N. Each
+instance contains one ``TIEHIx1_ASAP7_75t_R`` (``u_tiehi``) and one
+``TIELOx1_ASAP7_75t_R`` (``u_tielo``), and its parameter ``VALUE`` wires the
+bit to one of them. The output of the other cell stays open.
+
+Synthesis must keep both cells of every instance under these names, the
+open one included, so that a metal-only change can find a bit's pair in the
+flat netlist and move the bit's loads from one cell to the other. The
+synthesized top therefore holds 32 tie cells under ``u_metal_rev_bit_*``.
+The values at release 1.1 are given below.
+
+.. table:: ``METAL_REV`` at release 1.1
+
+   ===========  =======================  =======  ================================
+   Bits         Field                    Value    Tie cells carrying the loads
+   ===========  =======================  =======  ================================
+   [15:8]       base-layer revision      0x01     ``u_tiehi`` of bit 8, ``u_tielo``
+                                                  of bits 9 to 15
+   [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
+   ===========  =======================  =======  ================================
 
 4 Clocks and modes
 ==================

@@ -6,9 +6,9 @@ ARRAY      := $(BUILD)/ffe_array
 ARRAY_TILE := $(BUILD)/ffe_lane/6_detail_place.odb
 ARRAY_LEF  := $(ARRAY)/tile/ffe_lane.lef
 ARRAY_RTL  := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv \
-              rtl/cfg_rx_buffer.sv rtl/cfg_stream_decoder.sv rtl/cfg_top_regs.sv \
-              rtl/adapt_supervisor.sv rtl/err_stats.sv rtl/lane_spine.sv rtl/pcs_aligner.sv \
-              rtl/ffe_lane.sv rtl/ffe_array.sv
+              rtl/cfg_rx_buffer.sv rtl/cfg_stream_decoder.sv rtl/metal_rev_bit.sv \
+              rtl/cfg_top_regs.sv rtl/adapt_supervisor.sv rtl/err_stats.sv rtl/lane_spine.sv \
+              rtl/pcs_aligner.sv rtl/ffe_lane.sv rtl/ffe_array.sv
 ARRAY_SDC  := constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc \
               constraints/ffe_array.flow.sdc
 ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \

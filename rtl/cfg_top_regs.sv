@@ -34,6 +34,7 @@ module cfg_top_regs (
   localparam logic [5:0] ADDR_TRAIN_SHIFT  = 6'h02;
   localparam logic [5:0] ADDR_TRACK_SHIFT  = 6'h03;
   localparam logic [5:0] ADDR_TRACK_THRESH = 6'h04;
+  localparam logic [5:0] ADDR_METAL_REV    = 6'h05;
   localparam logic [5:0] ADDR_ALIGN_LO     = 6'h06;
   localparam logic [5:0] ADDR_ALIGN_HI     = 6'h07;
 
@@ -93,6 +94,32 @@ module cfg_top_regs (
   end
 
   // ----------------------------------------------------------------------
+  // Metal revision
+  // ----------------------------------------------------------------------
+
+  // Base-layer revision in [15:8], metal revision in [7:0]
+  localparam logic [15:0] METAL_REV_VALUE = 16'h0100;
+
+  logic [15:0] metal_rev;
+
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[0]))  u_metal_rev_bit_0  (.bit_value(metal_rev[0]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[1]))  u_metal_rev_bit_1  (.bit_value(metal_rev[1]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[2]))  u_metal_rev_bit_2  (.bit_value(metal_rev[2]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[3]))  u_metal_rev_bit_3  (.bit_value(metal_rev[3]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[4]))  u_metal_rev_bit_4  (.bit_value(metal_rev[4]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[5]))  u_metal_rev_bit_5  (.bit_value(metal_rev[5]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[6]))  u_metal_rev_bit_6  (.bit_value(metal_rev[6]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[7]))  u_metal_rev_bit_7  (.bit_value(metal_rev[7]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[8]))  u_metal_rev_bit_8  (.bit_value(metal_rev[8]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[9]))  u_metal_rev_bit_9  (.bit_value(metal_rev[9]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[10])) u_metal_rev_bit_10 (.bit_value(metal_rev[10]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[11])) u_metal_rev_bit_11 (.bit_value(metal_rev[11]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[12])) u_metal_rev_bit_12 (.bit_value(metal_rev[12]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[13])) u_metal_rev_bit_13 (.bit_value(metal_rev[13]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[14])) u_metal_rev_bit_14 (.bit_value(metal_rev[14]));
+  metal_rev_bit #(.VALUE(METAL_REV_VALUE[15])) u_metal_rev_bit_15 (.bit_value(metal_rev[15]));
+
+  // ----------------------------------------------------------------------
   // Adaptation commands
   // ----------------------------------------------------------------------
 
@@ -122,6 +149,7 @@ module cfg_top_regs (
           ADDR_TRAIN_SHIFT:  read_data[3:0] = train_shift;
           ADDR_TRACK_SHIFT:  read_data[3:0] = track_shift;
           ADDR_TRACK_THRESH: read_data[9:0] = track_thresh;
+          ADDR_METAL_REV:    read_data = metal_rev;
           ADDR_ALIGN_LO: begin
             for (int lane = 0; lane < 4; lane++) begin
               read_data[4*lane +: 3] = align_delay[lane];
