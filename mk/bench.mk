@@ -2,7 +2,7 @@
 # bench.mk: build and run the array and tile testbenches
 # ----------------------------------------------------------------------
 
-BENCH_DIR    := build/bench
+BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := ffe_array_tb
 BENCH_PERIOD := 0.941
 BENCH_TESTS  := workload reset_traffic idle_adc framing saturation backpressure \
@@ -47,7 +47,7 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BIN)
 # ----------------------------------------------------------------------
 
 TILE_BENCH_TOP   := ffe_lane_tb
-TILE_BENCH_TESTS := registers adaptation reset_traffic samples
+TILE_BENCH_TESTS := registers adaptation reset_traffic samples write_timing
 TILE_BENCH_RTL   := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_products.sv \
                     rtl/ffe_adder_tree.sv rtl/ffe_slicer.sv rtl/ffe_lms_gradient.sv \
                     rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv

@@ -10,6 +10,14 @@ package ffe_top_model_pkg;
   localparam int LANES          = 8;
   localparam int MAX_HYPOTHESES = 1024;
 
+  // METAL_REV holds the base-layer revision in [15:8] and the metal
+  // revision in [7:0]. A metal-only revision is checked by defining
+  // METAL_REV_VALUE on the command line, with no edit here.
+`ifndef METAL_REV_VALUE
+`define METAL_REV_VALUE 16'h0100
+`endif
+  localparam bit [15:0] METAL_REV = `METAL_REV_VALUE;
+
   // read checks resolved when the data arrives
   localparam int CHECK_NONE     = 0;
   localparam int CHECK_TILE     = 1;
@@ -243,6 +251,7 @@ package ffe_top_model_pkg;
         6'h02:   return {12'h0, train_shift};
         6'h03:   return {12'h0, track_shift};
         6'h04:   return {6'h0, track_thresh};
+        6'h05:   return METAL_REV;
         6'h06:   return align_lo;
         6'h07:   return align_hi;
         default: begin

@@ -1146,6 +1146,13 @@ module ffe_array_tb;
     write_regs(8, 16, '{16'hffff, 16'hffff, 16'hffff, 16'hffff});
     read_regs(8, 16, 8);
     read_regs(8, 56, 8);
+
+    // METAL_REV alone and between its neighbours, writes ignored
+    read_regs(8, 5, 1);
+    write_reg(8, 5, ~METAL_REV);
+    read_regs(8, 5, 1);
+    write_regs(8, 4, '{16'h0155, 16'h0000, 16'h0123});
+    read_regs(8, 4, 3);
     write_regs(8, 1, '{16'h00ff, 16'h0008, 16'h0003, 16'h0000, 16'h0000, 16'h0000, 16'h0000});
     settle(2);
 

@@ -10,6 +10,7 @@ module ffe_lane_tb;
   import ffe_pkg::TAPS;
   import ffe_pkg::CURSOR;
   import ffe_pkg::FILL_WORDS;
+  import ffe_pkg::HIST;
   import ffe_lane_model_pkg::ffe_lane_model;
 
   // ----------------------------------------------------------------------
@@ -125,6 +126,18 @@ module ffe_lane_tb;
   longint        loads_seen;
   longint        updates_seen;
 
+  // errors judged by the bench, kept per edge at index edge % 8
+  bit            own_errors;
+  bit            near_level;
+  int            sample_history [HIST];
+  int            filled_words;
+  bit            flight_ok [8];
+  int            flight_y [8][4];
+  int            level_after [8];
+  int            thresh_after [8];
+  longint        judged_words;
+  longint        told_apart [4];
+
   // ----------------------------------------------------------------------
   // Clock and watchdog
   // ----------------------------------------------------------------------
@@ -199,8 +212,19 @@ module ffe_lane_tb;
   // Random stimulus
   // ----------------------------------------------------------------------
 
+  // Near LEVEL / 64 the cursor tap alone gives errors that are mostly
+  // short of saturation, so that a new LEVEL changes them.
   function automatic bit [23:0] random_word();
-    return 24'($urandom);
+    bit [23:0] word;
+    if (!near_level)
+      return 24'($urandom);
+    for (int p = 0; p < 4; p++)
+      word[6*p +: 6] = 6'(($urandom_range(1) ? 1 : -1) * int'($urandom_range(26, 22)));
+    return word;
+  endfunction
+
+  function automatic bit [15:0] random_level();
+    return 16'(1440 + $urandom_range(200));
   endfunction
 
   function automatic int random_addr();
@@ -229,6 +253,128 @@ module ffe_lane_tb;
       access.addr = random_addr();
     end
     return access;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Error words from the pipeline
+  // ----------------------------------------------------------------------
+
+  function automatic int slot(longint at_edge);
+    return int'(at_edge & 7);
+  endfunction
+
+  function automatic void error_word(int y [4], int level, int thresh, output bit [9:0] sum, output bit [3:0] over);
+    int value;
+    int magnitude;
+    sum  = '0;
+    over = '0;
+    for (int p = 0; p < 4; p++) begin
+      value = (y[p] >= 0) ? level - y[p] : -level - y[p];
+      if (value > 127)
+        value = 127;
+      if (value < -127)
+        value = -127;
+      magnitude = (value < 0) ? -value : value;
+      sum      += 10'(magnitude);
+      over[p]   = (magnitude > thresh);
+    end
+  endfunction
+
+  // Runs at every edge, before the inputs change. The coefficients are
+  // taken at their defaults, so a run that judges errors this way must
+  // neither load nor adapt.
+  function automatic void follow_errors(bit reset_now, bit write_now, int write_addr, bit [15:0] write_data);
+    int window [HIST + 4];
+    int here;
+
+    here = slot(cycle);
+
+    // LEVEL and ERR_THRESH as they stand after this edge
+    level_after[here]  = level_after[slot(cycle - 1)];
+    thresh_after[here] = thresh_after[slot(cycle - 1)];
+    if (reset_now) begin
+      level_after[here]  = 'h0600;
+      thresh_after[here] = 64;
+    end else if (write_now && write_addr == ADDR_LEVEL) begin
+      level_after[here] = int'(write_data);
+    end else if (write_now && write_addr == ADDR_ERR_THRESH) begin
+      thresh_after[here] = int'(write_data[6:0]);
+    end
+
+    // word captured at this edge
+    for (int j = 0; j < HIST; j++)
+      window[j] = sample_history[j];
+    for (int p = 0; p < 4; p++)
+      window[HIST + p] = int'($signed(adc_data[6*p +: 6]));
+    flight_ok[here] = (adc_valid === 1'b1) && !reset_now && (filled_words >= FILL_WORDS);
+    for (int p = 0; p < 4; p++) begin
+      flight_y[here][p] = 0;
+      for (int k = 0; k < TAPS; k++)
+        flight_y[here][p] += ((k == CURSOR) ? 64 : 0) * window[HIST + p - k];
+    end
+
+    // history
+    if (reset_now) begin
+      flight_ok      = '{default: 1'b0};
+      sample_history = '{default: 0};
+      filled_words   = 0;
+    end else if (adc_valid === 1'b1) begin
+      for (int j = 0; j < HIST; j++)
+        sample_history[j] = window[j + 4];
+      if (filled_words < FILL_WORDS)
+        filled_words++;
+    end
+  endfunction
+
+  function automatic string shifted_timing(int index);
+    case (index)
+      0:       return "LEVEL one edge early";
+      1:       return "LEVEL one edge late";
+      2:       return "ERR_THRESH one edge early";
+      default: return "ERR_THRESH one edge late";
+    endcase
+  endfunction
+
+  // The outputs at edge K belong to the word captured at K - 5. Its errors
+  // were registered at K - 1 with the LEVEL that stood after edge K - 2,
+  // and err_over at K with the ERR_THRESH that stood after K - 1. The word
+  // is also worked out with LEVEL one edge early and late, then ERR_THRESH
+  // early and late, to count the words at which the stimulus tells each
+  // of them from the right edge.
+  function automatic void judge_errors();
+    int       word;
+    bit [9:0] want_abs;
+    bit [3:0] want_over;
+    bit [9:0] other_abs [4];
+    bit [3:0] other_over [4];
+    string    timing;
+
+    word = slot(cycle - 5);
+    if (!flight_ok[word]) begin
+      if (err_valid !== 1'b0 || err_abs !== 10'h0 || err_over !== 4'h0)
+        fail($sformatf("err_valid %b err_abs %0d err_over %b, expected no error word", err_valid, err_abs, err_over));
+      return;
+    end
+
+    error_word(flight_y[word], level_after[slot(cycle - 2)], thresh_after[slot(cycle - 1)], want_abs, want_over);
+    error_word(flight_y[word], level_after[slot(cycle - 1)], thresh_after[slot(cycle - 1)], other_abs[0], other_over[0]);
+    error_word(flight_y[word], level_after[slot(cycle - 3)], thresh_after[slot(cycle - 1)], other_abs[1], other_over[1]);
+    error_word(flight_y[word], level_after[slot(cycle - 2)], thresh_after[slot(cycle)], other_abs[2], other_over[2]);
+    error_word(flight_y[word], level_after[slot(cycle - 2)], thresh_after[slot(cycle - 2)], other_abs[3], other_over[3]);
+    judged_words++;
+    foreach (told_apart[i])
+      if ({other_abs[i], other_over[i]} != {want_abs, want_over})
+        told_apart[i]++;
+
+    if (err_valid === 1'b1 && err_abs === want_abs && err_over === want_over)
+      return;
+    timing = "";
+    foreach (other_abs[i])
+      if (timing == "" && {err_abs, err_over} === {other_abs[i], other_over[i]})
+        timing = {", as with ", shifted_timing(i)};
+    fail($sformatf("err_valid %b err_abs %0d err_over %b, expected 1 %0d %b (LEVEL %0d, ERR_THRESH %0d)%s",
+                   err_valid, err_abs, err_over, want_abs, want_over, level_after[slot(cycle - 2)],
+                   thresh_after[slot(cycle - 1)], timing));
   endfunction
 
   // ----------------------------------------------------------------------
@@ -302,6 +448,7 @@ module ffe_lane_tb;
     model.step(adc_valid === 1'b1, adc_data, reset_now, 1'b0);
     if (executed_valid && executed.write)
       model.write_tile(executed.addr, executed.data);
+    follow_errors(reset_now, executed_valid && executed.write, executed.addr, executed.data);
 
     if (judging) begin
       // register bank
@@ -324,7 +471,9 @@ module ffe_lane_tb;
       want_valid = model.err_ok[5];
       want_abs   = want_valid ? 10'(model.err_abs[5]) : 10'h0;
       want_over  = want_valid ? model.err_over[5] : 4'h0;
-      if (err_valid !== want_valid || err_abs !== want_abs || err_over !== want_over)
+      if (own_errors)
+        judge_errors();
+      else if (err_valid !== want_valid || err_abs !== want_abs || err_over !== want_over)
         fail($sformatf("err_valid %b err_abs %0d err_over %b, expected %b %0d %b", err_valid, err_abs, err_over,
                        want_valid, want_abs, want_over));
       if (want_valid)
@@ -722,6 +871,67 @@ module ffe_lane_tb;
     settle();
   endtask
 
+  // LEVEL and ERR_THRESH written while words flow: each alone, in pairs on
+  // consecutive cycles, so that a value acts on one word only, and across
+  // valid gaps.
+  task automatic run_write_timing();
+    reset_tile();
+    own_errors    = 1'b1;
+    near_level    = 1'b1;
+    valid_percent = 100;
+    tick(8);
+
+    // each register alone
+    for (int i = 0; i < 10; i++) begin
+      write_reg(ADDR_LEVEL, random_level());
+      tick($urandom_range(12, 6));
+    end
+    for (int i = 0; i < 10; i++) begin
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      tick($urandom_range(12, 6));
+    end
+
+    // pairs on consecutive cycles
+    for (int i = 0; i < 6; i++) begin
+      write_reg(ADDR_LEVEL, random_level());
+      write_reg(ADDR_LEVEL, random_level());
+      tick(8);
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      tick(8);
+      write_reg(ADDR_LEVEL, random_level());
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      tick(8);
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      write_reg(ADDR_LEVEL, random_level());
+      tick(8);
+    end
+
+    // valid gaps, with read-back
+    valid_percent = 50;
+    for (int i = 0; i < 10; i++) begin
+      write_reg(ADDR_LEVEL, random_level());
+      read_reg(ADDR_LEVEL);
+      tick($urandom_range(10, 1));
+      write_reg(ADDR_ERR_THRESH, 16'($urandom));
+      read_reg(ADDR_ERR_THRESH);
+      tick($urandom_range(10, 1));
+    end
+
+    valid_percent = 0;
+    settle(8);
+
+    $display("%s: %0d error words judged, %0d/%0d told apart from LEVEL one edge early/late, %0d/%0d from ERR_THRESH",
+             test_name, judged_words, told_apart[0], told_apart[1], told_apart[2], told_apart[3]);
+    if (judged_words < 300)
+      fail($sformatf("only %0d error words judged", judged_words));
+    if (loads_seen != 0 || updates_seen != 0)
+      fail("the coefficients moved, so the error words judged here are not the tile's");
+    foreach (told_apart[i])
+      if (told_apart[i] < 10)
+        fail($sformatf("only %0d words tell the right edge from %s", told_apart[i], shifted_timing(i)));
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -750,6 +960,16 @@ module ffe_lane_tb;
     updates_seen   = 0;
     word_held      = 1'b0;
     words_entered  = 0;
+    own_errors     = 1'b0;
+    near_level     = 1'b0;
+    sample_history = '{default: 0};
+    filled_words   = 0;
+    flight_ok      = '{default: 1'b0};
+    flight_y       = '{default: '{default: 0}};
+    level_after    = '{default: 'h0600};
+    thresh_after   = '{default: 64};
+    judged_words   = 0;
+    told_apart     = '{default: 0};
 
     // inputs, with reset asserted from the start
     rst_level    = 1'b0;
@@ -780,6 +1000,7 @@ module ffe_lane_tb;
       "adaptation":    run_adaptation();
       "reset_traffic": run_reset_traffic();
       "samples":       run_samples();
+      "write_timing":  run_write_timing();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
