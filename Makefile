@@ -55,7 +55,8 @@ LANE_STAGES := 1_floorplan:floorplan:synth/ffe_lane.v \
                2_scan_swap:scan_swap:1_floorplan.odb \
                3_pdn:pdn:2_scan_swap.odb \
                4_pins:pins:3_pdn.odb \
-               5_global_place:global_place:4_pins.odb \
+               4_spares:spares:4_pins.odb \
+               5_global_place:global_place:4_spares.odb \
                5_scan_stitch:scan_stitch:5_global_place.odb \
                6_detail_place:detail_place:5_scan_stitch.odb \
                7_cts:cts:6_detail_place.odb \
@@ -159,8 +160,8 @@ test-check-constraints-ffe_lane: $(LANE)/$(LANE_CHECKED).odb
 	sed 's/adc_valid}/adc_valid_lost}/' constraints/ffe_lane.func.sdc > $(LANE)/checks/unmatched.sdc
 	$(call layout_check_fails,$(LANE),flow/ffe_lane/check_constraints.tcl,constraints_unmatched,CHECK_STAGE=$(LANE_CHECKED) CHECK_SDC=$(LANE)/checks/unmatched.sdc)
 
-check-tile-ffe_lane: $(LANE)/4_pins.odb $(LANE)/$(LANE_CHECKED).odb
-	$(call layout_check,$(LANE),tests/flow/check_tile.tcl,tile_start,CHECK_KIND=start CHECK_DEF=$(LANE)/4_pins.def)
+check-tile-ffe_lane: $(LANE)/4_spares.odb $(LANE)/$(LANE_CHECKED).odb
+	$(call layout_check,$(LANE),tests/flow/check_tile.tcl,tile_start,CHECK_KIND=start CHECK_DEF=$(LANE)/4_spares.def)
 	$(call layout_check,$(LANE),tests/flow/check_tile.tcl,tile_placed,CHECK_KIND=placed CHECK_DEF=$(LANE)/$(LANE_CHECKED).def)
 
 # A copy of the start DEF with one sample pin on the north edge must fail.

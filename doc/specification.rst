@@ -256,8 +256,9 @@ when ``test_mode`` is 1. There is one functional clock domain.
 Scan is full. Scan flops (SDFH, with QN only, so chains invert) replace every
 flop but the two of ``reset_sync`` after the floorplan, and the chains are
 stitched by location after global placement. Each tile has two chains and
-the top has two of its own. Every clock gate takes ``scan_en`` on its test
-enable, so every gated register shifts.
+the top has two of its own. The spare flops of section 7.3 are on the chains
+too. Every clock gate takes ``scan_en`` on its test enable, so every gated
+register shifts.
 
 The clock gates are these. Each enable includes the reset, so reset reaches
 every gated register.
@@ -351,10 +352,11 @@ The drivers and loads below model the neighbours of each port.
 --------
 
 The tile is square. Its side is the square root of the scan netlist's cell
-area divided by 0.54, rounded up to a whole number of M8 periods (10.8 um,
-40 rows of 0.27 um). The sample pins lie on the south edge (ADC side). All
-other pins lie in the middle of the north edge (spine side), clear of the
-outer 14 um and the keep-out halo at each end.
+area plus the spare cells' area (section 7.3) divided by 0.54, rounded up
+to a whole number of M8 periods (10.8 um, 40 rows of 0.27 um). The sample
+pins lie on the south edge (ADC side). All other pins lie in the middle of
+the north edge (spine side), clear of the outer 14 um and the keep-out halo
+at each end.
 
 The data flow sets three bands. The south band holds the input register, the
 history and the sign window. The middle band holds four phase rows of
@@ -371,10 +373,11 @@ The tile's size follows from the scan netlist of ``TAPS`` = 12.
    Quantity                              Value             Derivation
    ====================================  ================  =========================================
    scan netlist cell area                1,982 um2         synthesis, then scan flops swapped in
-   side at 54%                           60.6 um           square root of area / 0.54
+   spare cell area                       49.8 um2          28 clusters of 1.78 um2
+   side at 54%                           61.3 um           square root of both areas / 0.54
    side                                  64.8 um           rounded up to 6 M8 periods
-   core                                  60.75 x 60.59 um  225 rows of 1,122 sites, centred
-   utilization at placement start        54.5%             cells and taps over the core
+   core                                  61.56 x 61.34 um  228 rows of 1,136 sites, centred
+   utilization at placement start        54.4%             cells, spares and taps over the core
    ====================================  ================  =========================================
 
 The first estimate of the plan was 26,000 cells a tile. At the RTL freeze
@@ -452,6 +455,68 @@ end beside the ``pcs_`` and ``cfg_`` pins. The core clock enters at the pin
 on the keep-out, passes ``clock_mux`` beside it, and a trunk runs east and
 west along the spine to each tile's clock pin at the centre of its north
 edge.
+
+7.3 Spare cells
+---------------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+change of the metal layers alone can add logic. Every cluster holds the same
+fourteen RVT cells in two abutting rows, 6.59 um of row and 1.78 um2 in all.
+A cell is named ``spare_<region>_<n>_<cell>``, with ``n`` the cluster's
+number in its region, so ``spare_*`` finds them all.
+
+.. table:: Cells of one cluster
+
+   ======================  ==========  ===================================================
+   Cell                    Master      Inputs
+   ======================  ==========  ===================================================
+   ``dff0``, ``dff1``      SDFHx1      D low, SE on ``scan_en``, CLK on the clock net of
+                                       the ungated registers, SI and QN on a scan chain
+   ``nand0``, ``nand1``    NAND2x1     low
+   ``nor0``, ``nor1``      NOR2x1      high
+   ``inv0``, ``inv1``      INVx1       low
+   ``aoi22``               AOI22x1     high
+   ``xnor2``               XNOR2x1     low
+   ``ao22``                AO22x1      low
+   ``buf``                 BUFx2       low
+   ``tielo``               TIELOx1     drives every low input of its cluster
+   ``tiehi``               TIEHIx1     drives every high input of its cluster
+   ======================  ==========  ===================================================
+
+The clusters are placed and fixed after the pins and before global
+placement, on rows and sites, off taps, blockages, obstructions and the via
+arrays of M8 and M9, as near their centres as room allows. The gates and ties
+are dont-touch from then on, and the flops from the clock tree on, so that no
+repair resizes, buffers or removes them. The final stage of each level
+compares every spare with its placement (master, place, orientation and ties)
+and stops on a difference.
+
+In the tile the centres lie on a staggered grid, 12 um apart in a row and
+13.4 um from row to row, each row offset by 6 um, so that a point of the core
+is about 10 um from a centre at most. Taps move some clusters by a few sites,
+and the table below gives the measured worst case. The products and adder
+trees do not keep to the middle band of section 7.1. Stock placement spreads
+them over all of the tile but the north edge, on the east side in release
+1.0 and on the west once the spares stand, so the grid covers the whole
+tile. The clusters of the four southern rows are the ``band`` region and the
+row under the spine pins is ``core``.
+
+At the top, cluster ``lane<L>`` lies in the middle of lane L's half of the
+spine, 10 um west of the east end of the lane's placement guide, where that
+lane's spine logic gathers. The guide ends at the tile's east edge, at the
+keep-out's halo for lanes 1 and 5, and at the east end for lanes 3 and 7. The
+four ``east`` clusters stand on a 2 x 2 grid across the 30 um east end,
+among the decoder, supervisor, register bank and aligner. None lies in the
+edge bands, the keep-out, its halo or the M8 and M9 keep-out of the PLL pads.
+
+The figures below are measured on each level's final layout by
+``make spare-map``. A distance is Manhattan, from the centre of a logic cell
+(any cell but spares, taps, fill and clock buffers) to the nearest cluster
+centre.
+
+.. include:: tables/spares_ffe_lane.rst
+
+.. include:: tables/spares_ffe_array.rst
 
 8 Power grid
 ============

@@ -61,7 +61,8 @@ ARRAY_STAGES := 1_floorplan:floorplan:synth/ffe_array.v \
                 2_scan_swap:scan_swap:1_floorplan.odb \
                 3_power_grid:power_grid:2_scan_swap.odb \
                 4_pins:pins:3_power_grid.odb \
-                5_global_place:global_place:4_pins.odb \
+                4_spares:spares:4_pins.odb \
+                5_global_place:global_place:4_spares.odb \
                 6_scan_stitch:scan_stitch:5_global_place.odb \
                 7_detail_place:detail_place:6_scan_stitch.odb \
                 8_cts:cts:7_detail_place.odb \

@@ -71,12 +71,12 @@ define tables_fail
 endef
 
 # Both copies must fail. The array's chain list has one line broken:
-#   FAIL .../broken_chains.log:5: cannot read '3    1x00  same'
+#   FAIL .../broken_chains.log:5: cannot read '3    1x28  same'
 # The tile's DEF has the layer of adc_data[0] taken out:
 #   FAIL pin adc_data[0] in .../no_layer.def has no layer
 test-handoff-tables: $(POWER_REPORTS)
 	@mkdir -p $(TABLES)/bad
-	sed '5s/ 1000 / 1x00 /' $(BUILD)/checks/scan/ffe_array/chains.log > $(TABLES)/bad/broken_chains.log
+	sed '5s/ 1028 / 1x28 /' $(BUILD)/checks/scan/ffe_array/chains.log > $(TABLES)/bad/broken_chains.log
 	! cmp -s $(BUILD)/checks/scan/ffe_array/chains.log $(TABLES)/bad/broken_chains.log
 	$(call tables_fail,chains,--chains-array $(TABLES)/bad/broken_chains.log,.*broken_chains.log:5: cannot read)
 	sed '/^ *- adc_data\[0\] /,/;/{/+ LAYER/d}' $(BUILD)/ffe_lane/final.def > $(TABLES)/bad/no_layer.def

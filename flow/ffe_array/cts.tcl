@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 open_corners 7_detail_place
 
 set block [ord::get_db_block]
@@ -295,6 +296,7 @@ dict for {branch arrival} $arrivals {
 foreach net [$block getNets] {
     if {[string match clock_* [$net getName]]} { $net setDoNotTouch 1 }
 }
+puts "cts: [protect_spare_flops] spare flops kept from repair"
 
 # ----------------------------------------------------------------------
 # Legal placement of the tree

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 
 set ::clock_tree_built 1
 open_corners 9_route
@@ -16,6 +17,12 @@ global_connect
 write_db $build_dir/10_final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
+
+# Spares as placed before global placement
+set failures [check_spares $build_dir/reports/4_spares.cells]
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} { error "10_final: [llength $failures] spare cells differ from their placement" }
+puts "10_final: every spare cell kept its master, place and ties"
 
 # ----------------------------------------------------------------------
 # Extracted timing at SS and FF

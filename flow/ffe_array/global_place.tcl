@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] geometry.tcl]
 source flow/common/setup.tcl
 source flow/common/report.tcl
-open_stage 4_pins
+open_stage 4_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

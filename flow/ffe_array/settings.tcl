@@ -106,6 +106,38 @@ set clock_layer M5
 set pin_length  0.5
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# One cluster: cell, master and row (0 the lower), as in the tile
+set spare_cells {
+    dff0   SDFHx1_ASAP7_75t_R   0
+    nand0  NAND2x1_ASAP7_75t_R  0
+    nand1  NAND2x1_ASAP7_75t_R  0
+    nor0   NOR2x1_ASAP7_75t_R   0
+    nor1   NOR2x1_ASAP7_75t_R   0
+    inv0   INVx1_ASAP7_75t_R    0
+    aoi22  AOI22x1_ASAP7_75t_R  0
+    tielo  TIELOx1_ASAP7_75t_R  0
+    dff1   SDFHx1_ASAP7_75t_R   1
+    inv1   INVx1_ASAP7_75t_R    1
+    xnor2  XNOR2x1_ASAP7_75t_R  1
+    ao22   AO22x1_ASAP7_75t_R   1
+    buf    BUFx2_ASAP7_75t_R    1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+set spare_tied_high {nor0 nor1 aoi22}
+
+# The spare flops hang on the net of the top's ungated registers.
+set spare_clock     u_clock_mux.u_mux/Y
+
+# Cluster lane<L> stands in the middle of lane L's half of the spine,
+# the inset in um west of the east end of its guide. The four east
+# clusters stand on a 2 x 2 grid across the east end's least width.
+set spare_lane_inset 10.0
+set spare_east_grid  {2 2}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
@@ -131,7 +163,7 @@ set repair_effort   normal
 # ----------------------------------------------------------------------
 
 # Units at the east end, which take their clock from a branch of their own
-set east_end_units {u_decoder.* u_top_regs.* u_supervisor.* u_aligner.* u_reset_sync.*}
+set east_end_units {u_decoder.* u_top_regs.* u_supervisor.* u_aligner.* u_reset_sync.* spare_east_*}
 
 set trunk_cell        BUFx12f_ASAP7_75t_R
 set delay_cell        BUFx4_ASAP7_75t_R

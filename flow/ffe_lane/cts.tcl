@@ -6,6 +6,7 @@ source flow/ffe_lane/settings.tcl
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/ffe_lane/corners.tcl
+source flow/common/spares.tcl
 
 open_stage_corners 6_detail_place $repair_corners $flow_sdc
 
@@ -17,6 +18,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew
 detailed_placement
+puts "7_cts: [protect_spare_flops] spare flops kept from repair"
 
 # ----------------------------------------------------------------------
 # Repair against the built tree

@@ -4,6 +4,7 @@
 
 source flow/ffe_lane/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 
 set_thread_count $threads
 read_db $build_dir/8_route.odb
@@ -19,3 +20,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fills }
 }
 puts "final: [llength [$block getInsts]] instances, $fills fill cells, [llength [$block getNets]] nets"
+
+# Spares as placed before global placement
+set failures [check_spares $build_dir/reports/4_spares.cells]
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} { error "final: [llength $failures] spare cells differ from their placement" }
+puts "final: every spare cell kept its master, place and ties"

@@ -5,6 +5,7 @@
 source flow/ffe_lane/settings.tcl
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 
 # Netlist and libraries
 set_thread_count $threads
@@ -33,6 +34,12 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
+# The spares count as cells, so that utilization at placement start
+# stays at the target once they stand.
+set scan_area  $area
+set spare_area [expr {[spare_clusters_total $spare_clusters] * [spare_cluster_area $spare_cells]}]
+set area       [expr {$scan_area + $spare_area}]
+
 set side [expr {ceil(sqrt($area / $utilization_target) / $m8_period) * $m8_period}]
 
 # The core holds exactly the area at the target utilization, and the
@@ -42,8 +49,8 @@ set rows      [expr {int(ceil($core_side / $row_height))}]
 set sites     [expr {int(ceil($core_side / $site_width))}]
 set margin_y  [expr {floor(($side - $rows * $row_height) / 2 / $row_height) * $row_height}]
 set margin_x  [expr {floor(($side - $sites * $site_width) / 2 / $site_width) * $site_width}]
-puts [format "floorplan: scan cell area %.2f um2, tile %.1f um, core %d rows x %d sites" \
-    $area $side $rows $sites]
+puts [format "floorplan: scan cell area %.2f um2, spares %.2f um2, tile %.1f um, core %d rows x %d sites" \
+    $scan_area $spare_area $side $rows $sites]
 
 # Outline, rows and tracks
 initialize_floorplan -site $site \

@@ -6,7 +6,7 @@ source flow/ffe_lane/settings.tcl
 source flow/common/setup.tcl
 source flow/common/report.tcl
 
-open_stage 4_pins
+open_stage 4_spares
 
 # Port buffers
 buffer_ports -inputs -outputs

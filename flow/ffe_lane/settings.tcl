@@ -80,6 +80,53 @@ set clock_pin       clk
 set pin_end_clearance [expr {14.0 + 4.0}]
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# One cluster: cell, master and row (0 the lower)
+set spare_cells {
+    dff0   SDFHx1_ASAP7_75t_R   0
+    nand0  NAND2x1_ASAP7_75t_R  0
+    nand1  NAND2x1_ASAP7_75t_R  0
+    nor0   NOR2x1_ASAP7_75t_R   0
+    nor1   NOR2x1_ASAP7_75t_R   0
+    inv0   INVx1_ASAP7_75t_R    0
+    aoi22  AOI22x1_ASAP7_75t_R  0
+    tielo  TIELOx1_ASAP7_75t_R  0
+    dff1   SDFHx1_ASAP7_75t_R   1
+    inv1   INVx1_ASAP7_75t_R    1
+    xnor2  XNOR2x1_ASAP7_75t_R  1
+    ao22   AO22x1_ASAP7_75t_R   1
+    buf    BUFx2_ASAP7_75t_R    1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+
+# The NOR and AOI inputs go to the tie-high and all others to the
+# tie-low, so that each tie has loads and an ECO finds both constants in
+# every cluster.
+set spare_tied_high {nor0 nor1 aoi22}
+set spare_clock     clk
+
+# Cluster centres in um from the die origin, on a grid staggered 12 um
+# apart in x and 13.4 um in y, which leaves no point much more than 10 um
+# from a centre. Stock placement spreads the products and adder trees over all
+# but the north edge, on the east side in one build and the west in the
+# next, so the grid covers the whole tile. The band is the four southern
+# rows (spare_band_boxes) and the core the row along the spine pins.
+set spare_band_boxes {{0 0 64.8 52.3}}
+set spare_clusters {
+    band {
+        {3.5 5.4}  {10 5.4}   {22 5.4}   {34 5.4}   {46 5.4}   {58 5.4}
+        {4 18.8}   {16 18.8}  {28 18.8}  {40 18.8}  {52 18.8}  {61 18.8}
+        {10 32.2}  {22 32.2}  {34 32.2}  {46 32.2}  {58 32.2}
+        {4 45.6}   {16 45.6}  {28 45.6}  {40 45.6}  {52 45.6}  {61 45.6}
+    }
+    core {
+        {10 59.0}  {22 59.0}  {34 59.0}  {46 59.0}  {58 59.0}
+    }
+}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 

@@ -421,44 +421,60 @@ if {[info exists ::env(CHECK_CHAINS)]} {
 
     # Chain 2L + C runs through lane L's chain C, from the top's scan_in
     # bit to the tile pin and from the tile pin to the top's scan_out bit,
-    # through buffers alone.
+    # through buffers and pairs of inverters, since repair may put either
+    # on these long nets. The tile's own chain inversion is stated for its
+    # ports, so an odd number of inverters is a fault.
     foreach lane {0 1 2 3 4 5 6 7} {
         foreach tile_chain {0 1} {
             set chain [expr {2 * $lane + $tile_chain}]
             set tile [$block findInst u_lane$lane]
-            set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-            set reached 0
-            for {set depth 0} {$depth < 32 && [llength $nets] && !$reached} {incr depth} {
+            set nets [list [list [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]]
+            set reached ""
+            for {set depth 0} {$depth < 32 && [llength $nets] && $reached eq ""} {incr depth} {
                 set further {}
-                foreach net $nets {
+                foreach link $nets {
+                    lassign $link net inversions
                     foreach iterm [$net getITerms] {
                         if {![$iterm isInputSignal]} continue
                         set instance [$iterm getInst]
-                        if {$instance eq $tile && [[$iterm getMTerm] getName] eq "scan_in\[$tile_chain\]"} { set reached 1 }
-                        if {[regexp {^BUF} [[$instance getMaster] getName]]} {
-                            lappend further [[$instance findITerm Y] getNet]
+                        set master [[$instance getMaster] getName]
+                        if {$instance eq $tile && [[$iterm getMTerm] getName] eq "scan_in\[$tile_chain\]"} {
+                            set reached $inversions
+                        } elseif {[regexp {^(BUF|INV)} $master kind]} {
+                            lappend further [list [[$instance findITerm Y] getNet] \
+                                [expr {$inversions + ($kind eq "INV")}]]
                         }
                     }
                 }
                 set nets $further
             }
-            if {!$reached} { fail "scan_in\[$chain\] does not reach u_lane$lane/scan_in\[$tile_chain\]" }
+            if {$reached eq ""} {
+                fail "scan_in\[$chain\] does not reach u_lane$lane/scan_in\[$tile_chain\]"
+            } elseif {$reached % 2} {
+                fail "scan_in\[$chain\] reaches u_lane$lane/scan_in\[$tile_chain\] through $reached inverters"
+            }
 
             set net [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]
-            set reached 0
-            for {set depth 0} {$depth < 32 && $net ne "NULL" && !$reached} {incr depth} {
+            set inversions 0
+            set reached ""
+            for {set depth 0} {$depth < 32 && $net ne "NULL" && $reached eq ""} {incr depth} {
                 foreach bterm [$net getBTerms] {
-                    if {[$bterm getName] eq "scan_out\[$chain\]"} { set reached 1 }
+                    if {[$bterm getName] eq "scan_out\[$chain\]"} { set reached $inversions }
                 }
                 set next "NULL"
                 foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName] kind]} {
                         set next [[[$iterm getInst] findITerm Y] getNet]
+                        if {$kind eq "INV"} { incr inversions }
                     }
                 }
                 set net $next
             }
-            if {!$reached} { fail "u_lane$lane/scan_out\[$tile_chain\] does not reach scan_out\[$chain\]" }
+            if {$reached eq ""} {
+                fail "u_lane$lane/scan_out\[$tile_chain\] does not reach scan_out\[$chain\]"
+            } elseif {$reached % 2} {
+                fail "u_lane$lane/scan_out\[$tile_chain\] reaches scan_out\[$chain\] through $reached inverters"
+            }
         }
     }
     puts "check_array: chains 0 to 15 reach the tiles from the top's ports"
