@@ -61,7 +61,7 @@ LANE_STAGES := 1_floorplan:floorplan:synth/ffe_lane.v \
                6_detail_place:detail_place:5_scan_stitch.odb \
                7_cts:cts:6_detail_place.odb \
                8_route:route:7_cts.odb \
-               final:final:8_route.odb
+               final:final:$(LANE_FINAL_INPUT).odb
 
 define lane_stage
 $(LANE)/$(1).stamp: flow/ffe_lane/$(2).tcl $(LANE_TCL) $(LANE)/$(3) FORCE
@@ -84,6 +84,10 @@ LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LANE_LEFS     := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LANE_CELL_GDS := $(foreach vt,R L SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The final stage reads the timing ECO's database where the base flow
+# asks for one (mk/eco_timing.mk), and the routed one otherwise.
+$(LANE)/final.odb: export FINAL_INPUT := $(LANE_FINAL_INPUT)
 
 $(LANE)/final.def $(LANE)/final.v: $(LANE)/final.odb ;
 

@@ -67,7 +67,7 @@ ARRAY_STAGES := 1_floorplan:floorplan:synth/ffe_array.v \
                 7_detail_place:detail_place:6_scan_stitch.odb \
                 8_cts:cts:7_detail_place.odb \
                 9_route:route:8_cts.odb \
-                10_final:final:9_route.odb
+                10_final:final:$(ARRAY_FINAL_INPUT).odb
 
 define array_stage
 $(ARRAY)/$(1).stamp: flow/ffe_array/$(2).tcl $(ARRAY_TCL) $(ARRAY_LEF) $(ARRAY)/$(3) FORCE
@@ -92,6 +92,10 @@ $(ARRAY_ROUTED:%=%.odb): export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
 place-ffe_array: $(ARRAY)/7_detail_place.odb bumps-ffe_array
 
 layout-ffe_array: $(ARRAY)/10_final.odb $(ARRAY)/final.gds bumps-ffe_array
+
+# The final stage reads the timing ECO's database where the base flow
+# asks for one (mk/eco_timing.mk), and the routed one otherwise.
+$(ARRAY)/10_final.odb: export FINAL_INPUT := $(ARRAY_FINAL_INPUT)
 
 $(ARRAY)/final.def $(ARRAY)/final.v $(ARRAY)/final.spef: $(ARRAY)/10_final.odb ;
 

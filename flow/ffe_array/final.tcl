@@ -8,7 +8,7 @@ source flow/common/setup.tcl
 source flow/common/spares.tcl
 
 set ::clock_tree_built 1
-open_corners 9_route
+open_corners $::env(FINAL_INPUT)
 set_propagated_clock [all_clocks]
 
 # The database and DEF are written before extraction, which drops the

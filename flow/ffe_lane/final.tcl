@@ -7,7 +7,7 @@ source flow/common/setup.tcl
 source flow/common/spares.tcl
 
 set_thread_count $threads
-read_db $build_dir/8_route.odb
+read_db $build_dir/$::env(FINAL_INPUT).odb
 
 # Written before any extraction, which would drop the router's patches.
 write_db      $build_dir/final.odb

@@ -1,0 +1,494 @@
+# ----------------------------------------------------------------------
+# timing.tcl: timing ECO of one mode and corner
+# ----------------------------------------------------------------------
+
+set level         $::env(ECO_LEVEL)
+set mode          $::env(ECO_MODE)
+set corner        $::env(ECO_CORNER)
+set kind          $::env(ECO_KIND)
+set hold_target   $::env(ECO_HOLD_MARGIN)
+set setup_target  $::env(ECO_SETUP_MARGIN)
+set output        $::env(ECO_OUT)
+set stem          [file rootname $output]
+set log           $::env(ECO_LOG)
+
+source flow/$level/settings.tcl
+source flow/eco/timing_open.tcl
+
+if {$kind ni {base metal}} {
+    puts "$log: FAIL unknown kind $kind"
+    exit 1
+}
+
+# Hold is repaired at a fast or typical corner, setup at the slow one.
+set delay [expr {$corner eq "ss" ? "max" : "min"}]
+set target [expr {$delay eq "max" ? $setup_target : $hold_target}]
+
+if {[info exists ::env(ECO_GUARD)] && [file exists $::env(ECO_GUARD)]} {
+    set file [open $::env(ECO_GUARD)]
+    foreach name [split [string trim [read $file]] \n] { dict set guarded $name 1 }
+    close $file
+}
+
+open_extracted $level $::env(ECO_IN) $::env(ECO_SPEF) $mode $corner
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------
+
+# Given endpoints are repaired to the margin whatever their slack. With
+# none given, every endpoint under the margin is.
+set named {}
+if {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS) ne ""} {
+    set file [open $::env(ECO_ENDPOINTS)]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} { lappend named $line }
+    }
+    close $file
+}
+
+set before [dict create]
+if {[llength $named]} {
+    foreach name $named {
+        set slack [endpoint_slack $delay $name]
+        if {$slack eq ""} {
+            puts "$log: FAIL endpoint $name is not timed in $mode at $corner"
+            exit 1
+        }
+        dict set before $name $slack
+    }
+} else {
+    set before [endpoints_under $delay $target]
+}
+set missing [dict create]
+dict for {name slack} $before {
+    if {$slack < $target} { dict set missing $name $slack }
+}
+
+set state [dict create]
+dict for {name slack} $missing {
+    dict set state $name [expr {$delay eq "min" ? [hold_pin_state $name] : "repaired"}]
+}
+set held [dict filter $state value held]
+set guarded_ends [dict filter $state value guarded]
+set file [open $stem.endpoints w]
+dict for {name slack} $before {
+    puts $file [format "%s\t%s\t%s\t%.2f\t%s" $mode $corner $name $slack \
+        [expr {[dict exists $state $name] ? [dict get $state $name] : "repaired"}]]
+}
+close $file
+puts [format "$log: %d endpoints under %.1f ps, %d held, %d guarded, worst %s %.2f ps" [dict size $missing] \
+    $target [dict size $held] [dict size $guarded_ends] [expr {$delay eq "max" ? "setup" : "hold"}] \
+    [worst_slack -$delay]]
+
+# ----------------------------------------------------------------------
+# State before the change
+# ----------------------------------------------------------------------
+
+proc snapshot_cells {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+proc snapshot_nets {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lsort [lmap term [$net getITerms] {
+            string cat [[$term getInst] getName]/[[$term getMTerm] getName]
+        }]]
+        dict set nets [$net getName] $pins
+    }
+    return $nets
+}
+
+set cells_before [snapshot_cells $block]
+set nets_before  [snapshot_nets $block]
+set purpose      [dict create]
+
+proc is_fill {master} {
+    foreach pattern $::fill_cells {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------
+# Repair, base layers
+# ----------------------------------------------------------------------
+
+# Each endpoint that misses hold gets buffers of the smallest size, one
+# at a time before the pin that hold_repair_pin picks on its worst path,
+# until it reaches the margin. The resizer's hold repair is not used
+# because on extracted parasitics it added 990 buffers and resized 387
+# cells for the top's 149 endpoints without raising the worst one.
+proc buffer_endpoint {name} {
+    set added 0
+    while {[endpoint_slack min $name] < $::hold_target && $added < $::chain_limit} {
+        set pin [hold_repair_pin $name]
+        if {$pin eq ""} break
+        set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins $pin \
+            -buffer_name eco_hold -net_name eco_hold_net]
+        dict set ::purpose [get_full_name $buffer] "before [get_full_name $pin] for $name"
+        incr added
+        set setup [endpoint_slack max $name]
+        if {$setup ne "" && $setup < $::setup_target} {
+            puts "$::log: $name reaches the setup margin after $added buffers"
+            break
+        }
+    }
+    return $added
+}
+
+set delay_buffer BUFx2_ASAP7_75t_R
+set chain_limit  6
+
+global_route -start_incremental
+
+if {$kind eq "base" && [dict size $missing]} {
+    if {$delay eq "min"} {
+        dict for {name slack} $missing {
+            if {[dict get $state $name] ne "repaired"} continue
+            buffer_endpoint $name
+        }
+    } else {
+        unset_dont_use $slvt_cells
+        set_dont_use $dont_use
+        repair_timing -setup -setup_margin $setup_target -sequence {size buffer} \
+            -skip_placing_again -skip_gate_cloning -skip_remap -verbose
+        set_dont_use $slvt_cells
+    }
+}
+
+# ----------------------------------------------------------------------
+# Repair, metal layers
+# ----------------------------------------------------------------------
+
+# A spare buffer, or a pair of spare inverters from one cluster, goes
+# in front of each load pin that misses hold. No cell is added, moved or
+# resized, and a spare's inputs leave their tie nets.
+proc free_spares {block pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set term } else { continue }
+        }] 0]
+        if {$output ne ""} {
+            set net [$output getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        }
+        lappend found $inst
+    }
+    return $found
+}
+
+proc inst_distance {inst x y} {
+    lassign [$inst getLocation] ix iy
+    expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+proc nearest {insts x y} {
+    set best ""
+    foreach inst $insts {
+        set distance [inst_distance $inst $x $y]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    }
+    return $best
+}
+
+proc signal_terms {inst direction} {
+    lmap term [$inst getITerms] {
+        if {[$term isSpecial] || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$direction eq "in" && [$term isInputSignal]} { set term } \
+        elseif {$direction eq "out" && [$term isOutputSignal]} { set term } else { continue }
+    }
+}
+
+# Moves the load pin from its net to the output of the spare path.
+proc splice_spares {block load spares} {
+    set net [$load getNet]
+    set upstream $net
+    set index 0
+    foreach spare $spares {
+        set input  [lindex [signal_terms $spare in] 0]
+        set output [lindex [signal_terms $spare out] 0]
+        $input disconnect
+        $input connect $upstream
+        set old [$output getNet]
+        if {$old ne "NULL"} { $output disconnect }
+        set name eco_spare_[string map {/ _ . _ [ _ ] _} [[$load getInst] getName]]_$index
+        set upstream [odb::dbNet_create $block $name]
+        $output connect $upstream
+        incr index
+    }
+    $load disconnect
+    $load connect $upstream
+}
+
+if {$kind eq "metal" && [dict size $missing]} {
+    if {$delay ne "min"} {
+        puts "$log: FAIL setup repair with spare cells alone is not provided"
+        exit 1
+    }
+    set buffers   [free_spares $block BUF*]
+    set inverters [free_spares $block INV*]
+    dict for {name slack} $missing {
+        if {[dict get $state $name] ne "repaired"} continue
+        set load [sta::sta_to_db_pin [hold_repair_pin $name]]
+        lassign [[$load getInst] getLocation] x y
+        set buffer [nearest $buffers $x $y]
+        set first  [nearest $inverters $x $y]
+        set pair {}
+        if {$first ne ""} {
+            lassign [[lindex $first 0] getLocation] fx fy
+            set mates [lmap inst $inverters {
+                if {$inst eq [lindex $first 0]} continue
+                if {[inst_distance $inst $fx $fy] > 2 * $dbu} continue
+                set inst
+            }]
+            if {[llength $mates]} { set pair [list [lindex $first 0] [lindex $mates 0]] }
+        }
+        if {$buffer ne "" && ($pair eq "" || [lindex $buffer 1] <= [lindex $first 1])} {
+            set chosen [list [lindex $buffer 0]]
+            set buffers [lsearch -all -inline -not -exact $buffers [lindex $buffer 0]]
+        } elseif {$pair ne ""} {
+            set chosen $pair
+            foreach inst $pair { set inverters [lsearch -all -inline -not -exact $inverters $inst] }
+        } else {
+            puts "$log: FAIL no free spare buffer or inverter pair for $name"
+            exit 1
+        }
+        splice_spares $block $load $chosen
+        foreach inst $chosen {
+            dict set purpose [$inst getName] "before [[$load getInst] getName]/[[$load getMTerm] getName] for $name"
+        }
+        puts [format "$log: %s behind %s" $name [join [lmap inst $chosen { $inst getName }] " and "]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Changed cells
+# ----------------------------------------------------------------------
+
+set added   {}
+set resized {}
+set moved   {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+        lappend resized $inst
+    } elseif {[lrange [dict get $cells_before $name] 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend moved $inst
+    }
+}
+set removed [dict filter $cells_before script {name record} {
+    expr {[$block findInst $name] eq "NULL"}
+}]
+
+if {$kind eq "metal" && ([llength $added] || [llength $resized] || [llength $moved] || [dict size $removed])} {
+    puts "$log: FAIL the metal change added [llength $added], resized [llength $resized],\
+          moved [llength $moved] and removed [dict size $removed] cells"
+    exit 1
+}
+
+# ----------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------
+
+# Only the new and resized cells may move. Fill is taken out around them
+# first, since it covers every free site of a routed level.
+set changed [concat $added $resized]
+set move_limit 5
+set unfilled 0
+
+proc clear_fill {block insts window} {
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                            [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+    set cleared 0
+    foreach fill [$block getInsts] {
+        if {![is_fill [[$fill getMaster] getName]]} continue
+        set fbox [$fill getBBox]
+        set fx0 [$fbox xMin]
+        set fy0 [$fbox yMin]
+        set fx1 [$fbox xMax]
+        set fy1 [$fbox yMax]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$fx1 <= $x0 || $fx0 >= $x1 || $fy1 <= $y0 || $fy0 >= $y1} continue
+            odb::dbInst_destroy $fill
+            incr cleared
+            break
+        }
+    }
+    return $cleared
+}
+
+if {[llength $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $changed} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+
+    # The window grows until every changed cell finds a legal site within
+    # the move limit. A wider try starts again from the repair's places.
+    set start [dict create]
+    foreach inst $changed { dict set start [$inst getName] [$inst getLocation] }
+    set placed 0
+    foreach window {2 5 10 20} {
+        foreach inst $changed { $inst setLocation {*}[dict get $start [$inst getName]] }
+        incr unfilled [clear_fill $block $changed [expr {int($window * $dbu)}]]
+        if {[catch {detailed_placement} message]} {
+            puts "$log: legalization failed with fill cleared $window um around"
+            continue
+        }
+        set farthest 0
+        set far {}
+        foreach inst $changed {
+            lassign [dict get $start [$inst getName]] x y
+            set distance [inst_distance $inst $x $y]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $move_limit * $dbu} {
+                lappend far [format "%s %s %.1f,%.1f -> %.1f,%.1f" [$inst getName] \
+                    [[[lindex [signal_terms $inst out] 0] getNet] getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                    {*}[lmap value [$inst getLocation] { expr {double($value) / $dbu} }]]
+            }
+        }
+        foreach line [lrange $far 0 4] { puts "$log:   $line" }
+        puts [format "$log: fill cleared %s um around, farthest move %.1f um" $window \
+            [expr {double($farthest) / $dbu}]]
+        if {$farthest <= $move_limit * $dbu} {
+            set placed 1
+            break
+        }
+    }
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
+    if {!$placed} {
+        puts "$log: FAIL the changed cells found no legal site within $move_limit um"
+        exit 1
+    }
+}
+
+# ----------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------
+
+set nets_after [snapshot_nets $block]
+set touched {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend touched $name
+    }
+}
+foreach inst $changed {
+    foreach term [signal_terms $inst in] { lappend touched [[$term getNet] getName] }
+    foreach term [signal_terms $inst out] {
+        if {[$term getNet] ne "NULL"} { lappend touched [[$term getNet] getName] }
+    }
+}
+set touched [lsort -unique $touched]
+
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+set clock_bottom [expr {[info exists clock_min_layer] ? $clock_min_layer : $min_clock_layer}]
+set adjustment   [expr {[info exists layer_adjustment] ? $layer_adjustment : $route_adjustment}]
+set_routing_layers -clock $clock_bottom-$max_routing_layer -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+global_route -end_incremental
+
+if {[llength $touched]} {
+    set_thread_count $route_threads
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $stem.drc.rpt -verbose 0
+    set_thread_count $threads
+}
+
+# ----------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------
+
+if {$unfilled} {
+    filler_placement -prefix ECO_FILL_ $fill_cells
+}
+global_connect
+check_placement -verbose
+
+set opens [check_wiring]
+detailed_route -check_only -output_drc $stem.check.rpt
+set file [open $stem.check.rpt]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+
+# ----------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------
+
+set physical [list $tap_cell {*}$fill_cells]
+write_db $output
+write_def $stem.def
+write_verilog -remove_cells $physical $stem.v
+
+set file [open $stem.changes w]
+puts $file [format "%-10s %s" level $level]
+puts $file [format "%-10s %s at %s" session $mode [string toupper $corner]]
+puts $file [format "%-10s %s" kind $kind]
+puts $file [format "%-10s hold %s ps, setup %s ps" margins $hold_target $setup_target]
+puts $file [format "%-10s %s" endpoints [expr {[llength $named] ? "named" : "under the margin"}]]
+puts $file ""
+puts $file "cells added"
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    set name [$inst getName]
+    puts $file [format "  %-16s %-20s %8.3f %8.3f  %s" $name [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {[dict exists $purpose $name] ? [dict get $purpose $name] : ""}]]
+}
+puts $file "cells resized"
+foreach inst $resized {
+    puts $file [format "  %-48s %-22s -> %s" [$inst getName] \
+        [lindex [dict get $cells_before [$inst getName]] 0] [[$inst getMaster] getName]]
+}
+puts $file "spare cells used"
+foreach name [dict keys $purpose] {
+    if {[string match spare_* $name]} { puts $file [format "  %-32s %s" $name [dict get $purpose $name]] }
+}
+puts $file "nets re-routed"
+foreach name $touched { puts $file "  $name" }
+puts $file [format "fill cells taken out and put back: %d" $unfilled]
+close $file
+
+puts [format "$log: %d cells added, %d resized, %d nets re-routed, %d router violations, %d wiring faults" \
+    [llength $added] [llength $resized] [llength $touched] $markers $opens]
+if {$markers || $opens} {
+    puts "$log: FAIL the re-routed layout has $markers router violations and $opens wiring faults"
+    exit 1
+}
