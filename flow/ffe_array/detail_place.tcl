@@ -58,6 +58,27 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "detail_place: $buffered port buffers"
 
 # ----------------------------------------------------------------------
+# Metal revision ties
+# ----------------------------------------------------------------------
+
+# The open tie of each METAL_REV bit has no net to pull it, and global
+# placement leaves it at the die's edge. It goes beside the tie in use, so
+# that a metal-only change that moves the bit draws a short wire.
+set block [ord::get_db_block]
+set paired 0
+foreach tie [$block getInsts] {
+    if {![regexp {^(.*u_metal_rev_bit_\d+)\.u_tie(hi|lo)$} [$tie getName] -> bit level]} continue
+    set partner [$block findInst "$bit.u_tie[expr {$level eq "hi" ? "lo" : "hi"}]"]
+    set output [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    lassign [$partner getLocation] x y
+    $tie setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
+    incr paired
+}
+puts "detail_place: $paired open metal revision ties beside their pairs"
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
