@@ -84,6 +84,7 @@ if {[string match "# ---*" [lindex $lines 0]] && [string match "# ---*" [lindex 
 
 set units_written 0
 set replaced 0
+set held_at_flops 0
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
 
@@ -93,6 +94,23 @@ foreach line $lines {
             [format "# the register nearest the mean arrival of %s at %s (%.1f ps). Its" $clock_name $upper $mean] \
             [format "# clock arrives %.3f ps late and %.3f ps early, which the input" $late $early] \
             "# delays below add and the output delays take off."
+        continue
+    }
+
+    # A timer that reads a clock gate's test enable held at 1 may pass no
+    # clock edge through the gate, and leave the gate's registers untimed.
+    # The shift mode's scan_en is therefore held at the scan flops' own
+    # enables, which is the same case for every register.
+    if {[regexp {^(\s*)set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line -> indent]} {
+        lappend text \
+            "${indent}# scan_en held at the scan flops, so that the clock gates' test" \
+            "${indent}# enables stay free and every gated register is timed" \
+            "${indent}set_case_analysis 1 \[get_pins -of_objects \[get_cells * -filter \"ref_name =~ SDFH*\"\] -filter \"name == SE\"\]" \
+            "" \
+            "${indent}# scan_en does not change in this mode, so nothing that reaches a" \
+            "${indent}# gate's test enable is timed, as with scan_en held at the port" \
+            "${indent}set_false_path -through \[get_pins -of_objects \[get_cells * -filter \"ref_name =~ ICG*\"\] -filter \"name == SE\"\]"
+        incr held_at_flops
         continue
     }
 
@@ -112,6 +130,7 @@ foreach line $lines {
 }
 
 if {!$units_written} { error "$log: no units comment in $source_sdc" }
+if {$mode eq "shift" && !$held_at_flops} { error "$log: no scan_en case analysis in $source_sdc" }
 if {!$replaced} { error "$log: no port delay of $source_sdc counts from the mean arrival" }
 set leftover [lsearch -all -inline -regexp $text {at_mean_arrival|mean_clock_arrival|\$outside|signoff/sdc\.tcl}]
 if {[llength $leftover]} { error "$log: helper calls left in the output: [join $leftover { | }]" }

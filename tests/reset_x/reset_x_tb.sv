@@ -15,6 +15,9 @@ module reset_x_tb;
   localparam int  TAPS         = 12;
   localparam int  REPLY_LIMIT  = 200;
 
+  // METAL_REV holds no flops and reads its release value through reset
+  localparam logic [15:0] METAL_REV = 16'h0100;
+
   logic        clk;
   logic        rst_n;
   logic [23:0] adc_data [8];
@@ -317,7 +320,7 @@ module reset_x_tb;
     logic [15:0] states [$];
 
     $display("reset_x_tb: %s, %0d edges after release checked, reading defaults", phase, edge_count);
-    read_regs(8, 'h00, '{16'hFFE0 + 16'(TAPS), 16'h00FF, 16'd1, 16'd0, 16'h0, 16'h0, 16'h0, 16'h0});
+    read_regs(8, 'h00, '{16'hFFE0 + 16'(TAPS), 16'h00FF, 16'd1, 16'd0, 16'h0, METAL_REV, 16'h0, 16'h0});
     states = '{8{16'd0}};
     read_regs(8, 'h08, states);
     for (int lane = 0; lane < 8; lane++) begin
@@ -338,6 +341,7 @@ module reset_x_tb;
 
     top_values = '{16'h000F, 16'd5, 16'd7, 16'h0155, 16'h0, 16'h0123, 16'h0765};
     write_regs(8, 'h01, top_values);
+    top_values[4] = METAL_REV;
     read_regs(8, 'h01, top_values);
 
     for (int lane = 0; lane < 8; lane++) begin
