@@ -53,7 +53,7 @@ SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array check-handoff-sdc test-check
                  load-proof load-proof-bad flat-timing flat-ir-map test-flat-ir-map \
                  scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
                  check-final-ffe_array clocks-ffe_lane clocks-ffe_array \
-                 handoff-tables test-handoff-tables pictures
+                 handoff-tables test-handoff-tables spare-map test-spare-map move-cost pictures
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps

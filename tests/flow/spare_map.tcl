@@ -9,7 +9,8 @@ set level $::env(MAP_LEVEL)
 set def   $::env(MAP_DEF)
 set table $::env(MAP_TABLE)
 set label [expr {[info exists ::env(MAP_SOURCE)] ? $::env(MAP_SOURCE) : $def}]
-set run   [expr {[info exists ::env(MAP_RUN)] ? $::env(MAP_RUN) : ""}]
+set run   ""
+if {[info exists ::env(MAP_RUN)]} { set run $::env(MAP_RUN) }
 
 source flow/$level/settings.tcl
 read_lef $tech_lef
