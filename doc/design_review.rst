@@ -62,3 +62,39 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
    S4    Four errors of -128 with negative samples give a       medium    The error saturates symmetrically to -127 .. +127,    bench ``test=saturation``
          gradient of +512, which wraps in 10 bits.                        so the gradient stays within -508 .. +508.
    ====  =====================================================  ========  ====================================================  ======================================
+
+2 Release 1.1
+=============
+
+The plan for release 1.1 (spare cells, the metal revision register and the
+ECO stages) was reviewed once more, by one reviewer with the requirements
+and the plan. The table below lists the findings in the same form. Run 014
+is the release sign-off and run 015 the rehearsal of a metal-only ECO.
+
+.. table:: Review findings of release 1.1
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   E1    Sixteen x1 clusters raise the tile's utilization at    high      Spares count as cells. The core is sized from the     tile floorplan check in CI (54% +- 1
+         placement start from 54.5% to about 55.3%, outside               scan netlist plus the spares, so the start stays at   point with the spares placed); die
+         the floorplan check's 54% +- 1 point, so every CI run            54% inside the unchanged 64.8 um outline.             area goal in sign-off (run 014)
+         fails.
+   E2    A timing ECO that repairs to the 10 ps hold margin on  high      ECO stages run only when asked. The timing ECO        release sign-off of both levels (run
+         every build adds buffers at the top's +5.0 ps                    repairs given endpoints or stated margins, by sizing  014); the rehearsal signed off with
+         shift-FF endpoint, so even a metal-only revision                 and buffers in a base-layer release and by spares     ``[frozen]`` keeping the base layers
+         changes the top's base layers.                                   alone in a metal-only one. Its first use is the       (run 015)
+                                                                          thin shift-FF hold of release 1.1's base flow.
+   E3    A polarity fix that moves every load of a flop's QN    medium    The change-list script moves no scan-in,              chain walk and shift simulation on the
+         net to a spare inverter also moves the next flop's               scan-enable or clock pin unless the list names it.    rehearsal's ECO netlists, and a bad
+         SI, and no check sees the chain gain an inversion.               Every ECO netlist gets the chain walk and the shift   list that moves an SI pin seen to fail
+                                                                          simulation with the stated inversions.                them (run 015)
+   E4    A 4 x 4 grid of clusters leaves points 15 um from a    medium    Clusters are densest in the band of the products and  spare map and worst distance in the
+         spare, and a gate moved there on the tile's worst                adder trees (about 10 um worst distance there). The   specification, section 7.3; slack
+         path costs 22 to 30 ps at SS, which a metal-only                 setup cost per micron at SS is stated, and each       before and after in the rehearsal's
+         change can't buffer away.                                        change list is checked against it.                    record (run 015)
+   E5    Sign-off and the levels check read the tile's final    medium    An ECO is a build variant whose final stage is the    the top's ECO sign-off on the tile's
+         views, so a tile ECO written as a new database is                ECO database, with its own GDS, views and SPEF, and   ECO views, and flat timing of the ECO
+         judged through the old tile, and a flat hold miss                the top's ECO variant reads them. Flat timing in      array in both modes at SS and FF (run
+         goes unseen.                                                     both modes at SS and FF judges every ECO.             015)
+   ====  =====================================================  ========  ====================================================  ======================================

@@ -13,7 +13,7 @@ KOFU-FFE Integration Notes
 The array is delivered as one hard block, ``ffe_array``, with the lane tile
 ``ffe_lane`` hardened inside it eight times. ``make`` builds every view below
 from the repository into ``build/``. The figures in these notes come from
-the release sign-off, run 013, unless a table names another run.
+the release sign-off, run 014, unless a table names another run.
 
 .. table:: Hand-off views
 
@@ -174,6 +174,13 @@ reference register with its late and early arrival. An input delay is the
 budget plus the late arrival for ``-max`` and plus the early arrival for
 ``-min``, and an output delay is the budget less the same arrival.
 
+In shift mode the files hold ``scan_en`` at 1 on the scan flops' enables
+rather than at the port, and cut paths through the clock gates' test
+enables. With the port held, OpenSTA passes no clock edge through a clock
+gate whose test enable is constant 1, and leaves the gate's registers
+untimed: the array's worst shift-mode hold at SS (27.5 ps, on a gated
+statistics register) then read 31.1 ps.
+
 Each file was read by OpenSTA with the level's netlist, its hand-off SPEF
 and the kit's Liberty (and the tile's Liberty view at the array) and no
 other file, and gave the signed-off slacks below.
@@ -205,8 +212,77 @@ The views leave out the following.
 * On-chip variation and signal integrity: the views hold no derate or noise
   data. They were written with the constraints' 5% derates in force.
 
-8 Not checked
-=============
+8 Spare cells and metal revision
+================================
+
+8.1 Spare cells
+---------------
+
+Both levels hold clusters of spare cells in their base layers for changes
+of the metal layers alone. Each cluster holds two scan flops, two NAND2, two
+NOR2, two inverters, an AOI22, an XNOR2, an AO22, a buffer and one tie-low
+and one tie-high cell, and the cells are named ``spare_<region>_<n>_<cell>``
+(specification, section 7.3). Every spare input is tied to its cluster's
+tie cells and every gate output is open. The spare flops have D tied low,
+their clock on the tree and SI and QN on a scan chain, so the chain lengths
+of section 5 count them. A chip team's tools must keep the spares, their
+ties and the tie nets: they are dont-touch in the block's databases, but a
+tool that reads the netlist alone may take them for dead logic.
+
+The map of each level is measured on the final layout.
+
+.. include:: tables/spares_ffe_lane.rst
+
+.. include:: tables/spares_ffe_array.rst
+
+8.2 Metal revision
+------------------
+
+``METAL_REV`` (top address 0x05, read-only) reads 0x0100 at release 1.1:
+base-layer revision 0x01 and metal revision 0x00. Each bit comes from a
+pair of tie cells (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and
+``u_tielo``) placed side by side, one of them driving the bit. Software
+reads it to tell two metal revisions of the same base layers apart, and
+every metal-only change raises the metal revision by moving bits to their
+other tie.
+
+9 Metal-only changes
+====================
+
+A metal-only change keeps every cell, its place and the fill, so the mask
+layers up to M1, which draw the cells, stay as they are. The change rewires
+spare cells and ``METAL_REV`` ties on V1 and the routing layers above it: M2
+to M6 in the tile and M2 to M7 at the top. The supply pins and the M8 and M9
+mesh do not change, nor do any pin or the outline.
+
+The block owner builds a change as a variant of the release, from a change
+list and the RTL patch that it implements, with the functional ECO stage of
+each changed level (specification, section 9.2). The variant is judged by
+the steps below, all of which must pass before it is delivered.
+
+.. table:: Judging a metal-only change
+
+   ==========================================  ==========================================
+   Step                                        What it shows
+   ==========================================  ==========================================
+   sign-off of each changed level, with        the level meets every limit, and its base
+   ``[frozen]`` against the released layout    layers, pins and outline are unchanged
+   equivalence with the changed RTL's          the netlist does what the patched RTL does
+   synthesis
+   levels check at the top on the tile's ECO   the top is judged through the changed tile
+   views
+   flat timing in both modes at SS and FF      no path across the tile's edge misses
+   chain walk and shift simulation on the ECO  the chains keep their length and stated
+   netlists                                    inversion
+   ==========================================  ==========================================
+
+A change re-delivers every view of each changed level (netlist, DEF, GDS,
+SPEF, Liberty and SDC) and the array's merged GDS, since the array holds the
+tile's GDS. The LEF views do not change. The chip team re-runs its own
+timing and physical verification of the block with the new views.
+
+10 Not checked
+==============
 
 These were not checked, or checked only in part.
 

@@ -518,6 +518,17 @@ centre.
 
 .. include:: tables/spares_ffe_array.rst
 
+A gate that a metal-only change moves onto a spare draws longer wires, and
+its weak output pays for them. The setup cost of such a move is measured
+on the tile's worst setup path at SS by ``make move-cost``: three of its
+gates are moved by 5, 10 and 15 um in a copy of the final layout, their nets
+are routed again and extracted as sign-off does, and the path is timed
+again. Each micron of move costs about 5.2 ps (5.09 to 5.25 ps in run 014),
+so a change on the worst path (25.7 ps at SS) can take a spare no more than
+about 5 um from a gate. The functional ECO stage reports the slack of every
+register input that a change list rewires, before and after, and the ECO's
+sign-off judges the result.
+
 8 Power grid
 ============
 
@@ -563,3 +574,50 @@ The static drop limit is 3% per rail at 1.25 times the peak workload's
 power, which is 2.4% at the measured power. The tile takes 0.5% from its M7
 pins and the top 1.9% from the bumps to the tile pins. The peak workload is
 the sustained bench run, all lanes adapting on random full-scale data.
+
+9 Engineering changes
+=====================
+
+9.1 Timing ECO
+--------------
+
+The timing ECO works on a routed database, one mode and corner a session.
+Each session writes the layout as DEF, extracts it as sign-off does, reads
+that SPEF and repairs the endpoints that it is given or that miss its
+margins. In a base-layer release it adds buffers (BUFx2, one at a time,
+ahead of the first cell input after the path's start) for hold and sizes or
+buffers for setup. In a metal-only change it may use spare cells alone,
+one spare buffer or a pair of spare inverters ahead of each endpoint, and
+fails if any cell is added, moved or resized. Hold buffers keep off paths
+whose slack at SS lies within a guard above the setup margin. Only new and
+resized cells are legalized, and only the nets that were touched are routed
+again. A fresh extraction then checks hold at FF in both modes and setup at
+SS in functional mode, and the stage fails on any miss.
+
+The stage runs only when it is asked for. Both base flows of release 1.1 ask
+for it after routing, with the settings below, and the final stage then
+reads its database (``8_timing_eco`` in the tile, ``9_timing_eco`` at the
+top). An empty session list leaves it out.
+
+.. table:: Timing ECO of the base flows
+
+   ==================  ==============  ===============================================
+   Setting             Value           Reason
+   ==================  ==============  ===============================================
+   sessions            shift FF,       hold is the only miss at FF, and setup at SS
+                       func FF         is checked after
+   hold margin         14 ps           flat timing reads up to 2 ps less than a
+                                       level alone, and the layout tool's timer up to
+                                       1.2 ps less than sign-off's on port paths, so
+                                       10 ps remains in both
+   setup margin        20 ps           below the tile's 25 ps at SS, so no setup
+                                       repair runs
+   setup guard         35 ps (tile),   the top's worst SS path (``cfg_rx_valid``) lost
+                       100 ps (top)    27 ps to one hold buffer at its first gate
+   ==================  ==============  ===============================================
+
+The top cannot pad the sample ports, because one band buffer drives each
+tile sample pin. The tile's flow constraints therefore give the sample
+inputs a minimum input delay of -10 ps in place of the budget's 0, so that
+the tile's own hold repair pads its sample paths and its views give 10 ps
+less hold time at those pins. Sign-off keeps the budget of 0.
