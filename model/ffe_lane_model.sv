@@ -54,6 +54,10 @@ package ffe_lane_model_pkg;
     int err_thresh;
     int acc [TAPS];
 
+    // Saturation record of the metal-only ECO rehearsal, STATUS[10]. It
+    // is modelled only where the bench defines ECO_SAT_STICKY.
+    bit saturation_seen;
+
     // history, [0] oldest
     int history [HIST];
     int words_seen;
@@ -156,6 +160,7 @@ package ffe_lane_model_pkg;
       for (int j = 0; j < HIST; j++)
         history[j] = 0;
       words_seen = 0;
+      saturation_seen = 0;
     endfunction
 
     function void reset_top();
@@ -189,6 +194,7 @@ package ffe_lane_model_pkg;
       other.level               = level;
       other.err_thresh          = err_thresh;
       other.acc                 = acc;
+      other.saturation_seen     = saturation_seen;
       other.history             = history;
       other.words_seen          = words_seen;
       other.dec_ok              = dec_ok;
@@ -246,6 +252,10 @@ package ffe_lane_model_pkg;
         return 0;
       if (acc != other.acc || preset != other.preset || history != other.history)
         return 0;
+`ifdef ECO_SAT_STICKY
+      if (saturation_seen != other.saturation_seen)
+        return 0;
+`endif
       if (level != other.level || err_thresh != other.err_thresh || words_seen != other.words_seen)
         return 0;
       if (dec_ok != other.dec_ok || dec_bits != other.dec_bits)
@@ -287,7 +297,11 @@ package ffe_lane_model_pkg;
       if (addr >= 'h20 && addr < 'h30)
         return (addr - 'h20 < TAPS) ? 16'(acc[addr - 'h20] >>> 4) : 16'h0;
       if (addr == 'h30)
-        return 16'(TAPS) | ((words_seen >= FILL_WORDS) ? 16'h0100 : 16'h0) | (adapt_enable[3] ? 16'h0200 : 16'h0);
+        return 16'(TAPS) | ((words_seen >= FILL_WORDS) ? 16'h0100 : 16'h0) | (adapt_enable[3] ? 16'h0200 : 16'h0)
+`ifdef ECO_SAT_STICKY
+               | (saturation_seen ? 16'h0400 : 16'h0)
+`endif
+               ;
       return 16'h0;
     endfunction
 
@@ -441,6 +455,8 @@ package ffe_lane_model_pkg;
         for (int k = 0; k < TAPS; k++) begin
           term   = grad[5][k] * (1 << ((adapt_shift[3] > 10) ? 10 : adapt_shift[3]));
           acc[k] = acc[k] + term;
+          if (acc[k] > ACC_MAX || acc[k] < ACC_MIN)
+            saturation_seen |= (k == CURSOR);
           if (acc[k] > ACC_MAX) begin
             acc[k] = ACC_MAX;
             clamped_high++;

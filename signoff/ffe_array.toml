@@ -1,10 +1,10 @@
-include = ["signoff/ffe_array.limits.toml", "signoff/ffe_array.bumps.toml"]
-design  = "design.json"
+include = ["signoff/ffe_array.limits.toml", "signoff/ffe_array.bumps.toml", "signoff/ffe_array.$variant.toml"]
 
-[files]
-synth = "build/ffe_array/synth/ffe_array.v"
-def   = "build/ffe_array/final.def"
-gds   = "build/ffe_array/final.gds"
+# The base build, or a metal-only ECO of it with -D variant=eco -D eco=NAME
+[vars]
+variant = "base"
+eco     = ""
+build   = "build"
 
 [[mode]]
 name = "func"
@@ -13,16 +13,6 @@ sdc  = ["constraints/ffe_array.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ffe_array.shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Hardened lane tile
-# ----------------------------------------------------------------------
-
-[[macro]]
-name = "ffe_lane"
-lef  = "build/ffe_array/tile/ffe_lane.lef"
-gds  = "build/ffe_lane/views/ffe_lane.gds"
-lib  = { slow = "build/ffe_lane/views/ffe_lane.ss.lib", typical = "build/ffe_lane/views/ffe_lane.tt.lib", fast = "build/ffe_lane/views/ffe_lane.ff.lib" }
 
 # ----------------------------------------------------------------------
 # Drivers and loads (specification, section 6)
@@ -105,4 +95,4 @@ reason = "the decoder's state register has six states in three bits, and no inpu
 # script, so the committed copy must equal the one just built.
 [[rebuilt]]
 committed = "signoff/ffe_array.bumps.toml"
-built     = "build/ffe_array/bumps/power_sources.toml"
+built     = "$build/ffe_array/bumps/power_sources.toml"

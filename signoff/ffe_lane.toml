@@ -1,10 +1,11 @@
-include = "signoff/ffe_lane.limits.toml"
-design  = "designs/ffe_lane.json"
+include = ["signoff/ffe_lane.limits.toml", "signoff/ffe_lane.$variant.toml"]
 
-[files]
-synth = "build/ffe_lane/synth/ffe_lane.v"
-def   = "build/ffe_lane/final.def"
-gds   = "build/ffe_lane/final.gds"
+# The base build, or a metal-only ECO of it with -D variant=eco -D eco=NAME
+[vars]
+variant      = "base"
+eco          = ""
+build        = "build"
+bench_define = "ECO_NONE"
 
 [[mode]]
 name = "func"
@@ -48,4 +49,5 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 [[extra_bench]]
 top      = "ffe_lane_tb"
 files    = ["model/ffe_lane_model.sv", "tb/ffe_lane_tb.sv"]
-plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples"]
+defines  = ["$bench_define"]
+plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples", "+test=write_timing"]

@@ -764,6 +764,7 @@ module ffe_array_tb;
     tick(20);
     for (int l = 0; l < 8; l++) begin
       read_regs(l, 6'h20, TAPS);
+      read_regs(l, 6'h30, 1);
       read_stats(l);
     end
     settle(2);
