@@ -621,3 +621,48 @@ tile sample pin. The tile's flow constraints therefore give the sample
 inputs a minimum input delay of -10 ps in place of the budget's 0, so that
 the tile's own hold repair pads its sample paths and its views give 10 ps
 less hold time at those pins. Sign-off keeps the budget of 0.
+
+9.2 Metal-only functional ECO
+-----------------------------
+
+A metal-only change applies a change list to a level's final database. The
+list cuts and reconnects named pins, uses named spare cells and moves a
+``metal_rev_bit`` to its other tie. The stage adds, moves and resizes no
+cell, and it never moves a scan-in, scan-enable or clock pin, nor changes
+the path that drives one, unless the list names that pin. Only the nets
+that it touched are routed again. The list's commands and the stage's
+refusals are given in the Metal-Only ECO Procedure, sections 2 and 3.
+
+Every ECO is a build variant of its own, whose final stage is the ECO's
+database, with its own GDS, views and hand-off SPEF. The top's variant
+reads the tile's ECO views, and a level without a change list is judged
+again with the other level's views. Every metal-only change also raises
+the metal revision in ``METAL_REV`` (section 3.3).
+
+9.3 Judging an ECO
+------------------
+
+An ECO is judged by the checks below, and it is delivered only when all of
+them pass.
+
+.. table:: Judging of an ECO
+
+   ==============================================  ===============================================
+   Check                                           Passes when
+   ==============================================  ===============================================
+   sign-off of each changed level, as a variant    SIGNOFF PASS, with ``[frozen]`` keeping the
+   of its configuration                            base layers, placement, clock tree, ports,
+                                                   pins, pin order and outline of the database
+                                                   that the ECO started from
+   equivalence                                     the ECO netlist equals the changed RTL's
+                                                   synthesis (sign-off's ``equiv`` check)
+   levels check at the top                         the top's variant passes on the tile's ECO
+                                                   views and sign-off run
+   flat timing                                     both modes at SS and FF, no negative slack
+   chain walk and shift simulation                 every ECO netlist's chains keep the lengths
+                                                   and inversions of the base
+   ==============================================  ===============================================
+
+The rehearsal of a metal-only change (run 015) applies a sticky saturation
+bit of the tile (``STATUS[10]``, not part of the release) and metal revision
+0x01 at the top to the release 1.1 layouts.
