@@ -89,10 +89,11 @@ is the release sign-off and run 015 the rehearsal of a metal-only ECO.
          net to a spare inverter also moves the next flop's               scan-enable or clock pin unless the list names it.    rehearsal's ECO netlists, and a bad
          SI, and no check sees the chain gain an inversion.               Every ECO netlist gets the chain walk and the shift   list that moves an SI pin seen to fail
                                                                           simulation with the stated inversions.                them (run 015)
-   E4    A 4 x 4 grid of clusters leaves points 15 um from a    medium    Clusters are densest in the band of the products and  spare map and worst distance in the
-         spare, and a gate moved there on the tile's worst                adder trees (about 10 um worst distance there). The   specification, section 7.3; slack
-         path costs 22 to 30 ps at SS, which a metal-only                 setup cost per micron at SS is stated, and each       before and after in the rehearsal's
-         change can't buffer away.                                        change list is checked against it.                    record (run 015)
+   E4    A 4 x 4 grid of clusters leaves points 15 um from a    medium    Clusters on a 12 um staggered grid over the whole     spare map and worst distance (11.2 um)
+         spare, and a gate moved there on the tile's worst                tile, since the products and adder trees spread       in the specification, section 7.3;
+         path costs 22 to 30 ps at SS, which a metal-only                 over it. The setup cost per micron at SS is stated    ``make move-cost`` (5.2 ps a micron,
+         change can't buffer away.                                        (about 5.2 ps), and the ECO stage reports the slack   run 014); slack before and after in
+                                                                          at every register input that a list rewires.          the rehearsal's record (run 015)
    E5    Sign-off and the levels check read the tile's final    medium    An ECO is a build variant whose final stage is the    the top's ECO sign-off on the tile's
          views, so a tile ECO written as a new database is                ECO database, with its own GDS, views and SPEF, and   ECO views, and flat timing of the ECO
          judged through the old tile, and a flat hold miss                the top's ECO variant reads them. Flat timing in      array in both modes at SS and FF (run
