@@ -37,4 +37,6 @@ compares (its ``record`` check).
    012  both      whole sign-off PASS  +98.3 ps   0      +5.0 ps   0         0            2,192      signed off
    013  both      whole sign-off PASS  +98.3 ps   0      +5.0 ps   0         0            2,192      release 1.0
    014  both      whole sign-off PASS  +70.4 ps   0      +14.1 ps  0         0            2,187      release 1.1
+   015  both      ECO sign-off PASS    +70.4 ps   0      +14.1 ps  0         0            2,187      metal-only
+                                                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
