@@ -58,6 +58,10 @@ The function, the outline, the pins and the grid are those of release 1.0
 * The hand-off SDC of shift mode holds ``scan_en`` at the scan flops'
   enables, since OpenSTA left the registers behind a clock gate untimed
   with the port held.
+* The top's chain check follows inverter pairs that repair put on the scan
+  nets to the tiles. A copy of the final DEF with the buffer that drives
+  ``u_lane0/scan_in[1]`` made an inverter failed it, as it should
+  ("scan_in[1] reaches u_lane0/scan_in[1] through 3 inverters").
 
 2 Release 1.0 against release 1.1
 =================================
