@@ -102,8 +102,19 @@ by 3% with the hold buffers and the spare flops on the clock tree.
 3 Not run or not checked
 ========================
 
-* The command's release bars (``signoff run --release``) were not run on
-  this release.
+* The command's release bars were run after ``make signoff`` on the same
+  build, with ``signoff run --release`` and an output folder of its own for
+  each level. Both passed. The tile's extra bench is left out there, so its
+  control mutants stand at 18 of 20 (the ``load_in`` and ``request_valid``
+  reset mutants survive).
+
+  .. code-block:: text
+
+     SIGNOFF PASS ffe_lane: 28 passed; not applicable: frozen, macros,
+                  antenna, rebuilt, levels, faults
+     SIGNOFF PASS ffe_array: 31 passed; not applicable: frozen, antenna,
+                  faults
+
 * DRC ran on the windows that sign-off samples (36 of 49 on the tile, 124
   of 620 on the array).
 * Scan capture is not simulated, and the tile testbench did not run on
