@@ -222,13 +222,21 @@ proc splice_spares {block load spares} {
     foreach spare $spares {
         set input  [lindex [signal_terms $spare in] 0]
         set output [lindex [signal_terms $spare out] 0]
+
+        # Spares and their tie nets are dont-touch in the base layers, so
+        # the mark is lifted for the edit and laid again after it.
+        set tie [$input getNet]
+        $spare setDoNotTouch 0
+        if {$tie ne "NULL"} { $tie setDoNotTouch 0 }
         $input disconnect
+        if {$tie ne "NULL"} { $tie setDoNotTouch 1 }
         $input connect $upstream
         set old [$output getNet]
         if {$old ne "NULL"} { $output disconnect }
         set name eco_spare_[string map {/ _ . _ [ _ ] _} [[$load getInst] getName]]_$index
         set upstream [odb::dbNet_create $block $name]
         $output connect $upstream
+        $spare setDoNotTouch 1
         incr index
     }
     $load disconnect
