@@ -128,5 +128,12 @@ changes allowed for the demonstration sign-off's ``[frozen]`` fails:
   (``hold1415``), so a new base layout needs a new list.
 * A change to one level alone leaves the other level's ``[frozen]``
   nothing to compare, and the rehearsal did not try it.
-* The timing ECO's metal kind was not used, since no endpoint missed.
+* The timing ECO's metal kind was not needed, since no endpoint missed.
+  A separate trial on the release top, with the hold margin raised to
+  15 ps at shift FF, first stopped on the spares' dont-touch mark (fixed
+  in commit ``02ed188``, which leaves the base layouts byte-equal). It then
+  put 11 endpoints behind spare buffers or spare inverter pairs, added,
+  moved and resized no cell, re-routed 37 nets without a router violation,
+  and its check passed (hold 15.1 ps, setup 71.0 ps at SS). That layout
+  was not signed off.
 * The release bars of the command were not run on the ECO variants.
