@@ -134,9 +134,11 @@ eco-rehearsal ECO=tests/cases/NAME``.
 sign-off check alone while a list is written.
 
 A level without a change list leaves ``[frozen]`` nothing to judge, and
-sign-off stops on it (``frozen.start is the final layout itself``). Such a
-level's variant is signed off with ``ECO_SIGNOFF_ONLY`` naming the other
-groups.
+sign-off stops on it (``frozen.start is the final layout itself``). Every
+metal-only change raises ``METAL_REV``, so the top always has a list. A
+tile without one is unchanged, and its release sign-off and views stand.
+``ECO_SIGNOFF_ONLY`` can name the other groups for such a level, which
+gives SIGNOFF PARTIAL, not a sign-off.
 
 The variants' sign-offs in ``make eco-rehearsal`` run with ``--record``
 (``ECO_RECORD``), since ``runs/signoff.csv`` has no rows for
