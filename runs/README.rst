@@ -39,4 +39,5 @@ compares (its ``record`` check).
    014  both      whole sign-off PASS  +70.4 ps   0      +14.1 ps  0         0            2,187      release 1.1
    015  both      ECO sign-off PASS    +70.4 ps   0      +14.1 ps  0         0            2,187      metal-only
                                                                                                         rehearsal
+   016  both      power breakdown      --         --     --        --        --           --         what to gate
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------
+# power.mk: workload power breakdown and register change counts
+# ----------------------------------------------------------------------
+
+.PHONY: power-changes power-breakdown test-power-breakdown
+
+# Run whose sign-off the breakdown is read from, named in its tables
+BREAKDOWN_RUN    ?= 016
+BREAKDOWN_OUT    ?= doc/tables
+BREAKDOWN_SCRIPT := flow/common/power_breakdown.py
+BREAKDOWN_LEVELS := ffe_lane ffe_array
+
+CHANGES_DIR     := $(BUILD)/power
+CHANGES_MONITOR := tests/power/change_monitor.sv
+CHANGES_BIN     := $(CHANGES_DIR)/obj/$(BENCH_TOP)
+CHANGES         := $(CHANGES_DIR)/changes.tsv
+
+# ----------------------------------------------------------------------
+# Change counts of the workload run
+# ----------------------------------------------------------------------
+
+# The array testbench with the monitor bound in, in a folder of its own so
+# that the plain bench stays as it is.
+$(CHANGES_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) $(CHANGES_MONITOR) mk/power.mk design.json
+	mkdir -p $(CHANGES_DIR)
+	verilator --binary --timing -j 4 --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
+	  $(foreach define,$(BENCH_DEFINES),"+define+$(define)") \
+	  --output-groups 4 --output-split-cfuncs 1000 \
+	  --Mdir $(CHANGES_DIR)/obj -o $(BENCH_TOP) \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) $(CHANGES_MONITOR) \
+	  > $(CHANGES_DIR)/build.log 2>&1 || { tail -30 $(CHANGES_DIR)/build.log; exit 1; }
+	@touch $@
+
+# The counts print after the simulator's finish line, so the verdict is
+# read as the bench's own targets read it.
+$(CHANGES): $(CHANGES_BIN)
+	@$(CHANGES_BIN) +test=workload +period_ns=$(BENCH_PERIOD) > $(CHANGES_DIR)/workload.log 2>&1; \
+	  verdict=$$(awk '/^- (.*: Verilog [$$]finish|S i m u l a t i o n)/ { exit } { last = $$0 } END { print last }' $(CHANGES_DIR)/workload.log); \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" $(CHANGES_DIR)/workload.log; then \
+	    echo "FAIL workload with the change monitor (see $(CHANGES_DIR)/workload.log)"; exit 1; \
+	  fi
+	@{ printf 'instance\tgroup\tbits\tchanged\tcycles\n'; \
+	   awk '$$1 == "CHANGE" { print $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" $$6 }' $(CHANGES_DIR)/workload.log; } > $@.new
+	@test $$(wc -l < $@.new) -gt 1 || { echo "FAIL no change counts in $(CHANGES_DIR)/workload.log"; exit 1; }
+	@mv $@.new $@
+	@echo "PASS workload, $$(($$(wc -l < $@) - 1)) change counts in $@"
+
+power-changes: $(CHANGES)
+
+# ----------------------------------------------------------------------
+# Breakdown tables
+# ----------------------------------------------------------------------
+
+breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(1) --run $(BREAKDOWN_RUN) --changes $(CHANGES) $(2)
+breakdown_inputs = $(foreach file,power/instances.tsv report.json layout/final.v,$(BUILD)/signoff/$(1)/$(file)) \
+                   $(BUILD)/signoff/ffe_lane/report.json
+
+# Sign-off's files must not be rebuilt from here, so a content stamp
+# hashes them instead of naming them as prerequisites.
+.PRECIOUS: $(CHANGES_DIR)/signoff_%.stamp
+
+$(CHANGES_DIR)/signoff_%.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(call breakdown_inputs,$*); do test -s $$file || { echo "FAIL missing input $$file"; exit 1; }; done
+	@{ sha256sum $(call breakdown_inputs,$*); echo 'run $(BREAKDOWN_RUN)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BREAKDOWN_OUT)/power_breakdown_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp
+	$(call breakdown,$*,--out $@)
+
+power-breakdown: $(BREAKDOWN_LEVELS:%=$(BREAKDOWN_OUT)/power_breakdown_%.rst)
+
+# $(call breakdown_fail,NAME,LEVEL,OPTIONS,MESSAGE)
+define breakdown_fail
+	if $(call breakdown,$(2),--out $(CHANGES_DIR)/bad/$(1).rst $(3)) > $(CHANGES_DIR)/bad/$(1).out; then \
+	    echo "$(1): the breakdown was written from a bad input"; exit 1; fi
+	@grep '^FAIL $(4)' $(CHANGES_DIR)/bad/$(1).out
+endef
+
+# Both copies of the tile's list must fail and the list itself must pass:
+#   FAIL .../truncated.tsv:20000: cannot read 'FILLER_157_36  FILLERxp5_ASAP7_75t_R  0.0  0.0'
+#   FAIL no unit for instance stray_logic.product[0]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R)
+test-power-breakdown: $(CHANGES)
+	@mkdir -p $(CHANGES_DIR)/bad
+	head -n 20000 $(BUILD)/signoff/ffe_lane/power/instances.tsv | sed '$$s/\t[^\t]*\t[^\t]*$$//' \
+	    > $(CHANGES_DIR)/bad/truncated.tsv
+	$(call breakdown_fail,truncated,ffe_lane,--instances $(CHANGES_DIR)/bad/truncated.tsv,.*truncated.tsv:20000: cannot read)
+	sed '0,/^u_products\.product\[/s//stray_logic.product[/' $(BUILD)/signoff/ffe_lane/power/instances.tsv \
+	    > $(CHANGES_DIR)/bad/stray.tsv
+	! cmp -s $(BUILD)/signoff/ffe_lane/power/instances.tsv $(CHANGES_DIR)/bad/stray.tsv
+	$(call breakdown_fail,stray,ffe_lane,--instances $(CHANGES_DIR)/bad/stray.tsv,no unit for instance stray_logic)
+	$(call breakdown,ffe_lane,--out $(CHANGES_DIR)/bad/good.rst)
