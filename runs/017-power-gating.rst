@@ -1,0 +1,57 @@
+..
+   ----------------------------------------------------------------------
+   017-power-gating.rst: clock gating chosen from the breakdown
+   ----------------------------------------------------------------------
+
+=======================================
+Run 017: Clock Gating of Idle Registers
+=======================================
+
+The changes below come from lines of the breakdown of run 016 (release
+1.1, sign-off's workload activity and extraction at TT). Each expected
+saving was written here before the run that measures it, from these
+figures of that breakdown:
+
+- A register whose content does not change still draws about 1.28 uW at
+  TT through its clock pin (the tile's spare flops, the top's snapshot
+  registers).
+- ``adc_valid`` is high on 64.4% of the workload's cycles, and the
+  samples on the other cycles are random, so every datapath stage of the
+  tile computes a new random word on 35.6% of the cycles.
+- The tile's products, adder trees and gradient draw about 3.3 mW on
+  their data alone, besides their clock pins.
+
+1 Expected savings
+==================
+
+.. table:: Changes and their expected savings at TT (written before the run)
+
+   ====  ================================================  =====================  ===========
+   Item  Change                                            Breakdown line         Expected
+   ====  ================================================  =====================  ===========
+   T1    Datapath stages (products, pair, sum, error,      products, adder        0.50 mW
+         gradient, sign window) clocked only behind a      trees, gradient:
+         valid word: 1,092 flops idle on 35.6% of cycles   registers
+   T2    Input register written only on a valid word, and  products, adder        0.70 mW
+         the history shifted behind a gate: no random      trees, slicers,
+         word enters the products                          gradient: logic
+   T3    Coefficient copies of a tap clocked only when     coefficient copies     0.23 mW
+         its coefficient differs from them (384 flops)
+   T4    Register bank's request and read registers        register bank          0.05 mW
+         clocked on a change or a read (39 flops)
+   A1    Statistics snapshot clocked on a snapshot         statistics             0.63 mW
+         (512 flops)
+   A2    Statistics counters clocked only on an error      statistics             0.28 mW
+         word (640 flops idle on 35.6% of cycles)
+   A3    Statistics read data clocked on a read and the    statistics             0.15 mW
+         cycle after (128 flops)
+   A4    Spine's register requests clocked on a change     lane spine             0.21 mW
+         (184 flops)
+   A5    Spine's lane read data clocked on a change        lane spine             0.15 mW
+         (128 flops)
+   ====  ================================================  =====================  ===========
+
+Expected: the tile from 8.193 to about 6.7 mW (T1 to T4, 1.5 mW), the top
+cells from 6.902 to about 5.5 mW (A1 to A5, 1.4 mW), and the array from
+72.445 to about 59 mW. The clock tree's share below the new gates is not
+counted in these figures.
