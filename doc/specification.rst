@@ -89,8 +89,12 @@ act as 10. ``sat20`` limits the sum to -524288 .. 524287.
 ------------
 
 Edges are counted from the edge that captures a word at the tile's input
-register (edge 0). Every stage advances in every cycle, and a valid bit
-travels with the data.
+register (edge 0). The valid bits advance in every cycle. The data
+registers of edges 0 to 5 advance only when the stage before them holds a
+valid word, and hold their value otherwise (section 4, clock gates). The
+output registers and the accumulators read a stage only under its valid
+bit, so a held stage is never seen at a port or in a register of the
+bank.
 
 .. table:: Lane pipeline
 
@@ -261,19 +265,43 @@ too. Every clock gate takes ``scan_en`` on its test enable, so every gated
 register shifts.
 
 The clock gates are these. Each enable includes the reset, so reset reaches
-every gated register.
+every gated register. A register behind a gate whose enable is low keeps
+its value. Release 1.2 added every gate below the first four and narrowed
+the statistics counters' gate to cycles with an error word (section 10).
 
 .. table:: Clock gates
 
-   ======================  ========================================================
-   Gate                    Enable
-   ======================  ========================================================
-   lane accumulators       reset, registered ``adapt_load``, or registered
-                           ``adapt_enable`` with a valid gradient
-   lane register bank      reset or a register write
-   top register bank       reset or a register write
-   lane statistics         reset, a clear, or ``STATS_ENABLE`` bit L
-   ======================  ========================================================
+   ==========================  ========================================================
+   Gate                        Enable
+   ==========================  ========================================================
+   lane accumulators           reset, registered ``adapt_load``, or registered
+                               ``adapt_enable`` with a valid gradient
+   lane register bank          reset or a register write
+   top register bank           reset or a register write
+   lane statistics counters    reset, a clear, or ``STATS_ENABLE`` bit L with a
+                               valid error word from lane L
+   lane input register         reset or ``adc_valid``
+   lane history                reset or a valid word in the input register
+   lane edge 1: products and   reset or a valid window (a valid word with the
+   window sign bits            history filled)
+   lane edge 2: pair and       reset or valid products
+   sign bits
+   lane edge 3: ``y[p]`` and   reset or a valid pair
+   sign bits
+   lane edge 4: ``e[p]`` and   reset or a valid ``y[p]``
+   sign bits
+   lane edge 5: ``g[k]``       reset or a valid ``e[p]`` (``dec_valid``)
+   lane copies of tap k        reset, or coefficient k differing from its copies
+   lane request register       reset, or ``csr_write``, ``csr_addr`` or
+                               ``csr_wdata`` differing from the register
+   lane read data              reset, a read, or the cycle after a read
+   spine request registers     reset, or the request's write bit, address or
+                               data differing from the registers
+   spine read data             reset, or the tile's ``csr_rdata`` differing from
+                               the register
+   statistics snapshot         reset or a read of field 0
+   statistics read data        reset, a read, or the cycle after a read
+   ==========================  ========================================================
 
 5 Reset
 =======

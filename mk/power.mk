@@ -65,10 +65,10 @@ $(CHANGES_DIR)/signoff_%.stamp: FORCE
 	@{ sha256sum $(call breakdown_inputs,$*); echo 'run $(BREAKDOWN_RUN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BREAKDOWN_OUT)/power_breakdown_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp
+$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp
 	$(call breakdown,$*,--out $@)
 
-power-breakdown: $(BREAKDOWN_LEVELS:%=$(BREAKDOWN_OUT)/power_breakdown_%.rst)
+power-breakdown: $(BREAKDOWN_LEVELS:%=$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst)
 
 # $(call breakdown_fail,NAME,LEVEL,OPTIONS,MESSAGE)
 define breakdown_fail

@@ -39,7 +39,7 @@ module err_stats (
   logic [2:0]  over_bits;
   logic [16:0] over_next;
 
-  assign gate_enable = reset || clear || stats_enable;
+  assign gate_enable = reset || clear || (stats_enable && error_valid);
 
   clock_gate u_counter_gate (
     .clk         (clk),
@@ -57,7 +57,7 @@ module err_stats (
       words      <= '0;
       error_sum  <= '0;
       over_count <= '0;
-    end else if (error_valid) begin
+    end else begin
       words      <= words + 32'd1;
       error_sum  <= error_sum + {22'd0, error_abs};
       over_count <= over_next[16] ? 16'hFFFF : over_next[15:0];
@@ -73,13 +73,21 @@ module err_stats (
   logic [15:0] snap_words_high;
   logic [31:0] snap_error_sum;
   logic [15:0] snap_over;
+  logic        snap_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (reset || snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
     if (reset) begin
       snap_words_high <= '0;
       snap_error_sum  <= '0;
       snap_over       <= '0;
-    end else if (snapshot) begin
+    end else begin
       snap_words_high <= words[31:16];
       snap_error_sum  <= error_sum;
       snap_over       <= over_count;
@@ -92,11 +100,27 @@ module err_stats (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_data  <= '0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= access_read;
-      read_data  <= '0;
+    end
+  end
+
+  logic        read_clk;
+
+  // Read data is zero outside the cycle after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset || access_read || read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      read_data <= '0;
+    end else begin
+      read_data <= '0;
       if (access_read) begin
         case (access_field)
           3'd0: read_data <= words[15:0];

@@ -5,7 +5,8 @@
 module ffe_adder_tree
   import ffe_pkg::*;
 (
-  input  logic                clk,
+  input  logic                pair_clk,
+  input  logic                sum_clk,
   input  logic                reset,
   input  product_t [TAPS-1:0] product,
   output sum_t                sum
@@ -29,7 +30,7 @@ module ffe_adder_tree
   end
 
   // Redundant pair, edge 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     if (reset) begin
       low_sum  <= '0;
       high_sum <= '0;
@@ -40,7 +41,7 @@ module ffe_adder_tree
   end
 
   // Output y, edge 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (reset) begin
       sum <= '0;
     end else begin

@@ -57,6 +57,12 @@ module ffe_lane
   acc_t [TAPS-1:0]                 acc;
   logic                            acc_clk;
 
+  logic                            product_clk;
+  logic                            pair_clk;
+  logic                            sum_clk;
+  logic                            error_clk;
+  logic                            gradient_clk;
+
   // Chains are stitched after placement.
   assign scan_out = '0;
 
@@ -81,12 +87,56 @@ module ffe_lane
   end
 
   // ----------------------------------------------------------------------
+  // Stage clocks
+  // ----------------------------------------------------------------------
+
+  // Each datapath stage is clocked only when the stage before it holds a
+  // valid word. Ports and the accumulators read the stages only under
+  // the matching valid flag.
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (reset | window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (reset | product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (reset | pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (reset | sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  clock_gate u_gradient_gate (
+    .clk         (clk),
+    .enable      (reset | dec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gradient_clk)
+  );
+
+  // ----------------------------------------------------------------------
   // Samples and products, edges 0 and 1
   // ----------------------------------------------------------------------
 
   ffe_sample_line u_sample_line (
     .clk           (clk),
+    .sign_clk      (product_clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .adc_data      (adc_data),
     .adc_valid     (adc_valid),
     .window        (window),
@@ -97,7 +147,9 @@ module ffe_lane
 
   ffe_products u_products (
     .clk           (clk),
+    .product_clk   (product_clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .window        (window),
     .window_valid  (window_valid),
     .coef          (coef),
@@ -123,14 +175,16 @@ module ffe_lane
 
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     ffe_adder_tree u_adder_tree (
-      .clk     (clk),
-      .reset   (reset),
-      .product (product[p]),
-      .sum     (sum[p])
+      .pair_clk (pair_clk),
+      .sum_clk  (sum_clk),
+      .reset    (reset),
+      .product  (product[p]),
+      .sum      (sum[p])
     );
 
     ffe_slicer u_slicer (
       .clk         (clk),
+      .error_clk   (error_clk),
       .reset       (reset),
       .sum         (sum[p]),
       .sum_valid   (sum_valid),
@@ -167,11 +221,14 @@ module ffe_lane
   // ----------------------------------------------------------------------
 
   ffe_lms_gradient u_gradient (
-    .clk         (clk),
-    .reset       (reset),
-    .window_sign (window_sign),
-    .error       (error),
-    .gradient    (gradient)
+    .pair_clk     (pair_clk),
+    .sum_clk      (sum_clk),
+    .error_clk    (error_clk),
+    .gradient_clk (gradient_clk),
+    .reset        (reset),
+    .window_sign  (window_sign),
+    .error        (error),
+    .gradient     (gradient)
   );
 
   // err_valid marks the gradient registered at the same edge.

@@ -30,6 +30,8 @@ module ffe_lane_csr
   logic                     write_strobe;
   logic                     read_strobe;
   logic                     bank_clk;
+  logic                     request_clk;
+  logic                     read_clk;
   logic [CSR_DATA_BITS-1:0] status;
   logic [CSR_DATA_BITS-1:0] read_data;
 
@@ -40,11 +42,25 @@ module ffe_lane_csr
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
+    end else begin
+      request_valid <= csr_valid;
+    end
+  end
+
+  // Write, address and data, clocked only when one of them changes
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reset | ({csr_write, csr_addr, csr_wdata} != {request_write, request_addr, request_data})),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (reset) begin
       request_write <= 1'b0;
       request_addr  <= '0;
       request_data  <= '0;
     end else begin
-      request_valid <= csr_valid;
       request_write <= csr_write;
       request_addr  <= csr_addr;
       request_data  <= csr_wdata;
@@ -118,11 +134,26 @@ module ffe_lane_csr
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      csr_rdata  <= '0;
       csr_rvalid <= 1'b0;
     end else begin
-      csr_rdata  <= read_strobe ? read_data : '0;
       csr_rvalid <= read_strobe;
+    end
+  end
+
+  // Read data is zero outside the cycle after a read, so its register is
+  // clocked only to load a read and to clear it again.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset | read_strobe | csr_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      csr_rdata <= '0;
+    end else begin
+      csr_rdata <= read_strobe ? read_data : '0;
     end
   end
 

@@ -5,7 +5,10 @@
 module ffe_lms_gradient
   import ffe_pkg::*;
 (
-  input  logic                 clk,
+  input  logic                 pair_clk,
+  input  logic                 sum_clk,
+  input  logic                 error_clk,
+  input  logic                 gradient_clk,
   input  logic                 reset,
   input  logic [WIN-1:0]       window_sign,
   input  error_t [PHASES-1:0]  error,
@@ -19,14 +22,27 @@ module ffe_lms_gradient
   gradient_t [TAPS-1:0] gradient_next;
 
   // Sign bits beside the products, edges 2 to 4
-  always_ff @(posedge clk) begin
+  // Each edge's signs on the clock of the data they travel with
+  always_ff @(posedge pair_clk) begin
     if (reset) begin
       sign_edge2 <= '0;
-      sign_edge3 <= '0;
-      sign_edge4 <= '0;
     end else begin
       sign_edge2 <= window_sign;
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    if (reset) begin
+      sign_edge3 <= '0;
+    end else begin
       sign_edge3 <= sign_edge2;
+    end
+  end
+
+  always_ff @(posedge error_clk) begin
+    if (reset) begin
+      sign_edge4 <= '0;
+    end else begin
       sign_edge4 <= sign_edge3;
     end
   end
@@ -46,7 +62,7 @@ module ffe_lms_gradient
   end
 
   // Edge 5
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gradient_clk) begin
     if (reset) begin
       gradient <= '0;
     end else begin

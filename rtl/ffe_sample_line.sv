@@ -6,7 +6,9 @@ module ffe_sample_line
   import ffe_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          sign_clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic [PHASES*SAMPLE_BITS-1:0] adc_data,
   input  logic                          adc_valid,
   output sample_t [WIN-1:0]             window,
@@ -19,14 +21,29 @@ module ffe_sample_line
   logic                 word_valid;
   sample_t [HIST-1:0]   history;
   logic [FILL_BITS-1:0] fill_count;
+  logic                 word_clk;
+  logic                 history_clk;
 
-  // Input register
+  // Input register, written on a valid word
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (reset | adc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (reset) begin
+      word <= '0;
+    end else begin
+      word <= adc_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      word       <= '0;
       word_valid <= 1'b0;
     end else begin
-      word       <= adc_data;
       word_valid <= adc_valid;
     end
   end
@@ -34,11 +51,18 @@ module ffe_sample_line
   // Oldest sample at index 0
   assign window = {word, history};
 
-  // History
-  always_ff @(posedge clk) begin
+  // History, shifted on a valid word
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (reset | word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (reset) begin
       history <= '0;
-    end else if (word_valid) begin
+    end else begin
       history <= window[WIN-1:PHASES];
     end
   end
@@ -56,7 +80,7 @@ module ffe_sample_line
   assign window_valid  = word_valid & window_filled;
 
   // Sign window, edge 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sign_clk) begin
     if (reset) begin
       window_sign <= '0;
     end else begin

@@ -6,6 +6,7 @@ module ffe_slicer
   import ffe_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      error_clk,
   input  logic                      reset,
   input  sum_t                      sum,
   input  logic                      sum_valid,
@@ -50,10 +51,16 @@ module ffe_slicer
   always_ff @(posedge clk) begin
     if (reset) begin
       decision <= 1'b0;
-      error    <= '0;
     end else begin
       decision <= sum_valid & positive;
-      error    <= error_next;
+    end
+  end
+
+  always_ff @(posedge error_clk) begin
+    if (reset) begin
+      error <= '0;
+    end else begin
+      error <= error_next;
     end
   end
 

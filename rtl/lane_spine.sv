@@ -66,10 +66,6 @@ module lane_spine (
       error_valid     <= 1'b0;
       csr_valid       <= 1'b0;
       stats_valid     <= 1'b0;
-      csr_write       <= 1'b0;
-      csr_addr        <= '0;
-      csr_wdata       <= '0;
-      lane_read_data  <= '0;
       lane_read_valid <= 1'b0;
       adapt_enable    <= 1'b0;
       adapt_load      <= 1'b0;
@@ -86,10 +82,6 @@ module lane_spine (
       // Register requests and returns
       csr_valid       <= request_lane;
       stats_valid     <= request_stats;
-      csr_write       <= request_write;
-      csr_addr        <= request_addr;
-      csr_wdata       <= request_wdata;
-      lane_read_data  <= csr_rdata;
       lane_read_valid <= csr_rvalid;
 
       // Adaptation inputs
@@ -106,6 +98,45 @@ module lane_spine (
 
   // The statistics take their accesses from the tile's request registers to
   // avoid a path from the decoder at the east end of the spine.
+  // Requests and read data hold for many cycles, so each group is
+  // clocked only when its input differs from it.
+  logic request_clk;
+  logic read_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reset || ({request_write, request_addr, request_wdata} != {csr_write, csr_addr, csr_wdata})),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (reset) begin
+      csr_write <= 1'b0;
+      csr_addr  <= '0;
+      csr_wdata <= '0;
+    end else begin
+      csr_write <= request_write;
+      csr_addr  <= request_addr;
+      csr_wdata <= request_wdata;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset || (csr_rdata != lane_read_data)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      lane_read_data <= '0;
+    end else begin
+      lane_read_data <= csr_rdata;
+    end
+  end
+
   err_stats u_stats (
     .clk          (clk),
     .reset        (reset),

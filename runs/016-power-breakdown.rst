@@ -14,8 +14,8 @@ final DEFs equal those of run 014). The power comes from sign-off's own
 ``workload`` run, its extraction, and its list of every instance's
 internal, switching and leakage power. The change counts come from the
 same ``workload`` run with ``tests/power/change_monitor.sv`` bound in. The
-tables are ``doc/tables/power_breakdown_ffe_lane.rst`` and
-``doc/tables/power_breakdown_ffe_array.rst``. Their totals equal sign-off's
+tables are ``doc/tables/power_breakdown_016_ffe_lane.rst`` and
+``doc/tables/power_breakdown_016_ffe_array.rst``. Their totals equal sign-off's
 ``power_mw``: 8.193 mW for the tile and 6.902 mW for the top cells, so
 72.445 mW for the array.
 

@@ -51,12 +51,12 @@ FILL_NAMES = r"(FILLER|ECO_FILL|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_"
 UNITS = {
     TILE: (
         ("input register and history", r"u_sample_line\."),
-        ("coefficient copies", r"u_products\.coef_copy\["),
-        ("product registers", r"u_products\.product(\[\d+\]|_valid)\$"),
+        ("coefficient copies", r"u_products\.(coef_copy\[|g_tap\[\d+\]\.(coef_copy\[|u_copy_gate\.))"),
+        ("product registers", r"u_products\.product(\[\d+\]|_valid)\$|u_product_gate\."),
         ("multipliers", r"u_products\."),
-        ("adder trees", r"g_phase\[\d+\]\.u_adder_tree\."),
-        ("slicers", r"g_phase\[\d+\]\.u_slicer\."),
-        ("gradient", r"u_gradient\."),
+        ("adder trees", r"g_phase\[\d+\]\.u_adder_tree\.|u_(pair|sum)_gate\."),
+        ("slicers", r"g_phase\[\d+\]\.u_slicer\.|u_error_gate\."),
+        ("gradient", r"u_gradient(_gate)?\."),
         ("accumulators", r"g_tap\[\d+\]\.u_accum\.|u_acc_gate\."),
         ("register bank", r"u_csr\."),
         ("lane-level logic", r"(_\d+_|\w+(\[\d+\])?\$\w+)$"),

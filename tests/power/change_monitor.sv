@@ -54,8 +54,9 @@ endmodule
 // Lane tile
 // ----------------------------------------------------------------------
 
-// Coefficients per tap and for any tap, and the accumulators, which run on
-// the gated clock and are counted here on the lane's clock.
+// Coefficients per tap and for any tap, each tap's copies, and the
+// accumulators, which run on gated clocks and are counted here on the
+// lane's clock.
 module lane_changes
   import ffe_pkg::*;
 (
@@ -66,6 +67,8 @@ module lane_changes
   for (genvar k = 0; k < TAPS; k++) begin : g_watch
     change_count #("", COEF_BITS, "coef", k) power_coef (.clk, .reset, .value(ffe_lane.coef[k]));
     change_count #("u_accum.acc", ACC_BITS, "g_tap", k) power_acc (.clk, .reset, .value(ffe_lane.acc[k]));
+    change_count #("coef_copy", PHASES * COEF_BITS, "u_products.g_tap", k) power_copy
+      (.clk, .reset, .value(ffe_lane.u_products.g_tap[k].coef_copy));
   end
 
   change_count #("coef", TAPS * COEF_BITS) power_coef (.clk, .reset, .value(ffe_lane.coef));
@@ -89,22 +92,21 @@ bind ffe_sample_line change_count #("history", $bits(history)) power_history (.c
 bind ffe_sample_line change_count #("fill_count", $bits(fill_count)) power_fill_count (.clk, .reset, .value(fill_count));
 bind ffe_sample_line change_count #("window_sign", $bits(window_sign)) power_window_sign (.clk, .reset, .value(window_sign));
 
-bind ffe_products change_count #("coef_copy", $bits(coef_copy)) power_coef_copy (.clk, .reset, .value(coef_copy));
 bind ffe_products change_count #("product", $bits(product)) power_product (.clk, .reset, .value(product));
 bind ffe_products change_count #("product_valid", 1) power_product_valid (.clk, .reset, .value(product_valid));
 
-bind ffe_adder_tree change_count #("low_sum", $bits(low_sum)) power_low_sum (.clk, .reset, .value(low_sum));
-bind ffe_adder_tree change_count #("high_sum", $bits(high_sum)) power_high_sum (.clk, .reset, .value(high_sum));
-bind ffe_adder_tree change_count #("sum", $bits(sum)) power_sum (.clk, .reset, .value(sum));
+bind ffe_adder_tree change_count #("low_sum", $bits(low_sum)) power_low_sum (.clk(ffe_lane.clk), .reset, .value(low_sum));
+bind ffe_adder_tree change_count #("high_sum", $bits(high_sum)) power_high_sum (.clk(ffe_lane.clk), .reset, .value(high_sum));
+bind ffe_adder_tree change_count #("sum", $bits(sum)) power_sum (.clk(ffe_lane.clk), .reset, .value(sum));
 
 bind ffe_slicer change_count #("decision", 1) power_decision (.clk, .reset, .value(decision));
 bind ffe_slicer change_count #("error", $bits(error)) power_error (.clk, .reset, .value(error));
 bind ffe_slicer change_count #("over", 1) power_over (.clk, .reset, .value(over));
 
-bind ffe_lms_gradient change_count #("sign_edge2", $bits(sign_edge2)) power_sign_edge2 (.clk, .reset, .value(sign_edge2));
-bind ffe_lms_gradient change_count #("sign_edge3", $bits(sign_edge3)) power_sign_edge3 (.clk, .reset, .value(sign_edge3));
-bind ffe_lms_gradient change_count #("sign_edge4", $bits(sign_edge4)) power_sign_edge4 (.clk, .reset, .value(sign_edge4));
-bind ffe_lms_gradient change_count #("gradient", $bits(gradient)) power_gradient (.clk, .reset, .value(gradient));
+bind ffe_lms_gradient change_count #("sign_edge2", $bits(sign_edge2)) power_sign_edge2 (.clk(ffe_lane.clk), .reset, .value(sign_edge2));
+bind ffe_lms_gradient change_count #("sign_edge3", $bits(sign_edge3)) power_sign_edge3 (.clk(ffe_lane.clk), .reset, .value(sign_edge3));
+bind ffe_lms_gradient change_count #("sign_edge4", $bits(sign_edge4)) power_sign_edge4 (.clk(ffe_lane.clk), .reset, .value(sign_edge4));
+bind ffe_lms_gradient change_count #("gradient", $bits(gradient)) power_gradient (.clk(ffe_lane.clk), .reset, .value(gradient));
 
 bind ffe_lane_csr change_count #("request_valid", 1) power_request_valid (.clk, .reset, .value(request_valid));
 bind ffe_lane_csr change_count #("request_write", 1) power_request_write (.clk, .reset, .value(request_write));
