@@ -49,6 +49,9 @@
       "tb/ffe_array_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "METAL_REV_VALUE=16'h0200"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -67,7 +70,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ffe_lane_model.sv",
-  "macros": ["ffe_lane"],
+  "macros": [
+    "ffe_lane"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -44,6 +44,9 @@
       "tb/ffe_array_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "METAL_REV_VALUE=16'h0200"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_lane0",

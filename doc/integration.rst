@@ -238,13 +238,13 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0100 at release 1.1:
-base-layer revision 0x01 and metal revision 0x00. Each bit comes from a
-pair of tie cells (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and
-``u_tielo``) placed side by side, one of them driving the bit. Software
-reads it to tell two metal revisions of the same base layers apart, and
-every metal-only change raises the metal revision by moving bits to their
-other tie.
+``METAL_REV`` (top address 0x05, read-only) reads 0x0200 at release 1.2:
+base-layer revision 0x02 and metal revision 0x00. Release 1.1 read 0x0100.
+Each bit comes from a pair of tie cells
+(``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
+side, one of them driving the bit. Software reads it to tell two metal
+revisions of the same base layers apart, and every metal-only change raises
+the metal revision by moving bits to their other tie.
 
 9 Metal-only changes
 ====================

@@ -153,7 +153,7 @@ The top registers are listed below. Each field is reset to the value shown.
    0x02     ``TRAIN_SHIFT``   RW      1        [3:0] step code in training
    0x03     ``TRACK_SHIFT``   RW      0        [3:0] step code in tracking
    0x04     ``TRACK_THRESH``  RW      0        [9:0] automatic change from training to tracking, 0 off
-   0x05     ``METAL_REV``     RO      0x0100   [15:8] base-layer revision, [7:0] metal revision
+   0x05     ``METAL_REV``     RO      0x0200   [15:8] base-layer revision, [7:0] metal revision
    0x06     ``ALIGN_LO``      RW      0        [4L+2:4L] output delay of lane L, lanes 0 to 3
    0x07     ``ALIGN_HI``      RW      0        [4(L-4)+2:4(L-4)] output delay of lane L, lanes 4 to 7
    0x08+L   ``ADAPT_L``       RW      0        write [1:0] command, read [1:0] state of lane L
@@ -203,14 +203,16 @@ mid training.
 
 ``METAL_REV`` lets software tell apart two builds of the array that share
 their base layers. Bits [15:8] hold the base-layer revision and bits [7:0]
-the metal revision, and the value shown in the table is that of release 1.1.
+the metal revision. The value shown in the table is that of release 1.2
+(base-layer revision 0x02, metal revision 0x00). Release 1.1 read 0x0100.
 
 Every bit is wired to one of a pair of tie cells, a tie-high and a tie-low,
 that sit beside it in the base layers. The register holds no flops, so its
 value does not depend on reset, and a write to 0x05 is ignored. A change of
 the metal layers alone sets any bit by moving its connection to the other
 cell of its pair. The metal revision is raised in this way with every
-metal-only change.
+metal-only change. A release with new base layers raises the base-layer
+revision and starts the metal revision again at 0x00.
 
 5 Statistics (``TARGET`` 9)
 ===========================

@@ -227,15 +227,19 @@ Synthesis must keep both cells of every instance under these names, the
 open one included, so that a metal-only change can find a bit's pair in the
 flat netlist and move the bit's loads from one cell to the other. The
 synthesized top therefore holds 32 tie cells under ``u_metal_rev_bit_*``.
-The values at release 1.1 are given below.
 
-.. table:: ``METAL_REV`` at release 1.1
+A release with new base layers raises the base-layer revision and sets the
+metal revision to 0x00, and a metal-only change raises the metal revision.
+Release 1.2 therefore reads 0x0200, where release 1.1 read 0x0100. The
+values at release 1.2 are given below.
+
+.. table:: ``METAL_REV`` at release 1.2
 
    ===========  =======================  =======  ================================
    Bits         Field                    Value    Tie cells carrying the loads
    ===========  =======================  =======  ================================
-   [15:8]       base-layer revision      0x01     ``u_tiehi`` of bit 8, ``u_tielo``
-                                                  of bits 9 to 15
+   [15:8]       base-layer revision      0x02     ``u_tiehi`` of bit 9, ``u_tielo``
+                                                  of bits 8 and 10 to 15
    [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
    ===========  =======================  =======  ================================
 

@@ -16,15 +16,18 @@ BENCH_CELLS  := $(wildcard $(BENCH_KIT)/asap7sc7p5t_*_RVT_TT_*.v)
 BENCH_RTL    := rtl/ffe_pkg.sv $(filter-out rtl/ffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODEL  := model/ffe_lane_model.sv model/ffe_top_model.sv
 BENCH_FILES  := tb/ffe_array_tb.sv
+# The bench's defines are those of design.json, which sign-off reads too.
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines", [])))')
 BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-lint-model $(addprefix bench-,$(BENCH_TESTS))
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) mk/bench.mk
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) mk/bench.mk design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
+	  $(foreach define,$(BENCH_DEFINES),"+define+$(define)") \
 	  --output-groups 4 --output-split-cfuncs 1000 \
 	  --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
