@@ -96,3 +96,13 @@ reason = "the decoder's state register has six states in three bits, and no inpu
 [[rebuilt]]
 committed = "signoff/ffe_array.bumps.toml"
 built     = "$build/ffe_array/bumps/power_sources.toml"
+
+# ----------------------------------------------------------------------
+# Release 1.2 power target
+# ----------------------------------------------------------------------
+
+# Workload power at TT 10% below release 1.1's 72.445 mW. A target of this
+# release, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max    = 65.20

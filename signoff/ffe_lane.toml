@@ -51,3 +51,13 @@ top      = "ffe_lane_tb"
 files    = ["model/ffe_lane_model.sv", "tb/ffe_lane_tb.sv"]
 defines  = ["$bench_define"]
 plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples", "+test=write_timing"]
+
+# ----------------------------------------------------------------------
+# Release 1.2 power target
+# ----------------------------------------------------------------------
+
+# Workload power at TT 10% below release 1.1's 8.193 mW. A target of this
+# release, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max    = 7.37
