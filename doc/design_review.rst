@@ -99,3 +99,44 @@ is the release sign-off and run 015 the rehearsal of a metal-only ECO.
          judged through the old tile, and a flat hold miss                the top's ECO variant reads them. Flat timing in      array in both modes at SS and FF (run
          goes unseen.                                                     both modes at SS and FF judges every ECO.             015)
    ====  =====================================================  ========  ====================================================  ======================================
+
+3 Release 1.2
+=============
+
+The plan for release 1.2, which lowers the workload power and keeps the
+function, was reviewed in the same way by one reviewer with the
+requirements and the plan. Its findings are listed below in the same form.
+
+.. table:: Review findings of release 1.2
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   P1    A gate on the coefficient copies whose enable lacks    not       The locked row only lets the project list a bench     the locked bench on RTL in CI
+         the copies' one-cycle delay lets a preset loaded on a  taken as  item, and nothing is pending unless the project's     (sign-off's ``lock``, ``design`` and
+         frozen lane reach the accumulators and never the       stated    own list names it, so the case fails the bench. A     ``bench`` checks) and on the netlists
+         copies. Taken as marking every bench item pending,               listed bench item keeps the release from sign-off.    (``gatesim``); release sign-off with
+         the locked pending row ``*`` would then let the bench                                                                  no bench item listed
+         pass.
+   P2    The plan held every register value and locked release  medium    ``METAL_REV`` is the one register value that          bench ``test=registers`` with
+         1.1's bench and model, yet raised ``METAL_REV`` to               changes. The locked top model takes it from its       ``METAL_REV_VALUE`` at 0x0200; the
+         0x0200, so ``test=registers`` reads 0x05 and expects             ``METAL_REV_VALUE`` define, so the bench is given     four-state reset run, which reads 0x05
+         the model's 0x0100.                                              0x0200 by the define and no locked file changes.
+   P3    Power recovery after routing on paths above the        medium    Recovery is timed at SS with the 5% derate on         release sign-off of both levels and
+         flow's 10 ps margin, which is the hold margin, takes             sign-off's extraction, and keeps setup at +20 ps      ``make flat-timing`` in both modes at
+         a +35 ps path to about +10 ps, below the +20 ps that             plus the gap between the flow's timing and            SS and FF, against +20 ps of setup and
+         the release holds. Timed at TT or without the derate,            sign-off's. Hold at FF and flat timing are checked    10 ps of hold
+         it can leave negative slack at SS.                               again after it.
+   P4    Removing copy or product flops shortens the scan       low       Behaviour is held unchanged in functional mode only.  ``make scan-shift-ffe_lane``,
+         chains and can flip their inversion, which follows               The chain lengths and inversions are derived again    ``scan-shift-ffe_array`` and the top's
+         the parity of their SDFH count, so release 1.1's                 and stated in the specification and the integration   chain walk on the release;
+         chain lengths and inversions fail the shift                      notes.                                                ``eco-chains-LEVEL`` and
+         simulation and the chain walk.                                                                                         ``eco-shift-LEVEL`` on the rehearsal's
+                                                                                                                                ECO netlists
+   P5    The power figures did not add up at two decimals (8 x  low       Run 014's figures are restated from sign-off to       goals on ``power_mw`` in both levels'
+         8.19 against 65.57, and 72.44), so a goal of 65.2 mW             three decimals: 72.445 mW for ``ffe_array``, which    sign-off (``goals`` check); breakdown
+         allowed a cut of 9.99%, and the array's figure was               holds the eight tiles, and 8.193 mW for the tile.     table in the release's run record
+         tied to no level.                                                The goals are 65.20 mW and 7.37 mW on each level's
+                                                                          ``power_mw``, and 6.21 mW for the top cells from the
+                                                                          project's breakdown.
+   ====  =====================================================  ========  ====================================================  ======================================

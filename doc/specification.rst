@@ -412,18 +412,19 @@ The tile's size follows from the scan netlist of ``TAPS`` = 12.
    utilization at placement start        54.4%             cells, spares and taps over the core
    ====================================  ================  =========================================
 
-The first estimate of the plan was 26,000 cells a tile. At the RTL freeze
-the planned size of the tile was corrected to 25,500 cells, twice the
-12,749 cells that synthesis gives at ``TAPS`` = 12, the largest tap count
-allowed. Both outlines are held from the freeze on as sign-off goals on
-the die area.
+The first estimate of the plan was 26,000 cells a tile. Synthesis gives
+12,749 cells at ``TAPS`` = 12, the largest tap count allowed, so the planned
+size is about 12,750 cells a tile and about 112,000 for the array. The
+25,500 cells of the tile's sign-off configuration (its ``cells`` setting)
+are twice the planned size. Both outlines are held from the freeze on as
+sign-off goals on the die area.
 
 .. table:: Size and outline goals
 
    ==========================  ==================  ==========================
    Quantity                    Goal                Value
    ==========================  ==================  ==========================
-   tile cells, planned         25,500              12,749 at synthesis
+   tile cells, planned         about 12,750        12,749 at synthesis
    tile die area               4,200 um2 or less   4,199.04 um2 (64.8 um
                                                    square)
    array die area              59,350 um2 or less  59,346.43 um2 (305.28 x
