@@ -15,7 +15,7 @@ BENCH_CELLS  := $(wildcard $(BENCH_KIT)/asap7sc7p5t_*_RVT_TT_*.v)
 
 BENCH_RTL    := rtl/ffe_pkg.sv $(filter-out rtl/ffe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODEL  := model/ffe_lane_model.sv model/ffe_top_model.sv
-BENCH_FILES  := tb/ffe_array_tb.sv
+BENCH_FILES  := tb/ffe_array_tb.sv tb/ffe_lane_gating.sv tb/ffe_array_gating.sv
 # The bench's defines are those of design.json, which sign-off reads too.
 BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines", [])))')
 BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
@@ -24,14 +24,19 @@ BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) mk/bench.mk design.json
-	mkdir -p $(BENCH_DIR)
+# $(call bench_compile,DIR,RTL)
+define bench_compile
+	mkdir -p $(1)
 	verilator --binary --timing -j 4 --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
 	  $(foreach define,$(BENCH_DEFINES),"+define+$(define)") \
 	  --output-groups 4 --output-split-cfuncs 1000 \
-	  --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	  --Mdir $(1)/obj -o $(BENCH_TOP) \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(2) $(BENCH_MODEL) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES) mk/bench.mk design.json
+	$(call bench_compile,$(BENCH_DIR),$(BENCH_RTL))
 
 # A run passes when its last line before the simulator's own report is
 # BENCH PASS and no line reports a failure.
@@ -54,7 +59,7 @@ TILE_BENCH_TESTS := registers adaptation reset_traffic samples write_timing
 TILE_BENCH_RTL   := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_products.sv \
                     rtl/ffe_adder_tree.sv rtl/ffe_slicer.sv rtl/ffe_lms_gradient.sv \
                     rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv
-TILE_BENCH_FILES := model/ffe_lane_model.sv tb/ffe_lane_tb.sv
+TILE_BENCH_FILES := model/ffe_lane_model.sv tb/ffe_lane_tb.sv tb/ffe_lane_gating.sv
 TILE_BENCH_BIN   := $(BENCH_DIR)/tile_obj/$(TILE_BENCH_TOP)
 
 .PHONY: $(addprefix bench-tile-,$(TILE_BENCH_TESTS))
@@ -85,6 +90,37 @@ bench: $(BENCH_BIN) $(TILE_BENCH_BIN)
 	  $(MAKE) --no-print-directory bench-tile-$$test || failed=1; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------
+# Gate checks on a bad design
+# ----------------------------------------------------------------------
+
+GATING_BAD := $(BENCH_DIR)/gating_bad
+
+.PHONY: bench-gating-bad
+
+# $(call gating_bad,NAME,FILE,SED,MESSAGE)
+# A copy of the RTL has one gate's enable tied high, which no port shows,
+# and its workload run must stop on the gate checker's message.
+define gating_bad
+	rm -rf $(GATING_BAD)/$(1)
+	mkdir -p $(GATING_BAD)/$(1)
+	cp -r rtl $(GATING_BAD)/$(1)/
+	sed -i '$(3)' $(GATING_BAD)/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(GATING_BAD)/$(1)/rtl/$(2)
+	$(call bench_compile,$(GATING_BAD)/$(1),$(addprefix $(GATING_BAD)/$(1)/,$(BENCH_RTL)))
+	-$(GATING_BAD)/$(1)/obj/$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) > $(GATING_BAD)/$(1)/workload.log 2>&1
+	@if grep -q '^BENCH PASS' $(GATING_BAD)/$(1)/workload.log; then \
+	  echo "$(1): the workload passed on a bad design"; exit 1; fi
+	@grep -m 1 '^$(4)' $(GATING_BAD)/$(1)/workload.log
+	@grep -m 1 '%Error' $(GATING_BAD)/$(1)/workload.log
+endef
+
+# The tile's edge 1 products and the statistics snapshot are clocked in
+# every cycle.
+bench-gating-bad: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES)
+	$(call gating_bad,products,ffe_lane.sv,s/(reset | window_valid)/(1)/,ffe_lane_gating: FAIL .* with its gate closed)
+	$(call gating_bad,snapshot,err_stats.sv,s/(reset || snapshot)/(1)/,ffe_array_gating: FAIL .* with its gate closed)
 
 # The model alone, with a parameter package of its own.
 bench-lint-model:
