@@ -103,9 +103,8 @@ is the release sign-off and run 015 the rehearsal of a metal-only ECO.
 3 Release 1.2
 =============
 
-The plan for release 1.2, which lowers the workload power and keeps the
-function, was reviewed in the same way by one reviewer with the
-requirements and the plan. Its findings are listed below in the same form.
+The findings on the plan for release 1.2, which lowers the workload power
+and keeps the function, are listed below in the same form.
 
 .. table:: Review findings of release 1.2
 
@@ -140,3 +139,8 @@ requirements and the plan. Its findings are listed below in the same form.
                                                                           ``power_mw``, and 6.21 mW for the top cells from the
                                                                           project's breakdown.
    ====  =====================================================  ========  ====================================================  ======================================
+
+Release 1.2 made no power recovery after routing (specification, section
+10.4), so P3's rule had nothing to judge; its covering checks ran on the
+release all the same. No flop was removed either, and the derived chains
+of P4 kept release 1.1's lengths and inversions.

@@ -104,6 +104,12 @@ with each corner's Liberty. Sign-off itself reports the TT figure.
 
 .. include:: tables/power.rst
 
+Release 1.2 clocks idle registers only when their content can change
+(specification, sections 4 and 10). At TT this took the tile from 8.193 to
+6.600 mW and the top cells from 6.902 to 4.923 mW, the array from 72.445
+to 57.723 mW. The static drop falls with it. Supply and bump planning made
+for release 1.1's figures stay valid.
+
 4.2 Bump map
 ------------
 
@@ -156,6 +162,11 @@ a chain with an odd number of flops inverts. Shifting needs ``test_mode`` 1
 and ``scan_en`` 1, with ``scan_clk`` running and ``clk`` stopped.
 
 .. include:: tables/scan.rst
+
+The lengths and inversions were derived again for release 1.2 from its
+stitched netlists. Release 1.2 added clock gates and no flop, so every
+chain keeps release 1.1's length and inversion. A test program written for
+release 1.1's chains applies unchanged.
 
 6 Constraints
 =============

@@ -268,6 +268,25 @@ the top has two of its own. The spare flops of section 7.3 are on the chains
 too. Every clock gate takes ``scan_en`` on its test enable, so every gated
 register shifts.
 
+The chain walk of the stitched netlists (``make scan-shift-ffe_lane
+scan-shift-ffe_array``) gives the lengths and inversions below, and the
+shift simulation runs with them. Release 1.2 added clock gates but removed
+no flop, so they equal those of release 1.1.
+
+.. table:: Scan chains at release 1.2
+
+   ======  ========  ======  ==============
+   Level   Chain     Flops   Inverting
+   ======  ========  ======  ==============
+   tile    0         1,027   yes
+   tile    1         1,028   no
+   top     16        1,446   no
+   top     17        1,447   yes
+   ======  ========  ======  ==============
+
+Array chains 0 to 15 are the tiles' chains, two for each lane in lane
+order, each with the length and inversion of the tile's chain.
+
 The clock gates are these. Each enable includes the reset, so reset reaches
 every gated register. A register behind a gate whose enable is low keeps
 its value. Release 1.2 added every gate below the first four and narrowed
@@ -699,3 +718,99 @@ them pass.
 The rehearsal of a metal-only change (run 015) applies a sticky saturation
 bit of the tile (``STATUS[10]``, not part of the release) and metal revision
 0x01 at the top to the release 1.1 layouts.
+
+10 Power
+========
+
+10.1 Workload power
+-------------------
+
+The workload is the array bench's sustained run: all eight lanes adapting
+on random full-scale samples, with ``adc_valid`` high on 64.4% of the
+cycles. Sign-off's ``power`` check gives the figure at TT from that run's
+activity and its own extraction. Release 1.2 draws 10% or less than
+release 1.1 at each level: 7.37 mW or less for the tile and 65.20 mW or
+less for the array are goals of each level's sign-off configuration, and
+6.21 mW or less for the top cells is read from the breakdown below. The
+table gives the power at each corner, from the layout tool's power report
+on the same activity and on sign-off's extraction of that corner.
+
+.. include:: tables/power.rst
+
+10.2 Breakdown
+--------------
+
+``make power-breakdown`` splits sign-off's power of each instance by group
+and by unit, and gives for every register group its bits, whether a clock
+gate drives it, and the share of the workload's cycles on which its content
+changes (counted by ``tests/power/change_monitor.sv`` in the same run).
+Release 1.1's breakdown is run 016 and release 1.2's the release run.
+
+.. include:: tables/power_breakdown_016_ffe_lane.rst
+
+.. include:: tables/power_breakdown_016_ffe_array.rst
+
+.. include:: tables/power_breakdown_018_ffe_lane.rst
+
+.. include:: tables/power_breakdown_018_ffe_array.rst
+
+10.3 What is gated and why
+--------------------------
+
+In release 1.1 every register but the accumulators, the statistics counters
+and the two banks took a clock edge in every cycle, and a flop whose
+content does not change still draws about 1.28 uW at TT through its clock
+pin. The breakdown showed two kinds of waste, and release 1.2 gates both
+(section 4 lists every gate and its enable):
+
+* Stages that compute words nobody reads. Without ``adc_valid`` the samples
+  are random, and the tile's input register took them, so every datapath
+  stage computed a new word on 35.6% of the cycles that no port and no
+  accumulator reads. The input register now takes a word only with
+  ``adc_valid``, and edges 1 to 5 advance only behind a valid word. This
+  saves both the clock pins of 1,092 flops on those cycles and the
+  switching of the multipliers, adder trees and gradient.
+* Registers that hold for many cycles. A tap's coefficient changes on
+  about 40% of the cycles, so each tap's four copies are clocked only when
+  the coefficient differs from them. The bank's request registers, the
+  spine's request and read-data registers and the statistics snapshot
+  change on 5.4% of the cycles or fewer, and are clocked on a change or an
+  access. The statistics counters are clocked only with an error word.
+
+The gates of the copies, of the bank's request registers and of the
+spine's request and read-data registers compare each register with its
+input and open on a difference, so those registers hold exactly the values
+of release 1.1 in every cycle. The other gates open on valid and access
+flags that already existed, and the registers behind them differ from
+release 1.1 only in cycles in which no port, accumulator or bank register
+reads them.
+
+10.4 Candidates not taken
+-------------------------
+
+.. table:: Power candidates not taken
+
+   ================================  ==============================================================
+   Candidate                         Figures and reason
+   ================================  ==============================================================
+   one copy for two phases           gated copies draw about 0.2 mW a tile; halving them saves at
+                                     most 0.1 mW and doubles the load on the products' paths, the
+                                     tile's second worst at +31 ps at SS in release 1.1
+   fewer bits at the products and    the products' paths end at +31 ps and the half sums' at
+   half sums                         +26 ps at SS (release 1.1), so no stage has room to take part
+                                     of the adder tree
+   no synchronous reset on           synthesis folds the reset into the last gate of each data
+   datapath registers                cone (an OA211 where an OA21 would do), and the reset net does
+                                     not toggle in the workload; the gates' enables need the reset
+                                     as well
+   clock tree                        the tile's tree drew 1.132 mW; behind the new gates its
+                                     subtrees stop with their registers, and no further change was
+                                     made to levels or buffer sizes
+   power recovery after routing      leakage is 0.010 mW of the tile at TT, so a higher threshold
+                                     voltage gains at most that; downsizing was not tried, since the
+                                     goals were met without it and it would take setup at SS toward
+                                     the +20 ps margin
+   top repeaters                     the repair cells and sample band buffers of the top draw
+                                     0.437 mW together, and removing them would need a new top
+                                     floorplan, which release 1.2 keeps
+   ================================  ==============================================================

@@ -55,3 +55,42 @@ Expected: the tile from 8.193 to about 6.7 mW (T1 to T4, 1.5 mW), the top
 cells from 6.902 to about 5.5 mW (A1 to A5, 1.4 mW), and the array from
 72.445 to about 59 mW. The clock tree's share below the new gates is not
 counted in these figures.
+
+2 Measured
+==========
+
+Sign-off's ``power`` check on the routed layouts of the gated RTL gave
+6.600 mW for the tile (8.193 mW) and 4.923 mW for the top cells (6.902 mW),
+so 57.723 mW for the array (72.445 mW), at TT. The flow runs to the routed
+layout in about three minutes a level, so the changes were judged on
+sign-off's own figure of the routed layouts; no power estimate at
+placement was made. Both levels' layouts, and so these figures, are those
+of release 1.2, whose breakdown (run 018) gives the measured side of each
+item by unit.
+
+.. table:: Expected and measured savings at TT, mW
+
+   ==========  ===============================  ========  ========  ===============================
+   Items       Units of the breakdown           Expected  Measured  Remark
+   ==========  ===============================  ========  ========  ===============================
+   T1, T2      input register and history,      1.20      1.168     the accumulators' logic gains
+               product registers, multipliers,                      0.172 too, since the gradient
+               adder trees, slicers, gradient,                      holds between valid words
+               accumulators
+   T3          coefficient copies               0.23      0.235     12 gates and comparators
+                                                                    included
+   T4          register bank                    0.05      0.043
+   --          tile clock tree                  --        0.104     subtrees behind the gates
+   --          tile hold buffers                --        -0.046    517 buffers, 236 before
+   --          tile, the rest                   --        0.089     lane-level logic and repair
+   A1 to A3    statistics                       1.06      1.064
+   A4, A5      lane spine                       0.36      0.362
+   --          top clock tree and trunk         --        0.574     1.974 to 1.400
+   --          top, the rest                    --        -0.021    repair cells, decoder
+   ==========  ===============================  ========  ========  ===============================
+
+The tile saved 1.593 mW (19.4%) and the top cells 1.979 mW (28.7%), the
+array 14.722 mW (20.3%). The gated items came within 0.04 mW of their
+expected figures; the clock trees gave the rest, which the expected
+figures had left out. The tile needed 281 more hold buffers, since its
+gated branches reach their registers later than the free ones.

@@ -40,4 +40,6 @@ compares (its ``record`` check).
    015  both      ECO sign-off PASS    +70.4 ps   0      +14.1 ps  0         0            2,187      metal-only
                                                                                                         rehearsal
    016  both      power breakdown      --         --     --        --        --           --         what to gate
+   017  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      clock gating,
+                                                                                                        -20.3% power
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
