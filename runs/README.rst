@@ -42,4 +42,5 @@ compares (its ``record`` check).
    016  both      power breakdown      --         --     --        --        --           --         what to gate
    017  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      clock gating,
                                                                                                         -20.3% power
+   018  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      release 1.2
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
