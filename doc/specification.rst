@@ -715,9 +715,10 @@ them pass.
                                                    and inversions of the base
    ==============================================  ===============================================
 
-The rehearsal of a metal-only change (run 015) applies a sticky saturation
-bit of the tile (``STATUS[10]``, not part of the release) and metal revision
-0x01 at the top to the release 1.1 layouts.
+The rehearsal of a metal-only change applies a sticky saturation bit of the
+tile (``STATUS[10]``, not part of the release) and metal revision 0x01 at
+the top to a release's layouts: run 015 to release 1.1's, and run 019, with
+change lists renewed for the new netlist, to release 1.2's.
 
 10 Power
 ========

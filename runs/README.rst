@@ -43,4 +43,6 @@ compares (its ``record`` check).
    017  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      clock gating,
                                                                                                         -20.3% power
    018  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      release 1.2
+   019  both      ECO sign-off PASS    +65.3 ps   0      +10.6 ps  0         0            2,232      metal-only
+                                                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

@@ -14,19 +14,19 @@ ffe_array,synth_cells,9531
 ffe_array,timed_endpoints,12660
 ffe_array,wire_length_um,147987
 ffe_array-eco,bench_decisions_per_cycle,32
-ffe_array-eco,cell_area_um2,2186.62
+ffe_array-eco,cell_area_um2,2232.14
 ffe_array-eco,core_area_um2,59178.1
 ffe_array-eco,die_area_um2,59346.4
 ffe_array-eco,excepted_endpoints,44
 ffe_array-eco,exceptions,12
-ffe_array-eco,hold_slack_ns,0.014067
+ffe_array-eco,hold_slack_ns,0.010567
 ffe_array-eco,max_delays_ns,0.941
 ffe_array-eco,period_ns,0.941
-ffe_array-eco,power_mw,72.4466
-ffe_array-eco,setup_slack_ns,0.070363
-ffe_array-eco,synth_cells,9942
-ffe_array-eco,timed_endpoints,12596
-ffe_array-eco,wire_length_um,129749
+ffe_array-eco,power_mw,57.7223
+ffe_array-eco,setup_slack_ns,0.065285
+ffe_array-eco,synth_cells,9574
+ffe_array-eco,timed_endpoints,12660
+ffe_array-eco,wire_length_um,147989
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2167
 ffe_lane,core_area_um2,3879.91
@@ -41,15 +41,15 @@ ffe_lane,synth_cells,13267
 ffe_lane,timed_endpoints,8230
 ffe_lane,wire_length_um,66110.3
 ffe_lane-eco,bench_decisions_per_cycle,32
-ffe_lane-eco,cell_area_um2,2100.98
-ffe_lane-eco,core_area_um2,3776.34
+ffe_lane-eco,cell_area_um2,2167
+ffe_lane-eco,core_area_um2,3879.91
 ffe_lane-eco,die_area_um2,4199.04
 ffe_lane-eco,excepted_endpoints,0
 ffe_lane-eco,exceptions,2
-ffe_lane-eco,hold_slack_ns,0.014009
+ffe_lane-eco,hold_slack_ns,0.012901
 ffe_lane-eco,period_ns,0.941
-ffe_lane-eco,power_mw,8.19307
-ffe_lane-eco,setup_slack_ns,0.026391
-ffe_lane-eco,synth_cells,13532
-ffe_lane-eco,timed_endpoints,8190
-ffe_lane-eco,wire_length_um,59476
+ffe_lane-eco,power_mw,6.59996
+ffe_lane-eco,setup_slack_ns,0.033258
+ffe_lane-eco,synth_cells,13127
+ffe_lane-eco,timed_endpoints,8232
+ffe_lane-eco,wire_length_um,66199
