@@ -794,9 +794,10 @@ reads them.
    ================================  ==============================================================
    Candidate                         Figures and reason
    ================================  ==============================================================
-   one copy for two phases           gated copies draw about 0.2 mW a tile; halving them saves at
-                                     most 0.1 mW and doubles the load on the products' paths, the
-                                     tile's second worst at +31 ps at SS in release 1.1
+   one copy for two phases           the gated copies, their gates and comparators draw 0.347 mW a
+                                     tile; halving the copies saves at most about 0.1 mW (192 clock
+                                     pins on 40% of cycles) and doubles the load on the products'
+                                     paths, the tile's second worst at +31 ps at SS in release 1.1
    fewer bits at the products and    the products' paths end at +31 ps and the half sums' at
    half sums                         +26 ps at SS (release 1.1), so no stage has room to take part
                                      of the adder tree
