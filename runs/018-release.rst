@@ -150,3 +150,29 @@ their comparators.
 The whole tables, with every register group and its share of changed
 cycles, are doc/tables/power_breakdown_016_*.rst and
 doc/tables/power_breakdown_018_*.rst.
+
+4 Release bars
+==============
+
+``signoff run --release`` ran afterwards on the same build, one level at a
+time with folders of their own (``--out``), and without ``--record``, so
+its ``record`` check compared the figures with runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS ffe_lane: 28 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, faults                            (304 s)
+   SIGNOFF PASS ffe_array: 31 passed; not applicable: frozen, antenna, faults
+                                                                   (614 s)
+
+Its mutation runs drew other mutants than run 018's: the tile caught 28 of
+30 (93.3%) and 19 of 20 in control logic, the array 29 of 30 and 20 of 20.
+The survivors are 16 and 22 of the tile (the reset term of one tap's copy
+register and of one tap's copy gate), 25 of the array (one bit of a copy's
+reset value) and 91 of the tile (``load_in`` reset to 1, equivalent as in
+release 1.1). No port shows the first three, since the copies take the
+reset coefficient one edge later from the accumulator; the gate checkers
+of ``make bench`` fail all three in scratch copies of the RTL, at the
+first reset edge (``coefficient copies is 00000000, 40404040 expected``
+for 16). Sign-off's own benches, which are the locked ones, don't run the
+checkers.
