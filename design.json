@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "scan_clk",

@@ -81,5 +81,5 @@ set_output_delay {*}$outside -min   0 $cfg_outputs
 # which resolve any arrival, so the port has no clocked budget. Its wire
 # is still bounded to one core period, as in functional mode, and the
 # hold side has nothing to check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

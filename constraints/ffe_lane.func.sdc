@@ -8,7 +8,7 @@
 # Clock
 # ----------------------------------------------------------------------
 
-create_clock -name core_clk -period 941 [get_ports clk]
+create_clock -name core_clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.800,
+      "target_ns": 0.800
     }
   ],
   "reset": {

@@ -4,7 +4,7 @@
 
 BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := ffe_array_tb
-BENCH_PERIOD := 0.941
+BENCH_PERIOD := 0.800
 BENCH_TESTS  := workload reset_traffic idle_adc framing saturation backpressure \
                 valid_gaps modes aligner convergence registers
 

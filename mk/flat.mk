@@ -89,8 +89,8 @@ $(FLAT_TIMING:%=flat-timing-%): flat-timing-%: $(filter $(FLAT)/%,$(FLAT_TOP_SPE
 # Both must fail. The first reads for u_lane5 a copy of the tile's SPEF
 # cut after its first 2,000 nets:
 #   FAIL 13258 driven nets have no parasitics, first u_lane5/_1800_/Y ...
-# The second times a copy of the functional constraints at 800 ps:
-#   FAIL setup WNS -123.2 ps in func at SS
+# The second times a copy of the functional constraints at 700 ps:
+#   FAIL setup WNS ... ps in func at SS
 test-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
 	@mkdir -p $(FLAT)/checks
 	awk '/^\*D_NET/ { nets++ } nets <= 2000' $(FLAT_TILE_SPEF_SS) > $(FLAT)/checks/lane5_cut.spef
@@ -98,11 +98,32 @@ test-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
 	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/checks/timing_lane5_spef.rpt \
 	    FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(if $(filter 5,$(lane)),$(FLAT)/checks/lane5_cut.spef,$(FLAT_TILE_SPEF_SS)))")
 	@grep -q '^FAIL .* have no parasitics' $(FLAT)/checks/timing_lane5_spef.log
-	sed 's/-period 941 /-period 800 /' constraints/ffe_array.func.sdc > $(FLAT)/checks/func_800ps.sdc
-	$(call layout_check_fails,$(FLAT),tests/flat/flat_timing.tcl,timing_800ps,$(flat_inputs) \
-	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/checks/timing_800ps.rpt \
-	    FLAT_SDC=$(FLAT)/checks/func_800ps.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
-	@grep -q '^FAIL setup WNS' $(FLAT)/checks/timing_800ps.log
+	sed 's/-period 800 /-period 700 /' constraints/ffe_array.func.sdc > $(FLAT)/checks/func_700ps.sdc
+	$(call layout_check_fails,$(FLAT),tests/flat/flat_timing.tcl,timing_700ps,$(flat_inputs) \
+	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/checks/timing_700ps.rpt \
+	    FLAT_SDC=$(FLAT)/checks/func_700ps.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
+	@grep -q '^FAIL setup WNS' $(FLAT)/checks/timing_700ps.log
+
+# The 4.25 GBd grade runs the same layout at 0.941 ns. Its constraints
+# are those of 0.800 ns with the period, and the reset bound that follows
+# it, set to 941 ps. Both modes are timed once at SS.
+FLAT_SLOW_GRADE := func shift
+
+.PHONY: flat-timing-941
+flat-timing-941: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
+	@mkdir -p $(FLAT)/grade_941
+	@for mode in $(FLAT_SLOW_GRADE); do \
+	    sed 's/-period 800 /-period 941 /; s/^set_max_delay 800 /set_max_delay 941 /' constraints/ffe_array.$$mode.sdc \
+	        > $(FLAT)/grade_941/ffe_array.$$mode.sdc; \
+	    grep -q 'set_max_delay 941 ' $(FLAT)/grade_941/ffe_array.$$mode.sdc \
+	        || { echo "FAIL the reset bound of $$mode did not follow the period"; exit 1; }; \
+	done
+	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,timing_941_func,$(flat_inputs) \
+	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/grade_941/func_SS.rpt \
+	    FLAT_SDC=$(FLAT)/grade_941/ffe_array.func.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
+	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,timing_941_shift,$(flat_inputs) \
+	    FLAT_MODE=shift FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/grade_941/shift_SS.rpt \
+	    FLAT_SDC=$(FLAT)/grade_941/ffe_array.shift.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
 
 # ----------------------------------------------------------------------
 # Flat IR drop

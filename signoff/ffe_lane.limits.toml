@@ -19,10 +19,11 @@ top_layer = "M6"
 # Clocks by mode
 # ----------------------------------------------------------------------
 
+# 5.0 GBd lanes at four samples a clock: 1.25 GHz.
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 0.941
+period_ns      = 0.800
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

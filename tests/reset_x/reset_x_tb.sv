@@ -7,7 +7,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real PERIOD       = 0.941;
+  localparam real PERIOD       = 0.800;
   localparam int  RESET_EDGES  = 8;
   localparam int  QUIET_EDGES  = 40;
   localparam int  FROZEN_LANE  = 5;

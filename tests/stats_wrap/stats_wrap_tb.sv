@@ -7,7 +7,7 @@ module stats_wrap_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real PERIOD = 0.941;
+  localparam real PERIOD = 0.800;
 
   localparam int FIELD_WORDS_LO  = 0;
   localparam int FIELD_WORDS_HI  = 1;
