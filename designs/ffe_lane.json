@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "defines": [
-      "METAL_REV_VALUE=16'h0200"
+      "METAL_REV_VALUE=16'h0300"
     ],
     "data": [],
     "seconds": 40,
