@@ -45,4 +45,6 @@ compares (its ``record`` check).
    018  both      whole sign-off PASS  +65.3 ps   0      +10.5 ps  0         0            2,232      release 1.2
    019  both      ECO sign-off PASS    +65.3 ps   0      +10.6 ps  0         0            2,232      metal-only
                                                                                                         rehearsal
+   020  both      tree, routed at      +2.8 ps    0      +4.1 ps   0         0            2,293      breakdown at
+                  0.800 ns             (tree)                                                           0.800 ns
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
