@@ -89,6 +89,13 @@ ARRAY_ROUTED     := $(ARRAY)/8_cts $(ARRAY)/9_route $(ARRAY)/10_final
 $(ARRAY_ROUTED:%=%.stamp): $(ARRAY_TILE_LIBS)
 $(ARRAY_ROUTED:%=%.odb): export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
 
+# The tree sets the tiles' branches by the tile's own insertion delay.
+ARRAY_TILE_CLOCK_DIR := $(BUILD)/ffe_lane/reports
+ARRAY_TILE_CLOCKS    := $(foreach corner,ss tt ff,$(ARRAY_TILE_CLOCK_DIR)/final.clock_func.$(corner).rpt)
+
+$(ARRAY)/8_cts.stamp: $(ARRAY_TILE_CLOCKS)
+$(ARRAY)/8_cts.odb: export TILE_CLOCKS := $(ARRAY_TILE_CLOCK_DIR)
+
 place-ffe_array: $(ARRAY)/7_detail_place.odb bumps-ffe_array
 
 layout-ffe_array: $(ARRAY)/10_final.odb $(ARRAY)/final.gds bumps-ffe_array
@@ -152,8 +159,9 @@ clocks-ffe_array: $(ARRAY_CLOCKS)
 
 define array_clocks
 $(ARRAY)/reports/10_final.clock_$(1).$(2).rpt: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
+$(ARRAY)/reports/10_final.clock_$(1).$(2).rpt: export TILE_CLOCKS := $(ARRAY_TILE_CLOCK_DIR)
 $(ARRAY)/reports/10_final.clock_$(1).$(2).rpt: flow/ffe_array/clocks.tcl $(ARRAY)/10_final.odb \
-        $(ARRAY_TILE_VIEWS)/ffe_lane.$(2).lib constraints/ffe_array.$(1).sdc
+        $(ARRAY_TILE_VIEWS)/ffe_lane.$(2).lib constraints/ffe_array.$(1).sdc $(ARRAY_TILE_CLOCKS)
 	$$(call layout_check,$(ARRAY),flow/ffe_array/clocks.tcl,clocks_$(1)_$(2),CLOCK_MODE=$(1) CLOCK_CORNER=$(2))
 endef
 $(foreach mode,$(ARRAY_MODES),$(foreach corner,$(ARRAY_CORNERS),$(eval $(call array_clocks,$(mode),$(corner)))))

@@ -59,7 +59,7 @@ puts $file [format "port_gap      %.1f %s" $port_gap $port_worst]
 
 # The tile's registers see the clock at the pin arrival plus the tile's
 # own insertion, set against the mean of the top's registers.
-set insertion [dict get $tile_insertion $corner]
+set insertion [tile_insertion $corner]
 puts $file ""
 puts $file [format "%-14s %9s %9s %9s" tile_pin arrival registers from_mean]
 foreach lane {0 1 2 3 4 5 6 7} {

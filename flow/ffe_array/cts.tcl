@@ -221,7 +221,7 @@ dict for {branch members} $sinks {
         foreach {instance pin} $members { lappend pins [get_pins [pin_name $instance $pin]] }
     }
     if {![llength $pins]} { error "cts: branch $branch has no clock pins" }
-    set offset [expr {[string match tile* $branch] ? [dict get $tile_insertion ss] + $tile_lead : 0}]
+    set offset [expr {[string match tile* $branch] ? [tile_insertion ss] + $tile_lead : 0}]
     dict set measured $branch [list $pins $offset]
 }
 

@@ -173,8 +173,21 @@ set clock_wire_layer  M5
 set clock_max_slew    50
 
 # Mean clock arrival at the tile's registers from its clk pin in ps, on
-# the tile's extracted wires
-set tile_insertion    {ss 188.7 tt 131.3 ff 99.2}
+# the tile's extracted wires, from the tile's own clock reports. A figure
+# written here went stale as the tile's tree changed.
+set tile_clock_dir [expr {[info exists ::env(TILE_CLOCKS)] ? $::env(TILE_CLOCKS) : "build/ffe_lane/reports"}]
+
+proc tile_insertion {corner} {
+    set report $::tile_clock_dir/final.clock_func.$corner.rpt
+    if {![file exists $report]} { error "settings: no tile clock report $report" }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^latency_mean\s+([0-9.]+)$} $text -> mean]} {
+        error "settings: no latency_mean in $report"
+    }
+    return $mean
+}
 
 # The tile's registers are balanced this far ahead of the top's at SS.
 # Without the band buffers the sample ports missed hold at FF unless the

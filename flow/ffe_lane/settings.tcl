@@ -145,7 +145,10 @@ set place_seed        1
 
 set slew_margin       10
 set cap_margin        10
-set setup_margin      0
+
+# Every stage path at 0.800 ns carries 700 ps of cells, and repair to 0
+# left 61 of them under the sign-off margin of 20 ps (run 020).
+set setup_margin      20
 
 # ----------------------------------------------------------------------
 # Clock tree
