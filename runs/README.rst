@@ -47,4 +47,6 @@ compares (its ``record`` check).
                                                                                                         rehearsal
    020  both      tree, routed at      +2.8 ps    0      +4.1 ps   0         0            2,293      breakdown at
                   0.800 ns             (tree)                                                           0.800 ns
+   021  both      tree, routed         +32.6 ps   0      +6.2 ps   0         0            2,292      tile repair
+                                       (tile)                                                           margin 20 ps
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
