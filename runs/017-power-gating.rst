@@ -9,8 +9,7 @@ Run 017: Clock Gating of Idle Registers
 
 The changes below come from lines of the breakdown of run 016 (release
 1.1, sign-off's workload activity and extraction at TT). Each expected
-saving was written here before the run that measures it, from these
-figures of that breakdown:
+saving was derived from these figures of that breakdown:
 
 - A register whose content does not change still draws about 1.28 uW at
   TT through its clock pin (the tile's spare flops, the top's snapshot
@@ -24,7 +23,7 @@ figures of that breakdown:
 1 Expected savings
 ==================
 
-.. table:: Changes and their expected savings at TT (written before the run)
+.. table:: Changes and their expected savings at TT
 
    ====  ================================================  =====================  ===========
    Item  Change                                            Breakdown line         Expected
@@ -55,6 +54,12 @@ Expected: the tile from 8.193 to about 6.7 mW (T1 to T4, 1.5 mW), the top
 cells from 6.902 to about 5.5 mW (A1 to A5, 1.4 mW), and the array from
 72.445 to about 59 mW. The clock tree's share below the new gates is not
 counted in these figures.
+
+The history does not show these figures ahead of the run. This file was
+first committed in ``f7f8a23``, after the run that measured the changes,
+which ran on a working copy that held the new RTL before it was committed
+in ``89bf794``. Nothing in the repository dates the expected column
+before the measured one.
 
 2 Measured
 ==========
