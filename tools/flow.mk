@@ -9,6 +9,9 @@ EQUIV   := eqcheck
 SIM     := poppy
 THREADS ?= 4
 
+# The layout scripts source these in place of the router's own commands.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # A new tool version changes every stamp, so every step runs again.
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1; \
                          $(EQUIV) --version 2>&1 | head -1)
