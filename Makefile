@@ -38,7 +38,7 @@ LANE_RTL := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_prod
             rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv
 LANE_SDC := constraints/ffe_lane.func.sdc constraints/ffe_lane.shift.sdc constraints/ffe_lane.flow.sdc
 LANE_TCL := flow/ffe_lane/settings.tcl flow/ffe_lane/guides.tcl flow/ffe_lane/corners.tcl \
-            $(sort $(wildcard flow/common/*.tcl)) $(LANE_SDC)
+            $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS) $(LANE_SDC)
 
 .PHONY: synth-ffe_lane place-ffe_lane layout-ffe_lane views-ffe_lane clocks-ffe_lane ci-ffe_lane
 

@@ -102,6 +102,7 @@ $(1)_FINAL_INPUT  := $$(if $$(strip $(3)),$(patsubst %_route,%_timing_eco,$(2)),
 
 $(BUILD)/$(1)/$(patsubst %_route,%_timing_eco,$(2)).stamp: flow/eco/timing.tcl flow/eco/timing_open.tcl \
         flow/eco/timing_check.tcl flow/eco/timing_export.tcl flow/eco/timing_guard.tcl \
+        flow/common/setup.tcl $(LAYOUT_HOOKS) \
         flow/views/extract.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
         $(BUILD)/$(1)/$(2).odb $(if $(filter ffe_array,$(1)),$(ECO_TIMING_VIEWS)/ffe_lane.ff.lib \
         $(ECO_TIMING_VIEWS)/ffe_lane.ss.lib) FORCE

@@ -13,7 +13,7 @@ ARRAY_SDC  := constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc \
               constraints/ffe_array.flow.sdc
 ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \
               flow/ffe_array/corners.tcl \
-              $(sort $(wildcard flow/common/*.tcl)) $(ARRAY_SDC)
+              $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS) $(ARRAY_SDC)
 
 .PHONY: synth-ffe_array tile-abstract-ffe_array bumps-ffe_array place-ffe_array \
         layout-ffe_array timing-ffe_array check-constraints-ffe_array check-array-ffe_array \

@@ -2,6 +2,10 @@
 # setup.tcl: opening a stage and writing its checkpoint
 # ----------------------------------------------------------------------
 
+# Commands beyond OpenROAD's come from the tool's own hooks.
+if {![info exists ::env(LAYOUT_HOOKS)]} { error "setup: LAYOUT_HOOKS is not set" }
+source $::env(LAYOUT_HOOKS)
+
 proc read_libraries {} {
     foreach file $::liberty_files { read_liberty $file }
     source $::wire_rc

@@ -13,6 +13,7 @@ set stem          [file rootname $output]
 set log           $::env(ECO_LOG)
 
 source flow/$level/settings.tcl
+source flow/common/setup.tcl
 source flow/eco/timing_open.tcl
 
 if {$kind ni {base metal}} {
@@ -450,7 +451,7 @@ if {$unfilled} {
 global_connect
 check_placement -verbose
 
-set opens [check_wiring]
+set opens [wiring_opens]
 detailed_route -check_only -output_drc $stem.check.rpt
 set file [open $stem.check.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]

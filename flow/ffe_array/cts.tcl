@@ -195,7 +195,7 @@ if {[llength $left]} { error "cts: sinks left on the clock_mux net: [lrange $lef
 # ----------------------------------------------------------------------
 
 foreach net $gated_nets { lappend leaf_nets [$net getName] }
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -max_slew $clock_max_slew
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells {*}[tree_limits "" $clock_max_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -90,7 +90,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # the bar is laid again.
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
-set_effort $repair_effort
+repair_effort $repair_effort
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

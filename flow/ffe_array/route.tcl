@@ -55,7 +55,7 @@ global_connect
 check_placement -verbose
 
 # The router's own check after fill, counted from its report
-set opens [check_wiring]
+set opens [wiring_opens]
 detailed_route -check_only -output_drc $build_dir/reports/9_route_check.rpt
 set file [open $build_dir/reports/9_route_check.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]

@@ -16,7 +16,7 @@ open_stage_corners 6_detail_place $repair_corners $flow_sdc
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    {*}[tree_limits $clock_max_skew ""]
 detailed_placement
 puts "7_cts: [protect_spare_flops] spare flops kept from repair"
 

@@ -25,6 +25,6 @@ check_placement -verbose
 
 # Reports
 report_stage 6_detail_place
-check_routability -report_file $build_dir/reports/6_detail_place.congestion.rpt
+routability_report $build_dir/reports/6_detail_place.congestion.rpt
 
 save_stage 6_detail_place {def verilog}
