@@ -51,7 +51,12 @@ power-changes: $(CHANGES)
 # Breakdown tables
 # ----------------------------------------------------------------------
 
-breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(1) --run $(BREAKDOWN_RUN) --changes $(CHANGES) $(2)
+# Workload power of the top's own cells at TT at 0.800 ns: release 1.2's
+# 4.923 mW per cycle times 1.25 / 1.0625, plus 10%
+BREAKDOWN_GOAL_ffe_array := --goal-mw 6.37
+
+breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(1) --run $(BREAKDOWN_RUN) --changes $(CHANGES) \
+    $(BREAKDOWN_GOAL_$(1)) $(2)
 breakdown_inputs = $(foreach file,power/instances.tsv report.json layout/final.v,$(BUILD)/signoff/$(1)/$(file)) \
                    $(BUILD)/signoff/ffe_lane/report.json
 
@@ -77,7 +82,8 @@ define breakdown_fail
 	@grep '^FAIL $(4)' $(CHANGES_DIR)/bad/$(1).out
 endef
 
-# Both copies of the tile's list must fail and the list itself must pass:
+# Both copies of the tile's list must fail and the list itself must pass,
+# and the top's cells must fail a goal of 1 mW:
 #   FAIL .../truncated.tsv:20000: cannot read 'FILLER_157_36  FILLERxp5_ASAP7_75t_R  0.0  0.0'
 #   FAIL no unit for instance stray_logic.product[0]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R)
 test-power-breakdown: $(CHANGES)
@@ -90,3 +96,4 @@ test-power-breakdown: $(CHANGES)
 	! cmp -s $(BUILD)/signoff/ffe_lane/power/instances.tsv $(CHANGES_DIR)/bad/stray.tsv
 	$(call breakdown_fail,stray,ffe_lane,--instances $(CHANGES_DIR)/bad/stray.tsv,no unit for instance stray_logic)
 	$(call breakdown,ffe_lane,--out $(CHANGES_DIR)/bad/good.rst)
+	$(call breakdown_fail,goal,ffe_array,--goal-mw 1.0,the top cells draw .* over the goal of 1.00 mW)

@@ -98,11 +98,12 @@ committed = "signoff/ffe_array.bumps.toml"
 built     = "$build/ffe_array/bumps/power_sources.toml"
 
 # ----------------------------------------------------------------------
-# Release 1.2 power target
+# Release 1.3 energy target
 # ----------------------------------------------------------------------
 
-# Workload power at TT 10% below release 1.1's 72.445 mW. A target of this
-# release, not a limit of the specification.
+# Workload energy per cycle at most 10% above release 1.2's: its 57.723 mW
+# at TT (run 018) times 1.25 / 1.0625 for the clock, times 1.10. A target
+# of this release, not a limit of the specification.
 [[goal]]
 figure = "power_mw"
-max    = 65.20
+max    = 74.70

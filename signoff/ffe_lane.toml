@@ -53,11 +53,12 @@ defines  = ["$bench_define"]
 plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples", "+test=write_timing"]
 
 # ----------------------------------------------------------------------
-# Release 1.2 power target
+# Release 1.3 energy target
 # ----------------------------------------------------------------------
 
-# Workload power at TT 10% below release 1.1's 8.193 mW. A target of this
-# release, not a limit of the specification.
+# Workload energy per cycle at most 10% above release 1.2's: its 6.600 mW
+# at TT (run 018) times 1.25 / 1.0625 for the clock, times 1.10. A target
+# of this release, not a limit of the specification.
 [[goal]]
 figure = "power_mw"
-max    = 7.37
+max    = 8.54

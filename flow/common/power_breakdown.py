@@ -273,6 +273,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--instances")
     parser.add_argument("--netlist")
+    parser.add_argument("--goal-mw", type=float, help="most power of the level's own cells")
     arguments = parser.parse_args()
 
     signoff = Path(arguments.build) / "signoff" / arguments.level
@@ -292,6 +293,9 @@ def main():
         if abs(whole[3] - signoff_mw) > TOLERANCE_MW:
             raise BreakdownError(f"total {whole[3]:.4f} mW of {instances_path} differs from sign-off's "
                                  f"{signoff_mw:.4f} mW for the {level_name}")
+        if arguments.goal_mw is not None and whole[3] > arguments.goal_mw:
+            raise BreakdownError(f"the {level_name} draw {whole[3]:.3f} mW, over the goal of "
+                                 f"{arguments.goal_mw:.2f} mW")
         changes = read_changes(arguments.changes, arguments.level)
         rows = register_rows(registers, read_netlist(netlist_path), changes, arguments.level)
     except (BreakdownError, OSError) as error:
@@ -325,7 +329,8 @@ def main():
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(parts))
-    print(f"power_breakdown: {out}, {arguments.level} {whole[3]:.3f} mW against sign-off's {signoff_mw:.3f} mW")
+    goal = f", goal {arguments.goal_mw:.2f} mW met" if arguments.goal_mw is not None else ""
+    print(f"power_breakdown: {out}, {arguments.level} {whole[3]:.3f} mW against sign-off's {signoff_mw:.3f} mW{goal}")
     return 0
 
 
