@@ -50,7 +50,7 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 # Each level's sign-off, then the checks that the command does not make.
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array power-breakdown test-power-breakdown \
-                 timing-breakdown test-timing-breakdown flat-timing-941 \
+                 timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets flat-timing-941 \
                  check-handoff-sdc test-check-handoff-sdc \
                  load-proof load-proof-bad flat-timing flat-ir-map test-flat-ir-map \
                  scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
