@@ -1,0 +1,65 @@
+..
+   ----------------------------------------------------------------------
+   022-cfg-paths.rst: the top's configuration port paths
+   ----------------------------------------------------------------------
+
+==================================
+Run 022: The Top's ``cfg_`` Paths
+==================================
+
+The changes below come from lines of the breakdown of run 020, as run 021
+left them. The expected figures were written in this file and committed
+before the run that measures them.
+
+1 Paths read before the change
+==============================
+
+Read at SS after the tree of run 021's build (``8_cts``, functional
+constraints, propagated clocks):
+
+* ``cfg_`` data inputs into the receive buffer (+15.2 ps): the input
+  budget of 470 ps, the port buffer (46 ps), three hold buffers (121 ps)
+  and one AO332 (48 ps) into ``head_entry``. The hold buffers come from
+  hold at FF: the buffer's registers hang on the east trunk and the
+  reference register of the port budgets on the west one, so only the
+  root is shared, and the derate on about 390 ps of unshared tree puts the
+  capture clock 38 ps behind the reference at FF and 52 ps before it at
+  SS.
+* ``cfg_rx_valid`` into the entries and the count (+15.6 ps): seven gates
+  after the port buffer (about 165 ps), one of them a hold buffer, through
+  the push, the count and an enable with a fanout of 20.
+* ``cfg_tx_ready`` into the output registers (+18.7 ps): the port buffer
+  (50 ps), the load enable (AOI21 and AND3, 64 ps), a buffer, one hold
+  buffer and an AO332 into ``cfg_tx_data``.
+* The top's routed timing ECO fails on the same paths: setup +9.61 ps on
+  the receive buffer's count, and hold at shift FF 6.19 ps on its entries,
+  whose paths the ECO's setup guard of 100 ps keeps free of hold buffers.
+
+2 Expected
+==========
+
+.. table:: Changes and their expected gains (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   C1    The receive buffer lands each word in a       ``cfg_`` inputs into the      group after the tree from
+         register of its own, with only the reset      receive buffer, +15.2 ps      +15.2 to about +45 ps; the
+         between pin and D; the two entries take it                                  ``cfg_rx_valid`` paths from
+         one clock later, and ``cfg_rx_valid``                                       seven gates to two
+         selects between two precomputed ready
+         values. Words, order, head and ready are
+         as before.
+   C2    The decoder computes the output registers',   ``cfg_tx_ready`` into the     group after the tree from
+         state's and index's next values for both      output load enable, +18.7     +18.7 to about +70 ps
+         levels of ``cfg_tx_ready``, which selects     ps
+         between them at the registers
+   E1    The top's timing ECO guards setup paths       routed top: hold at shift     routed ECO check passes:
+         within 35 ps of the margin, as the tile's     FF 6.19 ps on the entries,    setup +20 ps or more at SS,
+         does, in place of 100 ps                      34 misses                     hold 14 ps or more at FF
+   ====  ============================================  ============================  ==============================
+
+The hold buffers on the ``cfg_`` inputs stay: the budget's minimum of 0 ps
+counts from the reference register, and hold at FF still needs about
+60 ps on these paths. C1 and C2 take logic out of the window that the
+buffers leave.
