@@ -2,6 +2,14 @@
 // cfg_rx_buffer.sv: two-word skid buffer of request words
 // ----------------------------------------------------------------------
 
+// The newest word lands in a register of its own, straight from the pins,
+// and moves into the two stored entries one clock later. Only the reset
+// lies between a request pin and a register input; the entries, their
+// count and ready are chosen from registers, and cfg_rx_valid selects
+// between two ready values that are ready before it. The buffer holds the
+// same words in the same order, and gives the same head and ready, as a
+// plain two-entry buffer (specification, section 3.1).
+
 module cfg_rx_buffer (
   input  logic        clk,
   input  logic        reset,
@@ -19,48 +27,64 @@ module cfg_rx_buffer (
   input  logic        head_pop
 );
 
-  logic [17:0] incoming;
+  logic [17:0] land_entry;
+  logic        land_valid;
+  logic [17:0] older_entry;
+  logic [17:0] newer_entry;
+  logic [1:0]  stored;
+
   logic [17:0] head_entry;
-  logic [17:0] tail_entry;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
-  logic        push;
+  logic [1:0]  stored_next;
+  logic        older_load;
+  logic [17:0] older_next;
+  logic        newer_load;
+  logic [17:0] newer_next;
 
-  assign incoming = {rx_first, rx_last, rx_data};
-  assign push     = rx_valid && rx_ready;
+  (* keep *) logic ready_if_valid;
+  (* keep *) logic ready_if_idle;
 
-  always_comb begin
-    count_next = count;
-    if (push && !head_pop)
-      count_next = count + 2'd1;
-    else if (head_pop && !push)
-      count_next = count - 2'd1;
-  end
+  // Head: the oldest stored word, else the landed one
+  assign head_entry = stored != 2'd0 ? older_entry : land_entry;
+  assign head_valid = stored != 2'd0 || land_valid;
 
-  // Entries and ready
+  // Stored words after this edge: all that are held, less the popped head
+  assign stored_next = stored + {1'b0, land_valid} - {1'b0, head_pop};
+
+  // The older entry takes the next word in line after a pop, and the landed
+  // word when nothing is stored; the newer entry takes the landed word
+  // behind one stored word.
+  assign older_load = head_pop ? stored == 2'd2 || (stored == 2'd1 && land_valid)
+                               : stored == 2'd0 && land_valid;
+  assign older_next = head_pop && stored == 2'd2 ? newer_entry : land_entry;
+  assign newer_load = land_valid && (head_pop ? stored == 2'd2 : stored == 2'd1);
+  assign newer_next = land_entry;
+
+  // Ready for the next edge, for a word taken at this one and for none
+  assign ready_if_valid = rx_ready ? stored_next != 2'd1 : stored_next != 2'd2;
+  assign ready_if_idle  = stored_next != 2'd2;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_entry <= '0;
-      tail_entry <= '0;
-      count      <= '0;
-      rx_ready   <= 1'b0;
+      land_entry  <= '0;
+      land_valid  <= 1'b0;
+      older_entry <= '0;
+      newer_entry <= '0;
+      stored      <= '0;
+      rx_ready    <= 1'b0;
     end else begin
-      if (head_pop && count == 2'd2)
-        head_entry <= tail_entry;
-      else if (push && (count == 2'd0 || head_pop))
-        head_entry <= incoming;
-
-      if (push && count == 2'd1 && !head_pop)
-        tail_entry <= incoming;
-
-      count    <= count_next;
-      rx_ready <= count_next != 2'd2;
+      land_entry <= {rx_first, rx_last, rx_data};
+      land_valid <= rx_valid && rx_ready;
+      if (older_load)
+        older_entry <= older_next;
+      if (newer_load)
+        newer_entry <= newer_next;
+      stored   <= stored_next;
+      rx_ready <= rx_valid ? ready_if_valid : ready_if_idle;
     end
   end
 
   assign head_first = head_entry[17];
   assign head_last  = head_entry[16];
   assign head_data  = head_entry[15:0];
-  assign head_valid = count != 2'd0;
 
 endmodule

@@ -126,12 +126,12 @@ module cfg_stream_decoder (
   // ----------------------------------------------------------------------
 
   logic        tx_offer;
-  logic        tx_load;
   logic [15:0] tx_word;
   logic        tx_word_last;
+  logic [18:0] tx_held;
+  logic [18:0] tx_fill;
 
   assign tx_offer = state == STATUS || state == SEND;
-  assign tx_load  = tx_offer && (!cfg_tx_valid || cfg_tx_ready);
 
   always_comb begin
     if (state == STATUS) begin
@@ -143,24 +143,27 @@ module cfg_stream_decoder (
     end
   end
 
-  // cfg_tx_ready drives the load enable directly to avoid sending a word
-  // twice or dropping one under back-pressure.
+  // A word is loaded when one is offered and the output is empty or taken;
+  // a taken word with none behind it empties the output. cfg_tx_ready
+  // can't be registered, so both outcomes are ready before it and it
+  // selects between them at the output registers, the state and the index.
+  assign tx_held = {cfg_tx_valid, cfg_tx_first, cfg_tx_last, cfg_tx_data};
+  assign tx_fill = {1'b1, state == STATUS, tx_word_last, tx_word};
+
+  (* keep *) logic [18:0] tx_if_ready;
+  (* keep *) logic [18:0] tx_if_stall;
+
+  assign tx_if_ready = tx_offer ? tx_fill : '0;
+  assign tx_if_stall = tx_offer && !cfg_tx_valid ? tx_fill : tx_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_tx_data  <= '0;
       cfg_tx_first <= 1'b0;
       cfg_tx_last  <= 1'b0;
       cfg_tx_valid <= 1'b0;
-    end else if (tx_load) begin
-      cfg_tx_data  <= tx_word;
-      cfg_tx_first <= state == STATUS;
-      cfg_tx_last  <= tx_word_last;
-      cfg_tx_valid <= 1'b1;
-    end else if (cfg_tx_ready) begin
-      cfg_tx_data  <= '0;
-      cfg_tx_first <= 1'b0;
-      cfg_tx_last  <= 1'b0;
-      cfg_tx_valid <= 1'b0;
+    end else begin
+      {cfg_tx_valid, cfg_tx_first, cfg_tx_last, cfg_tx_data} <= cfg_tx_ready ? tx_if_ready : tx_if_stall;
     end
   end
 
@@ -168,103 +171,158 @@ module cfg_stream_decoder (
   // Packet sequence
   // ----------------------------------------------------------------------
 
+  // State and index after an edge that loads no response word, and after
+  // one that loads one, which only STATUS and SEND can do.
+  state_t      seq_state;
+  logic [2:0]  seq_index;
+  state_t      load_state;
+  logic [2:0]  load_index;
+
+  always_comb begin
+    seq_state = state;
+    seq_index = index;
+    case (state)
+
+      // Header
+      IDLE: begin
+        if (head_valid && head_first) begin
+          seq_index = '0;
+          if (head_write == head_last)
+            seq_state = STATUS;
+          else if (head_write)
+            seq_state = COLLECT;
+          else if (head_unknown)
+            seq_state = STATUS;
+          else
+            seq_state = ISSUE;
+        end
+      end
+
+      // Write data
+      COLLECT: begin
+        if (head_valid) begin
+          if (head_first || head_last != final_word) begin
+            seq_state = STATUS;
+          end else if (!final_word) begin
+            seq_index = index + 3'd1;
+          end else if (header_unknown) begin
+            seq_state = STATUS;
+          end else begin
+            seq_index = '0;
+            seq_state = ISSUE;
+          end
+        end
+      end
+
+      // Register accesses
+      ISSUE: begin
+        if (!header_write)
+          seq_state = WAIT;
+        else if (final_word)
+          seq_state = STATUS;
+        else
+          seq_index = index + 3'd1;
+      end
+
+      WAIT: begin
+        if (read_valid) begin
+          if (final_word) begin
+            seq_index = '0;
+            seq_state = STATUS;
+          end else begin
+            seq_index = index + 3'd1;
+            seq_state = ISSUE;
+          end
+        end
+      end
+
+      STATUS, SEND: begin
+      end
+
+      default: begin
+        seq_state = IDLE;
+      end
+
+    endcase
+  end
+
+  always_comb begin
+    load_index = index;
+    if (state == STATUS)
+      load_state = tx_word_last ? IDLE : SEND;
+    else if (final_word)
+      load_state = IDLE;
+    else begin
+      load_state = SEND;
+      load_index = index + 3'd1;
+    end
+  end
+
+  (* keep *) logic [5:0] step_if_ready;
+  (* keep *) logic [5:0] step_if_stall;
+  logic [5:0] step_next;
+
+  assign step_if_ready = tx_offer ? {load_state, load_index} : {seq_state, seq_index};
+  assign step_if_stall = tx_offer && !cfg_tx_valid ? {load_state, load_index} : {seq_state, seq_index};
+  assign step_next     = cfg_tx_ready ? step_if_ready : step_if_stall;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state  <= IDLE;
+      state <= IDLE;
+      index <= '0;
+    end else begin
+      state <= state_t'(step_next[5:3]);
+      index <= step_next[2:0];
+    end
+  end
+
+  // Header, status code and data words
+  always_ff @(posedge clk) begin
+    if (reset) begin
       header <= '0;
       code   <= CODE_DONE;
-      index  <= '0;
       for (int slot = 0; slot < 8; slot++) begin
         buffer[slot] <= '0;
       end
     end else begin
       case (state)
 
-        // Header
         IDLE: begin
           if (head_valid && head_first) begin
             header <= head_data;
-            index  <= '0;
-            if (head_write == head_last) begin
-              code  <= CODE_FRAMING;
-              state <= STATUS;
-            end else if (head_write) begin
-              state <= COLLECT;
-            end else if (head_unknown) begin
-              code  <= CODE_TARGET;
-              state <= STATUS;
-            end else begin
-              state <= ISSUE;
-            end
+            if (head_write == head_last)
+              code <= CODE_FRAMING;
+            else if (!head_write && head_unknown)
+              code <= CODE_TARGET;
           end
         end
 
-        // Write data
         COLLECT: begin
           if (head_valid) begin
-            if (head_first || head_last != final_word) begin
-              code  <= CODE_FRAMING;
-              state <= STATUS;
-            end else begin
+            if (head_first || head_last != final_word)
+              code <= CODE_FRAMING;
+            else begin
               buffer[index] <= head_data;
-              if (!final_word) begin
-                index <= index + 3'd1;
-              end else if (header_unknown) begin
-                code  <= CODE_TARGET;
-                state <= STATUS;
-              end else begin
-                index <= '0;
-                state <= ISSUE;
-              end
+              if (final_word && header_unknown)
+                code <= CODE_TARGET;
             end
           end
         end
 
-        // Register accesses
         ISSUE: begin
-          if (!header_write) begin
-            state <= WAIT;
-          end else if (final_word) begin
-            code  <= CODE_DONE;
-            state <= STATUS;
-          end else begin
-            index <= index + 3'd1;
-          end
+          if (header_write && final_word)
+            code <= CODE_DONE;
         end
 
         WAIT: begin
           if (read_valid) begin
             buffer[index] <= read_data;
-            if (final_word) begin
-              code  <= CODE_DONE;
-              index <= '0;
-              state <= STATUS;
-            end else begin
-              index <= index + 3'd1;
-              state <= ISSUE;
-            end
-          end
-        end
-
-        // Response
-        STATUS: begin
-          if (tx_load) begin
-            state <= tx_word_last ? IDLE : SEND;
-          end
-        end
-
-        SEND: begin
-          if (tx_load) begin
-            if (final_word) begin
-              state <= IDLE;
-            end else begin
-              index <= index + 3'd1;
-            end
+            if (final_word)
+              code <= CODE_DONE;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
 
       endcase
