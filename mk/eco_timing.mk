@@ -120,10 +120,11 @@ endef
 # about 8 ps, and the setup margin of 20 ps leaves its 25 ps at SS alone.
 $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
 
-# The top: the guard of 100 ps keeps hold buffers off the cfg_rx_valid
-# path, the top's worst at SS (98 ps in release 1.0), which one buffer at
-# its first gate cut to 71 ps.
-$(eval $(call base_timing_eco,ffe_array,9_route,shift:ff func:ff,14,20,100))
+# The top, as the tile: since the receive buffer lands its words straight
+# from the pins, no cfg_ input path has gates for a hold buffer to slow, and
+# a guard of 35 ps (one buffer at SS and some room) lets the entries' hold
+# at FF be repaired.
+$(eval $(call base_timing_eco,ffe_array,9_route,shift:ff func:ff,14,20,35))
 
 ARRAY_FINAL_INPUT := $(ffe_array_FINAL_INPUT)
 LANE_FINAL_INPUT  := $(ffe_lane_FINAL_INPUT)
