@@ -63,3 +63,28 @@ The hold buffers on the ``cfg_`` inputs stay: the budget's minimum of 0 ps
 counts from the reference register, and hold at FF still needs about
 60 ps on these paths. C1 and C2 take logic out of the window that the
 buffers leave.
+
+3 Added after the first look
+============================
+
+The first build of C1, C2 and E1 left three hold misses at shift FF on
+``cfg_`` input paths (``rx_ready`` 8.87 ps, ``land_valid`` 12.29 ps,
+``state[2]`` 13.97 ps), all guarded because their setup lies within 55
+ps. The shift mode's own clock path explains them: ``scan_clk`` enters on
+the east edge and reaches ``clock_mux`` beside the clock port over 148 um
+of unbuffered wire, with a 75 ps edge at FF, and the mux then takes 86 ps.
+Port budgets count from a register's clock, so the early and late
+derates on this shared path (15.1 ps apart at FF in shift, 5.6 ps in
+func) go uncredited on every shift-mode port path. This item was written
+and committed before the run that measures it.
+
+.. table:: Added change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   E2    Three repeaters on ``scan_clk`` between its   routed top: hold at shift     shared early and late arrival
+         pin and ``clock_mux``, at the pin and at a    FF on ``cfg_`` inputs, 8.87   at FF in shift from 15.1 to
+         third and two thirds of the way               ps                            about 7 ps apart; the three
+                                                                                     misses gone; func unchanged
+   ====  ============================================  ============================  ==============================
