@@ -191,32 +191,6 @@ foreach iterm [$core_net getITerms] {
 if {[llength $left]} { error "cts: sinks left on the clock_mux net: [lrange $left 0 9]" }
 
 # ----------------------------------------------------------------------
-# Scan clock feed
-# ----------------------------------------------------------------------
-
-# scan_clk enters on the east edge and crosses the spine to clock_mux
-# beside the clock port. Left to the port's driver, its edge reached the
-# mux at 75 ps (FF), and the mux took 86 ps. Shift-mode port budgets count
-# from a register's clock, so the early and late derates on this shared
-# path widen every port's hold window in that mode. Three repeaters, at
-# the pin and at a third and two thirds of the way, keep the edge sharp.
-set scan_term [$block findBTerm scan_clk]
-set scan_box  [$scan_term getBBox]
-set dbu       [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set scan_x    [expr {([$scan_box xMin] + [$scan_box xMax]) / 2 / $dbu}]
-set scan_y    [expr {([$scan_box yMin] + [$scan_box yMax]) / 2 / $dbu}]
-lassign [$mux getLocation] mux_x mux_y
-set mux_x [expr {$mux_x / $dbu}]
-set mux_y [expr {$mux_y / $dbu}]
-set load  [pin_name $mux A1]
-if {[[[$mux findITerm A1] getNet] getName] ne "scan_clk"} { error "cts: clock_mux A1 is not scan_clk" }
-foreach {index share} {0 0.33 1 0.67 2 0.97} {
-    set repeater [drive_pins scan_clk_feed$index $trunk_cell [list $load] \
-        [list [expr {$mux_x + $share * ($scan_x - $mux_x)}] [expr {$mux_y + $share * ($scan_y - $mux_y)}]]]
-    set load [pin_name $repeater A]
-}
-
-# ----------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------
 
