@@ -88,3 +88,54 @@ and committed before the run that measures it.
          third and two thirds of the way               ps                            about 7 ps apart; the three
                                                                                      misses gone; func unchanged
    ====  ============================================  ============================  ==============================
+
+4 Measured, first two builds
+============================
+
+``make all`` on commit ``4fb3d87`` (C1, C2, E1), then on ``89933e4`` (E2),
+in the build of run 021, then ``make timing-breakdown TIMING_RUN=022`` on
+the first. The tables ``doc/tables/timing_breakdown_022_*.rst`` are from
+the first build.
+
+.. code-block:: text
+
+   figure                                      run 021   expected   4fb3d87   89933e4
+   top cfg_ inputs group after the tree        +15.2     ~+45       +37.5     --
+   top cfg_tx_ready group after the tree       +18.7     ~+70       +43.8     --
+   top worst setup after the tree              +0.1      --         +27.0     +25.4
+   top cells after the tree                    13,097    --         14,296    14,256
+   top setup at SS, routed, ECO check          +9.61     >= +20     +24.82    +21.08
+   top hold at func FF, routed, ECO check      14.0      >= 14      14.04     14.12
+   top hold at shift FF, routed, ECO check     6.19      >= 14      8.87      8.10
+   shift-FF misses, all guarded                34        0          3         19
+   shift clock shared path, early to late, FF  15.1      ~7         --        16.7
+
+C1 and C2 gave about half the expected gain: the paths kept their hold
+buffers, which hold at FF needs, and the ``cfg_tx_ready`` fanout of 25
+takes a buffer of its own. The routed setup now passes (+24.82 ps), but
+hold at shift FF still misses on three ``cfg_`` input paths, whose setup
+at SS (35 to 54 ps) lies inside the guard.
+
+E2 did not work: the repeaters keep the edge sharp, but the 148 um of wire
+between them still takes most of the delay, so the shared path's early and
+late arrivals at FF stayed 16.7 ps apart. The repeaters were taken out
+again. The misses at shift FF need about 6 ps at FF, one buffer of about
+30 ps at SS, on paths with 35 to 54 ps of setup at SS: the setup side has
+to gain first.
+
+5 Third change
+==============
+
+This item was written and committed before the run that measures it.
+
+.. table:: Third change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   E3    The top's repair at placement, after the      ``cfg_`` inputs (+37.5 ps)    both ``cfg_`` groups after the
+         tree and after global route aims at 45 ps     and ``cfg_tx_ready`` (+43.8   tree at about +55 ps; the
+         of setup slack in place of 20, as the tile's  ps) after the tree; routed    shift-FF misses repaired by
+         did in run 021; the top's SLVT share is       shift-FF misses at 35 to 54   the ECO, none guarded; top
+         6.4% against the cap of 28%                   ps of setup                   SLVT share about 10%
+   ====  ============================================  ============================  ==============================
