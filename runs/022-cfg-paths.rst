@@ -139,3 +139,43 @@ This item was written and committed before the run that measures it.
          did in run 021; the top's SLVT share is       shift-FF misses at 35 to 54   the ECO, none guarded; top
          6.4% against the cap of 28%                   ps of setup                   SLVT share about 10%
    ====  ============================================  ============================  ==============================
+
+6 Measured E3, and two further changes
+======================================
+
+``make all`` on commit ``fed146f`` (E3) in the same build.
+
+.. code-block:: text
+
+   figure                                      4fb3d87   expected   fed146f
+   top worst setup after the tree              +27.0     --         +27.7
+   top cells after the tree                    14,296    --         14,159
+   top setup at SS, routed, ECO check          +24.82    --         +26.38
+   top hold at shift FF, routed, ECO check     8.87      >= 14      5.86
+   shift-FF misses                             3         0          24
+
+E3 did not work. Repair spent its margin on the ``cfg_`` paths' gates,
+which made them faster at FF too, and hold at shift FF missed on 24
+endpoints, 21 of them ``cfg_tx_ready`` paths. Read at SS and FF on the
+routed top, each missed endpoint's setup S and hold H give S + 2.5 H of 55
+to 61 ps (one buffer costs about 2.5 times at SS what it gives at FF), so
+no whole buffer fits where 20 ps of setup and 14 ps of hold are both due.
+The margin goes back to 20 ps. The two changes below were written and
+committed before the run that measures them.
+
+.. table:: Further changes and their expected gains (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   C3    The receive buffer decodes ready from the     routed top, 4fb3d87: shift    the endpoint is gone; the
+         words held (two stored, or one stored and     FF hold 8.87 ps at            ``cfg_`` outputs group after
+         one landed) once the first edge after reset   ``rx_ready`` with 35.4 ps     the tree from +60.8 to about
+         has passed, in place of a register that       of setup at SS, the only      +30 ps; the ``cfg_`` inputs
+         takes ``cfg_rx_valid``; ready at the pin is   miss without room for a       now meet only ``land_`` and
+         the same in every cycle                       buffer                        the entries
+   E4    The top ECO's setup guard is one buffer's     routed top, 4fb3d87:          ``land_valid`` (12.29 ps, 54.4
+         cost at SS, 30 ps (BUFx2 hold buffers took    ``land_valid`` guarded at     ps of setup) repaired; routed
+         28.7 to 30.7 ps in run 022), in place of 35   12.29 ps with 54.4 ps of      ECO check passes with setup
+                                                       setup                         +20 ps and hold 14 ps or more
+   ====  ============================================  ============================  ==============================
