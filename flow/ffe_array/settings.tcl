@@ -155,7 +155,7 @@ set unbuffered_ports {clk scan_clk test_mode scan_en}
 set slew_margin     10
 set cap_margin      10
 set max_wire_length 150
-set setup_margin    45
+set setup_margin    20
 set repair_effort   normal
 
 # ----------------------------------------------------------------------
