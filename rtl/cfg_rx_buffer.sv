@@ -4,11 +4,12 @@
 
 // The newest word lands in a register of its own, straight from the pins,
 // and moves into the two stored entries one clock later. Only the reset
-// lies between a request pin and a register input; the entries, their
-// count and ready are chosen from registers, and cfg_rx_valid selects
-// between two ready values that are ready before it. The buffer holds the
-// same words in the same order, and gives the same head and ready, as a
-// plain two-entry buffer (specification, section 3.1).
+// lies between a request pin and a register input, and the entries and
+// their count are chosen from registers. Ready is decoded from the count
+// of words held, from the first edge after reset on, as a registered ready
+// of the next count would be. The buffer holds the same words in the same
+// order, and gives the same head and ready, as a plain two-entry buffer
+// (specification, section 3.1).
 
 module cfg_rx_buffer (
   input  logic        clk,
@@ -32,6 +33,7 @@ module cfg_rx_buffer (
   logic [17:0] older_entry;
   logic [17:0] newer_entry;
   logic [1:0]  stored;
+  logic        running;
 
   logic [17:0] head_entry;
   logic [1:0]  stored_next;
@@ -39,9 +41,6 @@ module cfg_rx_buffer (
   logic [17:0] older_next;
   logic        newer_load;
   logic [17:0] newer_next;
-
-  (* keep *) logic ready_if_valid;
-  (* keep *) logic ready_if_idle;
 
   // Head: the oldest stored word, else the landed one
   assign head_entry = stored != 2'd0 ? older_entry : land_entry;
@@ -59,9 +58,8 @@ module cfg_rx_buffer (
   assign newer_load = land_valid && (head_pop ? stored == 2'd2 : stored == 2'd1);
   assign newer_next = land_entry;
 
-  // Ready for the next edge, for a word taken at this one and for none
-  assign ready_if_valid = rx_ready ? stored_next != 2'd1 : stored_next != 2'd2;
-  assign ready_if_idle  = stored_next != 2'd2;
+  // Ready while fewer than two words are held
+  assign rx_ready = running && !(stored == 2'd2 || (stored == 2'd1 && land_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -70,7 +68,7 @@ module cfg_rx_buffer (
       older_entry <= '0;
       newer_entry <= '0;
       stored      <= '0;
-      rx_ready    <= 1'b0;
+      running     <= 1'b0;
     end else begin
       land_entry <= {rx_first, rx_last, rx_data};
       land_valid <= rx_valid && rx_ready;
@@ -78,8 +76,8 @@ module cfg_rx_buffer (
         older_entry <= older_next;
       if (newer_load)
         newer_entry <= newer_next;
-      stored   <= stored_next;
-      rx_ready <= rx_valid ? ready_if_valid : ready_if_idle;
+      stored  <= stored_next;
+      running <= 1'b1;
     end
   end
 
