@@ -120,11 +120,11 @@ endef
 # about 8 ps, and the setup margin of 20 ps leaves its 25 ps at SS alone.
 $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
 
-# The top, as the tile: since the receive buffer lands its words straight
-# from the pins, no cfg_ input path has gates for a hold buffer to slow, and
-# a guard of 35 ps (one buffer at SS and some room) lets the entries' hold
-# at FF be repaired.
-$(eval $(call base_timing_eco,ffe_array,9_route,shift:ff func:ff,14,20,35))
+# The top: since the receive buffer lands its words straight from the
+# pins, no cfg_ input path has gates for a hold buffer to slow, and a guard
+# of one buffer's cost at SS (BUFx2 hold buffers took 28.7 to 30.7 ps in
+# run 022) lets the entries' hold at FF be repaired.
+$(eval $(call base_timing_eco,ffe_array,9_route,shift:ff func:ff,14,20,30))
 
 ARRAY_FINAL_INPUT := $(ffe_array_FINAL_INPUT)
 LANE_FINAL_INPUT  := $(ffe_lane_FINAL_INPUT)
