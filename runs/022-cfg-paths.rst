@@ -179,3 +179,46 @@ committed before the run that measures them.
          28.7 to 30.7 ps in run 022), in place of 35   12.29 ps with 54.4 ps of      ECO check passes with setup
                                                        setup                         +20 ps and hold 14 ps or more
    ====  ============================================  ============================  ==============================
+
+7 Measured C3 and E4, and the ECO's smaller hold steps
+======================================================
+
+``make all`` on commit ``db7a0d6`` (C3, E4) in the same build.
+
+.. code-block:: text
+
+   figure                                      fed146f   expected   db7a0d6
+   top worst setup after the tree              +27.7     --         +4.8
+   top cells after the tree                    14,159    --         14,182
+   top setup at SS, routed, ECO check          +26.38    >= +20     +20.16
+   top hold at shift FF, routed, ECO check     5.86      >= 14      7.25
+   shift-FF misses, all guarded                24        0          9
+
+C3 removed the ``rx_ready`` endpoint. E4 did not repair ``land_valid``:
+the nine misses that stayed all had 47.5 to 49.4 ps of setup at SS, just
+inside the new guard of 50 ps, and needed 0.8 to 6.8 ps of hold at FF.
+The worst setup after the tree moved to the ``cfg_rx_ready`` output
+(+4.8 ps before repair at global route); the routed top meets +20 ps.
+
+A whole BUFx2 (about 11 ps at FF for 29 ps at SS) was the ECO's only step,
+too large for these. The ECO now takes smaller steps on a guarded
+endpoint: first one SLVT (or LVT) buffer before its pin, then its own
+driver at a higher Vt or a smaller size, each kept only if the endpoint's
+setup at SS read in the guard session stays at the margin after 2.5 times
+the hold gained (hold buffers cost 2.4 to 2.6 times at SS what they give
+at FF). The guard session now records each pin's least setup slack for
+that. This step was written against the routed database of ``db7a0d6``,
+by running the top's timing ECO stage again on it; its gain was not
+written down before those runs.
+
+.. code-block:: text
+
+   figure                                      db7a0d6   with smaller steps
+   shift-FF misses after the ECO               9         0
+   top hold at shift FF, routed, ECO check     7.25      14.02
+   top hold at func FF, routed, ECO check      14.05     14.05
+   top setup at SS, routed, ECO check          +20.16    +20.16
+   cells added by the ECO                      51        60 (9 SLVT BUFx2)
+
+The tile's timing ECO, run again because its script changed, gave the
+same result as in run 021: no tile endpoint is guarded.

@@ -27,7 +27,10 @@ set target [expr {$delay eq "max" ? $setup_target : $hold_target}]
 
 if {[info exists ::env(ECO_GUARD)] && [file exists $::env(ECO_GUARD)]} {
     set file [open $::env(ECO_GUARD)]
-    foreach name [split [string trim [read $file]] \n] { dict set guarded $name 1 }
+    foreach line [split [string trim [read $file]] \n] {
+        lassign [split $line \t] name slack
+        dict set guarded $name $slack
+    }
     close $file
 }
 
@@ -151,13 +154,108 @@ proc buffer_endpoint {name} {
 set delay_buffer BUFx2_ASAP7_75t_R
 set chain_limit  6
 
+# A guarded endpoint has no pin off the setup guard for a buffer of the
+# usual kind, whose cost at SS is the guard. It can still gain hold in
+# smaller steps: one SLVT or LVT buffer before its pin, the faster first,
+# and then, where it has its own driver, that cell at a higher Vt or a
+# smaller buffer. A step stays if hold at this corner rises and the
+# endpoint's setup at SS, read in the guard session, keeps the margin
+# after 2.5 times the hold gained: hold buffers cost 2.4 to 2.6 times at SS
+# what they give at FF (run 022). The checks after the ECO read both again.
+set setup_per_hold 2.5
+
+proc slower_masters {master} {
+    set found {}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return $found }
+    set flavours {SL L R}
+    foreach flavour [lrange $flavours [expr {[lsearch $flavours $vt] + 1}] end] { lappend found $stem$flavour }
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_} $master -> size]} {
+        foreach smaller {3 2} {
+            if {$smaller < $size} { lappend found BUFx${smaller}_ASAP7_75t_R }
+        }
+    }
+    return $found
+}
+
+proc hold_step_fits {name start setup} {
+    set gain [expr {[endpoint_slack min $name] - $start}]
+    expr {$gain > 0 && $setup - $::setup_per_hold * $gain >= $::setup_target}
+}
+
+proc slow_endpoint_driver {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![dict exists $::guarded $name]} { return 0 }
+    set setup [dict get $::guarded $name]
+    set start [endpoint_slack min $name]
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set cell [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
+    set inst [expr {$cell ne "" ? [[ord::get_db_block] findInst [get_full_name $cell]] : "NULL"}]
+    set own [expr {$inst ne "NULL" && ![$inst isDoNotTouch]
+                   && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 1}]
+    set steps {}
+
+    # One fast buffer before the pin
+    set now [endpoint_slack min $name]
+    if {$now < $::hold_target} {
+        set term [sta::sta_to_db_pin $pin]
+        set before [$term getNet]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
+            -buffer_name eco_hold -net_name eco_hold_net]
+        set buffer_cell [get_cells [get_full_name $buffer]]
+        set placed ""
+        foreach candidate {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L} {
+            replace_cell $buffer_cell $candidate
+            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}]]} {
+                set placed $candidate
+            }
+        }
+        if {$placed ne ""} {
+            # the faster one that reaches the margin, else the slower that fits
+            replace_cell $buffer_cell BUFx2_ASAP7_75t_SL
+            if {[endpoint_slack min $name] < $::hold_target} { replace_cell $buffer_cell $placed }
+            set kind [[[[ord::get_db_block] findInst [get_full_name $buffer_cell]] getMaster] getName]
+            dict set ::purpose [get_full_name $buffer_cell] "before $name, fast for its setup"
+            lappend steps "buffer $kind"
+        } else {
+            set added [[ord::get_db_block] findInst [get_full_name $buffer_cell]]
+            set inner [$term getNet]
+            $term disconnect
+            $term connect $before
+            odb::dbInst_destroy $added
+            odb::dbNet_destroy $inner
+        }
+    }
+    # The driver at a higher Vt or a smaller size
+    set now [endpoint_slack min $name]
+    if {$own && $now < $::hold_target} {
+        set kept [[$inst getMaster] getName]
+        foreach candidate [slower_masters $kept] {
+            if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
+            replace_cell $cell $candidate
+            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}]]} {
+                set kept $candidate
+                if {[endpoint_slack min $name] >= $::hold_target} break
+            }
+        }
+        replace_cell $cell $kept
+        lappend steps "driver [get_full_name $cell] as $kept"
+    }
+
+    puts [format "$::log: %s %s, hold %.2f to %.2f ps, setup at SS %.2f ps before" $name \
+        [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $start [endpoint_slack min $name] $setup]
+    return [llength $steps]
+}
+
 global_route -start_incremental
 
 if {$kind eq "base" && [dict size $missing]} {
     if {$delay eq "min"} {
         dict for {name slack} $missing {
-            if {[dict get $state $name] ne "repaired"} continue
-            buffer_endpoint $name
+            switch [dict get $state $name] {
+                repaired { buffer_endpoint $name }
+                guarded  { slow_endpoint_driver $name }
+            }
         }
     } else {
         unset_dont_use $slvt_cells
