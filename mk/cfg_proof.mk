@@ -70,8 +70,8 @@ cfg-proof: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/cfg_rx_buffer.sv rtl/c
 # Bad inputs
 # ----------------------------------------------------------------------
 
-# The buffer mutant keeps rx_ready high when the word taken at an edge is
-# the second one held, so it takes a third word and loses one. The
+# The buffer mutant keeps rx_ready high while one word is stored and one
+# has landed, so it takes a third word and loses one. The
 # decoder mutant loads a new response word over one that cfg_tx_ready
 # holds, so a word is lost under back-pressure. A reference copy with a
 # changed line must be found different from the release.
@@ -79,7 +79,7 @@ CFG_BAD := $(CFG_PROOF)/bad
 
 cfg-proof-bad: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/cfg_rx_buffer.sv rtl/cfg_stream_decoder.sv
 	@mkdir -p $(CFG_BAD)
-	sed "s/rx_ready ? stored_next != 2'd1/rx_ready ? stored_next != 2'd2/" \
+	sed "/assign rx_ready/s/ || (stored == 2'd1 \&\& land_valid))/)/" \
 	    rtl/cfg_rx_buffer.sv > $(CFG_BAD)/cfg_rx_buffer.sv
 	! cmp -s rtl/cfg_rx_buffer.sv $(CFG_BAD)/cfg_rx_buffer.sv
 	$(call cfg_buffer_proof,equivalence_rtl_differs,$(CFG_BAD)/buffer,$(CFG_BAD)/cfg_rx_buffer.sv)
