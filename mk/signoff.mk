@@ -52,7 +52,7 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array power-breakdown test-power-breakdown \
                  timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets flat-timing-941 \
                  check-handoff-sdc test-check-handoff-sdc \
-                 load-proof load-proof-bad flat-timing flat-ir-map test-flat-ir-map \
+                 load-proof load-proof-bad cfg-proof cfg-proof-bad flat-timing flat-ir-map test-flat-ir-map \
                  scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
                  check-final-ffe_array clocks-ffe_lane clocks-ffe_array \
                  handoff-tables test-handoff-tables spare-map test-spare-map move-cost pictures
