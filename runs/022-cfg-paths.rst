@@ -222,3 +222,32 @@ written down before those runs.
 
 The tile's timing ECO, run again because its script changed, gave the
 same result as in run 021: no tile endpoint is guarded.
+
+8 Two findings of the first sign-off reads, and their changes
+=============================================================
+
+On the build of section 7, ``signoff run --only
+slack,clocks,electrical,power,size`` passed every item at the top, but
+read the top's worst setup at SS as +19.95 ps (``cfg_tx_ready`` to
+``state[0]``), 0.2 ps under the layout tool's +20.16 ps and so under the
+20 ps margin. ``make tile-budgets`` then failed: the routed top needs the
+tile's ``csr_rdata`` 7.5 ps earlier than the tile's 450 ps output budget
+promises (``u_lane6/csr_rdata[12]``), since the hold buffers on the
+spine's read path now lie in its setup window. The changes below were
+written and committed before the run that measures them.
+
+.. table:: Changes and their expected gains (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   T2    The tile's output budget of ``csr_rdata``     spine from tile, routed:      tile budgets check passes with
+         and ``csr_rvalid`` is 470 ps in place of      the top needs the read data   12.5 ps to spare; the tile's
+         450; the other outputs keep 450               by 329.5 ps after the tile's  own read-data paths keep over
+                                                       clock                         +100 ps
+   E5    The top's timing ECO repairs setup at SS      routed top: sign-off's        sign-off's top setup at SS
+         first, to 21.5 ps (sign-off read 0.2 ps       worst setup +19.95 ps         +20 ps or more; hold at both
+         under the layout tool here, and stands up                                   FF modes 14 ps or more in the
+         to 1.2 ps from it on port paths), then hold                                 ECO check
+         at shift and func FF
+   ====  ============================================  ============================  ==============================
