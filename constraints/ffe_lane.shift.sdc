@@ -51,6 +51,11 @@ set control_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*] adap
 set_input_delay {*}$outside -max 450 $control_inputs
 set_input_delay {*}$outside -min   0 $control_inputs
 
-set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid csr_rdata[*] csr_rvalid}]
+set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid}]
 set_output_delay {*}$outside -max 450 $results
 set_output_delay {*}$outside -min   0 $results
+
+# Read data: the routed top needs it 329.5 ps after the tile's clock (run 022)
+set read_data [get_ports {csr_rdata[*] csr_rvalid}]
+set_output_delay {*}$outside -max 470 $read_data
+set_output_delay {*}$outside -min   0 $read_data
