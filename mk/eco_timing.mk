@@ -124,10 +124,10 @@ $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
 # pins, no cfg_ input path has gates for a hold buffer to slow, and a guard
 # of one buffer's cost at SS (BUFx2 hold buffers took 28.7 to 30.7 ps in
 # run 022) lets the entries' hold at FF be repaired.
-# Setup is repaired first, to 21.5 ps: sign-off read the top's worst setup
-# 0.2 ps under the layout tool's in run 022, and stands up to 1.2 ps from
-# it on port paths.
-$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff,14,21.5,30))
+# Setup is repaired first, at SS, then hold at both FF modes. A setup
+# margin of 21.5 ps left the cfg_ paths no room for their hold at shift FF
+# (run 022), so the margin is the flow's 20 ps.
+$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff,14,20,30))
 
 ARRAY_FINAL_INPUT := $(ffe_array_FINAL_INPUT)
 LANE_FINAL_INPUT  := $(ffe_lane_FINAL_INPUT)

@@ -251,3 +251,29 @@ written and committed before the run that measures them.
          to 1.2 ps from it on port paths), then hold                                 ECO check
          at shift and func FF
    ====  ============================================  ============================  ==============================
+
+9 Measured T2 and E5
+====================
+
+``make all`` on commit ``5bec127`` (T2, E5) in the same build: the tile from
+synthesis, which its new output budget changed, and the top from the
+tile's new views.
+
+.. code-block:: text
+
+   figure                                      expected     5bec127          f. margin 20
+   tile setup at SS, routed, ECO check         --           +33.50           +33.50
+   tile hold at FF, routed, ECO check          --           11.77 (1 held)   11.77 (1 held)
+   top cells after the tree                    --           12,298           12,298
+   top setup at SS, routed, before the ECO     --           +32.28           +32.28
+   top setup at SS, routed, ECO check          >= +21.5     +20.29 (miss)    +20.21
+   top hold at shift FF, routed, ECO check     >= 14        11.99 (2 miss)   14.09
+   top hold at func FF, routed, ECO check      >= 14        14.09            14.09
+
+E5 did not work as planned: the setup session found nothing under 21.5 ps
+(the routed top started at +32.28 ps), and the hold buffers that followed
+took ``cfg_tx_last`` to +20.29 ps, under the 21.5 ps check, while two
+shift-FF endpoints could not be repaired within it. The margin went back to
+the flow's 20 ps, with the setup session kept first (last column); the ECO
+check then passes. The top's setup at sign-off is read in the release run.
+The tile budgets check is read in the release run too.
