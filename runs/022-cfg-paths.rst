@@ -277,3 +277,28 @@ shift-FF endpoints could not be repaired within it. The margin went back to
 the flow's 20 ps, with the setup session kept first (last column); the ECO
 check then passes. The top's setup at sign-off is read in the release run.
 The tile budgets check is read in the release run too.
+
+10 The read data's budget again
+===============================
+
+The routed top of commit ``dd6ac2e`` needs the tile's ``csr_rdata`` 273.8 ps
+after the tile's clock (``u_lane4/csr_rdata[10]``), so the tile budgets
+check fails again, by 28.2 ps at 470 ps. The path is the spine's read gate:
+the tile's read data feed a comparator of 16 bits (XNOR, then OR trees of
+four and five inputs) into the enable of the gate's ICG, whose clock comes
+before its registers' and whose setup is 48.6 ps. The comparator, with
++128.7 ps of real slack, is left slow by repair, so its delay follows the
+layout: the two routed tops needed the read data by 329.5 and 273.8 ps.
+The item below was written and committed before the run that measures it.
+
+.. table:: Change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   T3    The tile's read-data output budget is 550     tile budgets, routed top of   check passes with about 50 ps
+         ps: the worse of the two routed tops' needs   ``dd6ac2e``: 498.2 ps needed  to spare; the tile's read data
+         (498.2 ps) and about 50 ps for the next       against 470                   leave it about 145 ps after
+         layout                                                                      its clock, within the 222 ps
+                                                                                     that 550 ps leaves
+   ====  ============================================  ============================  ==============================
