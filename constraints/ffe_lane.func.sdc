@@ -50,9 +50,10 @@ set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid}]
 set_output_delay {*}$outside -max 450 $results
 set_output_delay {*}$outside -min   0 $results
 
-# Read data: the routed top needs it 329.5 ps after the tile's clock (run 022)
+# Read data: the routed tops of run 022 needed it 329.5 and 273.8 ps after
+# the tile's clock, through the spine read gate's comparator
 set read_data [get_ports {csr_rdata[*] csr_rvalid}]
-set_output_delay {*}$outside -max 470 $read_data
+set_output_delay {*}$outside -max 550 $read_data
 set_output_delay {*}$outside -min   0 $read_data
 
 # Scan

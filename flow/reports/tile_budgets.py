@@ -31,7 +31,7 @@ BUDGETS = (
     ("rst_n", "input", r"rst_n$", 450.0),
     ("dec_data, dec_valid", "output", r"dec_", 450.0),
     ("err_abs, err_over, err_valid", "output", r"err_", 450.0),
-    ("csr_rdata, csr_rvalid", "output", r"csr_r", 470.0),
+    ("csr_rdata, csr_rvalid", "output", r"csr_r", 550.0),
 )
 
 
