@@ -8,7 +8,7 @@ import re
 import sys
 
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER_CELL = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER_CELL = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_CELL = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 
 
