@@ -39,6 +39,7 @@ define eco_timing
 	        TILE_VIEWS=$(ECO_TIMING_VIEWS) $(PNR) -exit -no_splash -threads $(THREADS) flow/eco/timing_guard.tcl \
 	        > $$work/$$step.guard.log 2>&1 || { tail -20 $$work/$$step.guard.log; exit 1; }; \
 	    ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_KIND=$(7) ECO_HOLD_MARGIN=$(5) \
+	        ECO_SETUP_GUARD=$(ECO_TIMING_SETUP_GUARD) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_$(1)) \
 	        ECO_SETUP_MARGIN=$(6) ECO_ENDPOINTS="$(8)" ECO_IN=$$input ECO_OUT=$$work/$$name.odb \
 	        ECO_GUARD=$$work/$$step.guard \
 	        ECO_SPEF=$$work/$$step.in.spef ECO_LOG=eco_timing_$${mode}_$$corner TILE_VIEWS=$(ECO_TIMING_VIEWS) \
@@ -106,7 +107,7 @@ $(BUILD)/$(1)/$(patsubst %_route,%_timing_eco,$(2)).stamp: flow/eco/timing.tcl f
         flow/views/extract.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
         $(BUILD)/$(1)/$(2).odb $(if $(filter ffe_array,$(1)),$(ECO_TIMING_VIEWS)/ffe_lane.ff.lib \
         $(ECO_TIMING_VIEWS)/ffe_lane.ss.lib) FORCE
-	$$(call stamp,$(TOOL_VERSIONS) $(3) $(4) $(5) $(6))
+	$$(call stamp,$(TOOL_VERSIONS) $(3) $(4) $(5) $(6) $(ECO_PORT_HOLD_$(1)))
 
 $(BUILD)/$(1)/$(patsubst %_route,%_timing_eco,$(2)).odb: ECO_TIMING_SETUP_GUARD := $(6)
 $(BUILD)/$(1)/$(patsubst %_route,%_timing_eco,$(2)).odb: $(BUILD)/$(1)/$(patsubst %_route,%_timing_eco,$(2)).stamp
@@ -128,6 +129,12 @@ $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
 # margin of 21.5 ps left the cfg_ paths no room for their hold at shift FF
 # (run 022), so the margin is the flow's 20 ps.
 $(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff,14,20,30))
+
+# Flat timing reads the top's input-port paths up to 5.1 ps under the
+# top's own hold (run 022: 14.02 against 8.9 ps at shift FF), because its
+# port budgets count from the mean over the tiles' registers too. Those
+# paths are taken to 19 ps where their setup allows.
+ECO_PORT_HOLD_ffe_array := 19
 
 ARRAY_FINAL_INPUT := $(ffe_array_FINAL_INPUT)
 LANE_FINAL_INPUT  := $(ffe_lane_FINAL_INPUT)

@@ -302,3 +302,43 @@ The item below was written and committed before the run that measures it.
          layout                                                                      its clock, within the 222 ps
                                                                                      that 550 ps leaves
    ====  ============================================  ============================  ==============================
+
+11 Flat hold on the top's port paths
+====================================
+
+``make all`` on commit ``9fce8e4`` (T3, the chain walk through clock
+inverters) passed the ECO checks of both levels (tile setup +39.95 ps, top
++20.82 ps, hold 14.02 ps) and ``make tile-budgets`` (least margin +8.2 ps),
+but ``make flat-timing`` read hold at shift FF as 8.9 ps, on
+``cfg_rx_data[2]`` into ``land_entry[2]``, which the top alone reads at
+14 ps or more. Flat timing counts the port budgets from the mean clock
+arrival over all registers, the tiles' 16,000 included, and the tiles'
+registers reach their clock earlier than the top's: the top's branches
+were balanced to the tiles in one round with whole delay cells of 33.6 ps,
+and came out 7 to 25 ps after them at SS (``cts:`` lines of the top's
+tree log). The flat reference register therefore sits about 5 ps earlier
+at FF, and every top input path loses that much hold in flat timing.
+
+A first answer, developed on that build by running the top's timing ECO
+again, gives the top's input-port paths their own hold target of 19 ps,
+reached only by the small steps within each endpoint's setup budget, which
+now counts the hold that the session has already added (E6). Its gain was
+not written down before those runs: flat hold at shift FF rose from 8.9
+to 9.8 ps, now on ``cfg_tx_ready`` into ``state[2]``, whose setup at SS
+leaves no room for more. The item below was written and committed before
+the run that measures it.
+
+.. table:: Change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   A2    The top's tree balances the tile branches     flat hold at shift FF 9.8     tiles' registers within the
+         12 ps behind the top's own (``tile_lead``     ps on a top input path; the   top's branches at SS; flat
+         -12 ps), the mean overshoot of the top's      top's branches 7 to 25 ps     hold at shift FF on top input
+         branches after balancing                      after the tiles at SS         paths within 1 ps of the top's
+                                                                                     own, 10 ps or more; hold at
+                                                                                     the ``adc_`` tile pins about 6
+                                                                                     ps lower at FF, repaired by
+                                                                                     the ECO
+   ====  ============================================  ============================  ==============================

@@ -113,6 +113,15 @@ proc snapshot_nets {block} {
     return $nets
 }
 
+# Hold of the input-port paths under their own target, before any change
+set port_origin [dict create]
+if {$delay eq "min" && [info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
+    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)] {
+        dict set port_origin [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+}
+
 set cells_before [snapshot_cells $block]
 set nets_before  [snapshot_nets $block]
 set purpose      [dict create]
@@ -163,6 +172,7 @@ set chain_limit  6
 # after 2.5 times the hold gained: hold buffers cost 2.4 to 2.6 times at SS
 # what they give at FF (run 022). The checks after the ECO read both again.
 set setup_per_hold 2.5
+set guard_limit [expr {$setup_target + $::env(ECO_SETUP_GUARD)}]
 
 proc slower_masters {master} {
     set found {}
@@ -182,11 +192,14 @@ proc hold_step_fits {name start setup} {
     expr {$gain > 0 && $setup - $::setup_per_hold * $gain >= $::setup_target}
 }
 
-proc slow_endpoint_driver {name} {
+proc slow_endpoint_driver {name {target ""} {origin ""}} {
+    if {$target eq ""} { set target $target }
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || ![dict exists $::guarded $name]} { return 0 }
-    set setup [dict get $::guarded $name]
-    set start [endpoint_slack min $name]
+    if {![llength $pin]} { return 0 }
+    # An endpoint off the guard has at least the guard's limit of setup.
+    set setup [expr {[dict exists $::guarded $name] ? [dict get $::guarded $name] : $::guard_limit}]
+    # Hold gained since the session began costs setup too.
+    set start [expr {$origin ne "" ? $origin : [endpoint_slack min $name]}]
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     set cell [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
@@ -197,7 +210,7 @@ proc slow_endpoint_driver {name} {
 
     # One fast buffer before the pin
     set now [endpoint_slack min $name]
-    if {$now < $::hold_target} {
+    if {$now < $target} {
         set term [sta::sta_to_db_pin $pin]
         set before [$term getNet]
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
@@ -213,7 +226,7 @@ proc slow_endpoint_driver {name} {
         if {$placed ne ""} {
             # the faster one that reaches the margin, else the slower that fits
             replace_cell $buffer_cell BUFx2_ASAP7_75t_SL
-            if {[endpoint_slack min $name] < $::hold_target} { replace_cell $buffer_cell $placed }
+            if {[endpoint_slack min $name] < $target} { replace_cell $buffer_cell $placed }
             set kind [[[[ord::get_db_block] findInst [get_full_name $buffer_cell]] getMaster] getName]
             dict set ::purpose [get_full_name $buffer_cell] "before $name, fast for its setup"
             lappend steps "buffer $kind"
@@ -228,14 +241,14 @@ proc slow_endpoint_driver {name} {
     }
     # The driver at a higher Vt or a smaller size
     set now [endpoint_slack min $name]
-    if {$own && $now < $::hold_target} {
+    if {$own && $now < $target} {
         set kept [[$inst getMaster] getName]
         foreach candidate [slower_masters $kept] {
             if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
             replace_cell $cell $candidate
             if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}]]} {
                 set kept $candidate
-                if {[endpoint_slack min $name] >= $::hold_target} break
+                if {[endpoint_slack min $name] >= $target} break
             }
         }
         replace_cell $cell $kept
@@ -255,6 +268,17 @@ if {$kind eq "base" && [dict size $missing]} {
             switch [dict get $state $name] {
                 repaired { buffer_endpoint $name }
                 guarded  { slow_endpoint_driver $name }
+            }
+        }
+        # Paths from input ports get a higher hold target where the level
+        # asks for one, reached by the small steps alone, within their setup.
+        if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
+            set port_target $::env(ECO_PORT_HOLD_MARGIN)
+            foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                              -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_target] {
+                set name [get_full_name [get_property $path endpoint]]
+                set origin [expr {[dict exists $port_origin $name] ? [dict get $port_origin $name] : ""}]
+                slow_endpoint_driver $name $port_target $origin
             }
         }
     } else {
