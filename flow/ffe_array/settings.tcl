@@ -193,8 +193,10 @@ proc tile_insertion {corner} {
 # Without the band buffers the sample ports missed hold at FF unless the
 # tiles led by 40 ps. The buffers now give that hold, and a lead would
 # move the array's mean clock arrival ahead of the top's own registers,
-# against which the port budgets of flat timing count.
-set tile_lead         0
+# against which the port budgets of flat timing count. Balanced with whole
+# delay cells, the top's branches came out 7 to 25 ps after the tiles
+# (run 022), so the tiles are aimed 12 ps behind them.
+set tile_lead         -12
 
 # First guess of one delay cell's delay at SS in ps, and the most rounds
 # of the branch balance
