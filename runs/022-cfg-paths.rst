@@ -342,3 +342,23 @@ the run that measures it.
                                                                                      ps lower at FF, repaired by
                                                                                      the ECO
    ====  ============================================  ============================  ==============================
+
+Measured on commit ``9204a01`` with the ECO's dont_touch guard added to the
+small steps (a tile pin's band net is dont_touch): the tiles now sit
+within the top's branches at SS (427.5 to 428.1 ps aimed, against 430.8 to
+447.2 ps), but hold at the ``adc_`` tile pins fell to 10.46 ps at shift FF,
+where the band's dont_touch nets take no buffer, and the input-port pass
+took ``cfg_tx_valid`` to +18.49 ps of setup, under the margin. A2 at
+-12 ps is too much. The next item was written and committed before the
+run that measures it.
+
+.. table:: Change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   A3    ``tile_lead`` -6 ps, and the input-port pass  as A2                         flat hold at shift FF 10 ps or
+         prices hold at 3 times its gain in setup                                    more; ``adc_`` tile pins about
+         (the 2.5 of the other steps let                                             12 ps at shift FF; top setup
+         ``cfg_tx_valid`` fall under the margin)                                     +20 ps or more
+   ====  ============================================  ============================  ==============================
