@@ -210,9 +210,9 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
 
     # One fast buffer before the pin
     set now [endpoint_slack min $name]
-    if {$now < $target} {
-        set term [sta::sta_to_db_pin $pin]
-        set before [$term getNet]
+    set term [sta::sta_to_db_pin $pin]
+    set before [expr {$term ne "NULL" ? [$term getNet] : "NULL"}]
+    if {$now < $target && $before ne "NULL" && ![$before isDoNotTouch]} {
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold_net]
         set buffer_cell [get_cells [get_full_name $buffer]]
@@ -271,14 +271,18 @@ if {$kind eq "base" && [dict size $missing]} {
             }
         }
         # Paths from input ports get a higher hold target where the level
-        # asks for one, reached by the small steps alone, within their setup.
+        # asks for one, reached by the small steps alone, within their setup,
+        # priced at 3 times the hold gained: at 2.5 a cfg_ path fell under
+        # the setup margin (run 022, section 11).
         if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
             set port_target $::env(ECO_PORT_HOLD_MARGIN)
             foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
                               -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_target] {
                 set name [get_full_name [get_property $path endpoint]]
                 set origin [expr {[dict exists $port_origin $name] ? [dict get $port_origin $name] : ""}]
+                set ::setup_per_hold 3.0
                 slow_endpoint_driver $name $port_target $origin
+                set ::setup_per_hold 2.5
             }
         }
     } else {

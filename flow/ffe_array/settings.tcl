@@ -195,8 +195,9 @@ proc tile_insertion {corner} {
 # move the array's mean clock arrival ahead of the top's own registers,
 # against which the port budgets of flat timing count. Balanced with whole
 # delay cells, the top's branches came out 7 to 25 ps after the tiles
-# (run 022), so the tiles are aimed 12 ps behind them.
-set tile_lead         -12
+# (run 022). Aimed 12 ps behind them, the tiles took hold at the sample
+# pins to 10.5 ps at shift FF; 6 ps behind is the compromise.
+set tile_lead         -6
 
 # First guess of one delay cell's delay at SS in ps, and the most rounds
 # of the branch balance
