@@ -362,3 +362,12 @@ run that measures it.
          (the 2.5 of the other steps let                                             12 ps at shift FF; top setup
          ``cfg_tx_valid`` fall under the margin)                                     +20 ps or more
    ====  ============================================  ============================  ==============================
+
+Measured on commit ``88264c3`` (A3): the top's ECO check failed with setup
++10.60 ps on ``index[2]`` and four shift-FF misses at 11.79 ps and more;
+this layout put the ``cfg_`` paths where the setup estimate of the small
+steps did not hold. A2 and A3 are taken back: the tiles are balanced as
+before (``tile_lead`` 0) and the input-port pass prices hold at 2.5 times,
+the layout of commit ``b5f3eed`` with the dont_touch guard, whose ECO check
+passed (setup +20.79 ps, hold 14.02 ps) and whose flat hold at shift FF is
+9.8 ps, 0.2 ps under the 10 ps margin.

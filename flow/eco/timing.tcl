@@ -271,18 +271,14 @@ if {$kind eq "base" && [dict size $missing]} {
             }
         }
         # Paths from input ports get a higher hold target where the level
-        # asks for one, reached by the small steps alone, within their setup,
-        # priced at 3 times the hold gained: at 2.5 a cfg_ path fell under
-        # the setup margin (run 022, section 11).
+        # asks for one, reached by the small steps alone, within their setup.
         if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
             set port_target $::env(ECO_PORT_HOLD_MARGIN)
             foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
                               -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_target] {
                 set name [get_full_name [get_property $path endpoint]]
                 set origin [expr {[dict exists $port_origin $name] ? [dict get $port_origin $name] : ""}]
-                set ::setup_per_hold 3.0
                 slow_endpoint_driver $name $port_target $origin
-                set ::setup_per_hold 2.5
             }
         }
     } else {

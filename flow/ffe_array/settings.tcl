@@ -194,10 +194,10 @@ proc tile_insertion {corner} {
 # tiles led by 40 ps. The buffers now give that hold, and a lead would
 # move the array's mean clock arrival ahead of the top's own registers,
 # against which the port budgets of flat timing count. Balanced with whole
-# delay cells, the top's branches came out 7 to 25 ps after the tiles
-# (run 022). Aimed 12 ps behind them, the tiles took hold at the sample
-# pins to 10.5 ps at shift FF; 6 ps behind is the compromise.
-set tile_lead         -6
+# delay cells, the top's branches come out 7 to 25 ps after the tiles; a
+# lag of 12 or 6 ps to meet them cost the sample pins' hold and the cfg_
+# paths' setup more than it gave flat timing (run 022, section 11).
+set tile_lead         0
 
 # First guess of one delay cell's delay at SS in ps, and the most rounds
 # of the branch balance
