@@ -20,8 +20,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 # Every other gate along the path is taken, so that no net joins two
-# moved gates and each moved gate lengthens its own input and output.
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+# moved gates and each moved gate lengthens its own input and output. The
+# path runs from register to register, where a change's gates lie; a port
+# path may have too few gates.
+set path [lindex [find_timing_paths -path_delay max -from [all_registers -clock_pins] \
+                      -to [all_registers -data_pins] -group_path_count 1] 0]
 set start [get_full_name [get_property $path startpoint]]
 set end   [get_full_name [get_property $path endpoint]]
 set gates {}
