@@ -371,3 +371,11 @@ before (``tile_lead`` 0) and the input-port pass prices hold at 2.5 times,
 the layout of commit ``b5f3eed`` with the dont_touch guard, whose ECO check
 passed (setup +20.79 ps, hold 14.02 ps) and whose flat hold at shift FF is
 9.8 ps, 0.2 ps under the 10 ps margin.
+
+A further trial, not committed, added a second shift-FF session to the top's
+ECO, so that the input-port pass could work from setup figures read again
+after the first: it took ``cfg_tx_data[15]`` to +12.75 ps of setup at SS,
+since the higher-Vt drivers of these endpoints cost more than 2.5 times
+their hold gain at SS. It was dropped. The release is built from
+``2151dad``'s layout, with flat hold at shift FF 9.8 ps on ``cfg_tx_ready``
+into ``state[2]``, 0.2 ps under the margin.
