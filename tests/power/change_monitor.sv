@@ -2,6 +2,9 @@
 // change_monitor.sv: register change counts over a bench run
 // ----------------------------------------------------------------------
 
+// A bound value that names no signal of its module must not compile.
+`default_nettype none
+
 timeunit 1ns;
 timeprecision 1ps;
 
@@ -258,12 +261,16 @@ bind cfg_stream_decoder change_count #("request_write", 1) power_request_write (
 bind cfg_stream_decoder change_count #("request_addr", 6) power_request_addr (.clk, .reset, .value(request_addr));
 bind cfg_stream_decoder change_count #("request_wdata", 16) power_request_wdata (.clk, .reset, .value(request_wdata));
 
-bind cfg_rx_buffer change_count #("head_entry", 18) power_head_entry (.clk, .reset, .value(head_entry));
-bind cfg_rx_buffer change_count #("tail_entry", 18) power_tail_entry (.clk, .reset, .value(tail_entry));
-bind cfg_rx_buffer change_count #("count", 2) power_count (.clk, .reset, .value(count));
-bind cfg_rx_buffer change_count #("rx_ready", 1) power_rx_ready (.clk, .reset, .value(rx_ready));
+bind cfg_rx_buffer change_count #("land_entry", 18) power_land_entry (.clk, .reset, .value(land_entry));
+bind cfg_rx_buffer change_count #("land_valid", 1) power_land_valid (.clk, .reset, .value(land_valid));
+bind cfg_rx_buffer change_count #("older_entry", 18) power_older_entry (.clk, .reset, .value(older_entry));
+bind cfg_rx_buffer change_count #("newer_entry", 18) power_newer_entry (.clk, .reset, .value(newer_entry));
+bind cfg_rx_buffer change_count #("stored", 2) power_stored (.clk, .reset, .value(stored));
+bind cfg_rx_buffer change_count #("running", 1) power_running (.clk, .reset, .value(running));
 
 bind cfg_top_regs change_count #("stats_enable", 8) power_stats_enable (.clk, .reset, .value(stats_enable));
 bind cfg_top_regs change_count #("train_shift", 4) power_train_shift (.clk, .reset, .value(train_shift));
 bind cfg_top_regs change_count #("track_shift", 4) power_track_shift (.clk, .reset, .value(track_shift));
 bind cfg_top_regs change_count #("track_thresh", 10) power_track_thresh (.clk, .reset, .value(track_thresh));
+
+`default_nettype wire
