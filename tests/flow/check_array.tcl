@@ -374,7 +374,7 @@ proc chain_next {net} {
                 set master [[$instance getMaster] getName]
                 if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                     lappend found [list flop $instance]
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
                     foreach output [$instance getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
                     }
@@ -440,9 +440,9 @@ if {[info exists ::env(CHECK_CHAINS)]} {
                         set master [[$instance getMaster] getName]
                         if {$instance eq $tile && [[$iterm getMTerm] getName] eq "scan_in\[$tile_chain\]"} {
                             set reached $inversions
-                        } elseif {[regexp {^(BUF|INV)} $master kind]} {
+                        } elseif {[regexp {^(BUF|INV|CKINVDC)} $master kind]} {
                             lappend further [list [[$instance findITerm Y] getNet] \
-                                [expr {$inversions + ($kind eq "INV")}]]
+                                [expr {$inversions + ($kind ne "BUF")}]]
                         }
                     }
                 }
@@ -463,9 +463,9 @@ if {[info exists ::env(CHECK_CHAINS)]} {
                 }
                 set next "NULL"
                 foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName] kind]} {
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINVDC)} [[[$iterm getInst] getMaster] getName] kind]} {
                         set next [[[$iterm getInst] findITerm Y] getNet]
-                        if {$kind eq "INV"} { incr inversions }
+                        if {$kind ne "BUF"} { incr inversions }
                     }
                 }
                 set net $next
