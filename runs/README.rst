@@ -49,4 +49,9 @@ compares (its ``record`` check).
                   0.800 ns             (tree)                                                           0.800 ns
    021  both      tree, routed         +32.6 ps   0      +6.2 ps   0         0            2,292      tile repair
                                        (tile)                                                           margin 20 ps
+   022  top       routed, timing ECO   +20.8 ps   0      +14.0 ps  0         0            2,232      ``cfg_`` paths,
+                                                                                                        ECO small steps
+   023  tile      tree (trials)        +27.3 ps   0      --        --        --           --         guides and
+                                                                                                        skew dropped
+   024  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.3
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
