@@ -54,8 +54,18 @@ The tile's pins are given for a chip team that places the tile on its own.
 3.1 Clocks
 ----------
 
-``clk`` carries the core clock (``core_clk``, 0.941 ns) from the PLL, and
-``scan_clk`` the shift clock (10 ns). ``clock_mux`` beside the ``clk`` pin
+``clk`` carries the core clock from the PLL: ``core_clk`` at 0.800 ns
+(1.25 GHz) for the 5.0 GBd grade, and 0.941 ns (1.0625 GHz) for the
+4.25 GBd grade on the same layout. ``scan_clk`` carries the shift clock
+(10 ns).
+
+The constraints and the hand-off SDC are written for 0.800 ns. For the
+4.25 GBd grade, constrain the block with the same files and ``-period 941``
+on ``core_clk``, and the maximum delay of ``rst_n`` set to 941 ps, which
+follows the period; nothing else changes. No path of ``core_clk`` is
+multicycle and every port budget is a fixed time, so every setup slack is
+141 ps larger at 0.941 ns and hold is unchanged. The release run timed the
+flat block so once in both modes (``make flat-timing-941``). ``clock_mux`` beside the ``clk`` pin
 selects ``scan_clk`` while ``test_mode`` is 1. The insertion delay below is
 the mean clock arrival at the block's registers, counted from the pin. The
 port budgets count from this mean arrival, so a chip-level clock tree that
@@ -104,11 +114,20 @@ with each corner's Liberty. Sign-off itself reports the TT figure.
 
 .. include:: tables/power.rst
 
-Release 1.2 clocks idle registers only when their content can change
-(specification, sections 4 and 10). At TT this took the tile from 8.193 to
-6.600 mW and the top cells from 6.902 to 4.923 mW, the array from 72.445
-to 57.723 mW. The static drop falls with it. Supply and bump planning made
-for release 1.1's figures stay valid.
+The table is for the 5.0 GBd grade (0.800 ns). At TT the array draws
+71.185 mW, 8.148 mW a tile and 6.003 mW the top cells (run 024). The
+4.25 GBd grade on the same layout draws the same energy a cycle: scaling
+sign-off's internal and switching power by 0.800/0.941 and keeping its
+leakage gives 60.560 mW for the array and 6.932 mW a tile at TT, within
+release 1.2's 65.20 and 7.37 mW. The other corners scale alike. The static
+drop at TT is 0.341% in the tile and 1.169% at the top, and 1.987% flat at
+1.25 times the workload's power, against 0.5%, 1.9% and 3%, so the bump
+map of release 1.1 holds for both grades.
+
+The port budgets in picoseconds are those of release 1.2 and hold for both
+grades: 330 ps of input delay on ``adc_``, 420 ps of output delay on
+``pcs_`` and 470 ps each way on ``cfg_``, from the mean clock arrival, with
+a minimum of 0. At 0.941 ns every setup slack is 141 ps larger.
 
 4.2 Bump map
 ------------
@@ -163,10 +182,13 @@ and ``scan_en`` 1, with ``scan_clk`` running and ``clk`` stopped.
 
 .. include:: tables/scan.rst
 
-The lengths and inversions were derived again for release 1.2 from its
-stitched netlists. Release 1.2 added clock gates and no flop, so every
-chain keeps release 1.1's length and inversion. A test program written for
-release 1.1's chains applies unchanged.
+The lengths and inversions were derived again for release 1.3 from its
+stitched netlists. The tiles' chains keep release 1.2's lengths and
+inversions. The top's receive buffer and decoder gained 19 flops, and its
+two chains were stitched again: chains 16 and 17 now hold 1,456 flops each
+and neither inverts (release 1.2: 1,446 not inverting and 1,447
+inverting). A test program for release 1.2 needs the new lengths and
+polarity of chains 16 and 17.
 
 6 Constraints
 =============
@@ -249,8 +271,9 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0200 at release 1.2:
-base-layer revision 0x02 and metal revision 0x00. Release 1.1 read 0x0100.
+``METAL_REV`` (top address 0x05, read-only) reads 0x0300 at release 1.3:
+base-layer revision 0x03 and metal revision 0x00. Release 1.2 read 0x0200
+and release 1.1 0x0100.
 Each bit comes from a pair of tie cells
 (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
 side, one of them driving the bit. Software reads it to tell two metal

@@ -11,7 +11,8 @@ KOFU-FFE Receive Equalizer Array Specification
 ========
 
 KOFU-FFE is the receive DSP of a backplane switch chip. It equalizes eight
-4.25 GBd NRZ lanes in ASAP7 at a core clock of 1.0625 GHz. Every clock, each
+NRZ lanes in ASAP7: at 5.0 GBd with a core clock of 1.25 GHz, and at
+4.25 GBd with 1.0625 GHz on the same layout (section 11). Every clock, each
 lane takes four 6-bit ADC samples and gives four decisions, with no stalls.
 The array holds eight instances of one hardened lane tile (``ffe_lane``,
 instances ``u_lane0`` to ``u_lane7``) and the top logic (``ffe_array``). It
@@ -230,16 +231,16 @@ synthesized top therefore holds 32 tie cells under ``u_metal_rev_bit_*``.
 
 A release with new base layers raises the base-layer revision and sets the
 metal revision to 0x00, and a metal-only change raises the metal revision.
-Release 1.2 therefore reads 0x0200, where release 1.1 read 0x0100. The
-values at release 1.2 are given below.
+Release 1.3 therefore reads 0x0300, where release 1.2 read 0x0200 and
+release 1.1 0x0100. The values at release 1.3 are given below.
 
-.. table:: ``METAL_REV`` at release 1.2
+.. table:: ``METAL_REV`` at release 1.3
 
    ===========  =======================  =======  ================================
    Bits         Field                    Value    Tie cells carrying the loads
    ===========  =======================  =======  ================================
-   [15:8]       base-layer revision      0x02     ``u_tiehi`` of bit 9, ``u_tielo``
-                                                  of bits 8 and 10 to 15
+   [15:8]       base-layer revision      0x03     ``u_tiehi`` of bits 8 and 9,
+                                                  ``u_tielo`` of bits 10 to 15
    [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
    ===========  =======================  =======  ================================
 
@@ -251,11 +252,13 @@ values at release 1.2 are given below.
    ==========  ==============================================  ========  ===================================
    Mode        Clock (SDC name, port)                          Period    Case analysis
    ==========  ==============================================  ========  ===================================
-   ``func``    ``core_clk`` on ``clk``                         0.941 ns  ``test_mode`` 0, ``scan_en`` 0
+   ``func``    ``core_clk`` on ``clk``                         0.800 ns  ``test_mode`` 0, ``scan_en`` 0
    ``shift``   ``scan_clk`` on ``scan_clk`` (tile: ``clk``)    10 ns     ``test_mode`` 1, ``scan_en`` 1
    ==========  ==============================================  ========  ===================================
 
-Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is
+The 4.25 GBd grade runs the same layout with ``core_clk`` at 0.941 ns
+(section 11). Uncertainty is 28 ps for setup and 8 ps for hold in both
+modes. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF. The two clocks are
 asynchronous and never run together, and ``test_mode`` changes only while
 both are stopped. ``clock_mux`` beside the clock pin selects ``scan_clk``
@@ -270,18 +273,20 @@ register shifts.
 
 The chain walk of the stitched netlists (``make scan-shift-ffe_lane
 scan-shift-ffe_array``) gives the lengths and inversions below, and the
-shift simulation runs with them. Release 1.2 added clock gates but removed
-no flop, so they equal those of release 1.1.
+shift simulation runs with them. Release 1.3 changed the receive buffer
+and the decoder (section 11.4), which gave the top 19 flops more, and the
+top's chains were stitched again: each now holds 1,456 flops and neither
+inverts. The tile's chains are those of release 1.2.
 
-.. table:: Scan chains at release 1.2
+.. table:: Scan chains at release 1.3
 
    ======  ========  ======  ==============
    Level   Chain     Flops   Inverting
    ======  ========  ======  ==============
    tile    0         1,027   yes
    tile    1         1,028   no
-   top     16        1,446   no
-   top     17        1,447   yes
+   top     16        1,456   no
+   top     17        1,456   no
    ======  ========  ======  ==============
 
 Array chains 0 to 15 are the tiles' chains, two for each lane in lane
@@ -376,9 +381,18 @@ spine register and up to 60 um of buffered wire on every tile path.
    ==================================  ========  ==========  ===============================================
    ``adc_*``                           0.400 ns  --          top's 330 ps plus the short drop to the tile pin
    ``csr_*``, ``adapt_*``, ``rst_n``   0.450 ns  --          spine register clock-to-output and wire
-   ``dec_*``, ``err_*``, ``csr_r*``    --        0.450 ns    wire and setup of the spine register
+   ``dec_*``, ``err_*``                --        0.450 ns    wire and setup of the spine register
+   ``csr_r*``                          --        0.550 ns    the routed tops of run 022 needed the read data
+                                                             273.8 ps after the tile's clock at worst,
+                                                             through the spine read gate's comparator
    ``scan_*``                          0.450 ns  0.450 ns    as the other spine paths, in shift mode
    ==================================  ========  ==========  ===============================================
+
+``make tile-budgets`` times every tile pin in the routed top at SS and
+checks each budget against what the top leaves it. At release 1.3 the least
+margin is +8.2 ps, on the sample inputs (run 024):
+
+.. include:: tables/tile_budgets_024.rst
 
 The drivers and loads below model the neighbours of each port.
 
@@ -572,12 +586,14 @@ centre.
 
 A gate that a metal-only change moves onto a spare draws longer wires, and
 its weak output pays for them. The setup cost of such a move is measured
-on the tile's worst setup path at SS by ``make move-cost``: three of its
-gates are moved by 5, 10 and 15 um in a copy of the final layout, their nets
-are routed again and extracted as sign-off does, and the path is timed
-again. Each micron of move costs about 5.2 ps (5.09 to 5.25 ps in run 014),
-so a change on the worst path (25.7 ps at SS) can take a spare no more than
-about 5 um from a gate. The functional ECO stage reports the slack of every
+on the tile's worst setup path between registers at SS by ``make
+move-cost``: three of its gates are moved by 5, 10 and 15 um in a copy of
+the final layout, their nets are routed again and extracted as sign-off
+does, and the path is timed again. At 0.800 ns each micron of move costs
+3.4 to 4.2 ps (3.39, 3.97 and 4.17 ps at 15.7, 30.3 and 45.5 um of moves
+in all, run 024), so a change on that path (+45.3 ps at SS) can take
+spares about 10 um from its gates. Release 1.1 measured about 5.2 ps a
+micron (run 014). The functional ECO stage reports the slack of every
 register input that a change list rewires, before and after, and the ECO's
 sign-off judges the result.
 
@@ -641,7 +657,11 @@ ahead of the first cell input after the path's start) for hold and sizes or
 buffers for setup. In a metal-only change it may use spare cells alone,
 one spare buffer or a pair of spare inverters ahead of each endpoint, and
 fails if any cell is added, moved or resized. Hold buffers keep off paths
-whose slack at SS lies within a guard above the setup margin. Only new and
+whose slack at SS lies within a guard above the setup margin. Such a
+guarded endpoint gets smaller steps instead, one SLVT or LVT buffer before
+its pin and then its own driver at a higher Vt or a smaller size, each kept
+only if its setup at SS, read in the guard session, keeps the margin after
+2.5 times the hold gained. Only new and
 resized cells are legalized, and only the nets that were touched are routed
 again. A fresh extraction then checks hold at FF in both modes and setup at
 SS in functional mode, and the stage fails on any miss.
@@ -657,15 +677,20 @@ top). An empty session list leaves it out.
    Setting             Value           Reason
    ==================  ==============  ===============================================
    sessions            shift FF,       hold is the only miss at FF, and setup at SS
-                       func FF         is checked after
+                       func FF; at     is checked after; at the top, setup at SS is
+                       the top func    repaired first (release 1.3)
+                       SS first
    hold margin         14 ps           flat timing reads up to 2 ps less than a
                                        level alone, and the layout tool's timer up to
                                        1.2 ps less than sign-off's on port paths, so
                                        10 ps remains in both
-   setup margin        20 ps           below the tile's 25 ps at SS, so no setup
-                                       repair runs
-   setup guard         35 ps (tile),   the top's worst SS path (``cfg_rx_valid``) lost
-                       100 ps (top)    27 ps to one hold buffer at its first gate
+   input-port hold     19 ps (top)     flat timing reads the top's input-port paths
+                                       up to 5.1 ps under the top's own figure (run
+                                       022); reached by the small steps alone
+   setup margin        20 ps           the flow's margin at SS
+   setup guard         35 ps (tile),   about one BUFx2 at SS (28.7 to 30.7 ps in run
+                       30 ps (top)     022); release 1.2's 100 ps at the top kept
+                                       every hold buffer off the receive buffer
    ==================  ==============  ===============================================
 
 The top cannot pad the sample ports, because one band buffer drives each
@@ -729,12 +754,13 @@ change lists renewed for the new netlist, to release 1.2's.
 The workload is the array bench's sustained run: all eight lanes adapting
 on random full-scale samples, with ``adc_valid`` high on 64.4% of the
 cycles. Sign-off's ``power`` check gives the figure at TT from that run's
-activity and its own extraction. Release 1.2 draws 10% or less than
-release 1.1 at each level: 7.37 mW or less for the tile and 65.20 mW or
-less for the array are goals of each level's sign-off configuration, and
-6.21 mW or less for the top cells is read from the breakdown below. The
-table gives the power at each corner, from the layout tool's power report
-on the same activity and on sign-off's extraction of that corner.
+activity and its own extraction. Release 1.3's goals are on energy per
+cycle, at most 10% above release 1.2's at 0.800 ns: 8.54 mW or less for
+the tile and 74.70 mW or less for the array in each level's sign-off
+configuration, and 6.37 mW or less for the top cells from the breakdown
+below (section 11.6). The table gives the power at each corner at
+0.800 ns, from the layout tool's power report on the same activity and on
+sign-off's extraction of that corner.
 
 .. include:: tables/power.rst
 
@@ -745,7 +771,8 @@ on the same activity and on sign-off's extraction of that corner.
 and by unit, and gives for every register group its bits, whether a clock
 gate drives it, and the share of the workload's cycles on which its content
 changes (counted by ``tests/power/change_monitor.sv`` in the same run).
-Release 1.1's breakdown is run 016 and release 1.2's the release run.
+Release 1.1's breakdown is run 016, release 1.2's its release run 018, and
+release 1.3's its release run 024, at 0.800 ns.
 
 .. include:: tables/power_breakdown_016_ffe_lane.rst
 
@@ -754,6 +781,10 @@ Release 1.1's breakdown is run 016 and release 1.2's the release run.
 .. include:: tables/power_breakdown_018_ffe_lane.rst
 
 .. include:: tables/power_breakdown_018_ffe_array.rst
+
+.. include:: tables/power_breakdown_024_ffe_lane.rst
+
+.. include:: tables/power_breakdown_024_ffe_array.rst
 
 10.3 What is gated and why
 --------------------------
@@ -816,3 +847,148 @@ reads them.
                                      0.437 mW together, and removing them would need a new top
                                      floorplan, which release 1.2 keeps
    ================================  ==============================================================
+
+11 Release 1.3: the 5.0 GBd grade
+=================================
+
+11.1 Grades and clocks
+----------------------
+
+.. table:: Speed grades of the one layout
+
+   ======================  ==========================  ====================  ====================================================
+   Grade                   Lanes                       Core clock            Constrained by
+   ======================  ==========================  ====================  ====================================================
+   5.0 GBd (release 1.3)   8 lanes, 4 samples a clock  1.25 GHz, 0.800 ns    the committed constraints; the hand-off SDC is
+                                                                             written for it
+   4.25 GBd                8 lanes, 4 samples a clock  1.0625 GHz, 0.941 ns  the same constraints with the period, and the
+                                                                             reset's maximum delay that follows it, set to 0.941
+                                                                             ns; every port budget is absolute, so every setup
+                                                                             slack grows by 141 ps and hold does not change
+   ======================  ==========================  ====================  ====================================================
+
+The grade is a new base-layer release (``METAL_REV`` 0x0300, section 3.3).
+Function, cycle timing of every port and register, outlines, pins, grid,
+bumps, layers, port budgets in picoseconds, margins, spares and ECO stages
+are those of release 1.2. The release run times the flat design at
+0.941 ns once in both modes (``make flat-timing-941``): setup at SS
++171.6 ps and hold 26.9 ps in func, setup +928.0 ps and hold 13.5 ps
+in shift (run 024).
+
+11.2 Per-stage budget at 0.800 ns
+---------------------------------
+
+Each stage path of the tile has the period less 28 ps of uncertainty and
+the 20 ps margin, 752 ps, for clock-to-output, logic, wire, setup and the
+skew between its launch and capture registers, with the 5% derate on cells,
+wires and the clock tree. The accumulator loop is one register and takes
+no skew. Release 1.2's stages needed about 700 ps of cells each, and the
+derate on about 230 ps of unshared tree put each capture 41 to 47 ps
+behind its launch at SS, so every stage stood within a few picoseconds of
+the margin at the new period (run 020).
+
+.. table:: Per-stage budget of the tile at 0.800 ns, SS, after the tree
+
+   ======================================  ==================  ========================  ==========================
+   Stage (edges)                           Budget              Worst before (run 020)    Worst at release (run 024)
+   ======================================  ==================  ========================  ==========================
+   edge 0 to 1: broadcast and multipliers  752 ps              +2.8 ps                   +34.7 ps
+   edge 1 to 2: carry-save pair            752 ps              +6.0 ps                   +26.5 ps
+   edge 2 to 3: y and decision             752 ps              +14.8 ps                  +47.2 ps
+   edge 3 to 4: error                      752 ps              +10.1 ps                  +45.9 ps
+   edge 4 to 5: gradient                   752 ps              +3.0 ps                   +29.1 ps
+   edge 5 to 6: accumulator loop           752 ps, no skew     +13.2 ps                  +37.8 ps
+   edge 6 to 7: copies                     752 ps              +197.7 ps                 +277.4 ps
+   clock gate enables                      752 ps less the     +23.4 ps                  +32.9 ps
+                                           gate's lead
+   ======================================  ==================  ========================  ==========================
+
+A ``cfg_`` input of the top has 800 ps less its 470 ps budget, 28 ps of
+uncertainty and the 20 ps margin, 282 ps, for wire, logic and setup. Hold
+at FF, against the budget's minimum of 0 ps, takes part of it: the
+reference register of the budgets and the ``cfg_`` registers share only
+the clock root, and the derates on about 450 ps of tree put the capture
+38 ps (func) to 55 ps (shift) behind the reference at FF.
+
+11.3 Timing breakdown before and after
+--------------------------------------
+
+The tables are written by ``make timing-breakdown``
+(flow/reports/timing_paths.tcl and timing_breakdown.py) at SS after clock
+tree synthesis, with propagated clocks. Before: release 1.2's flow with only
+the period changed (run 020).
+
+.. include:: tables/timing_breakdown_020_ffe_lane.rst
+
+.. include:: tables/timing_breakdown_020_ffe_array.rst
+
+At release (run 024):
+
+.. include:: tables/timing_breakdown_024_ffe_lane.rst
+
+.. include:: tables/timing_breakdown_024_ffe_array.rst
+
+11.4 What changed and why
+-------------------------
+
+Each change came from a line of the breakdown; its expected gain was
+committed before the run that measured it (runs 021 and 022).
+
+* Tile: repair at placement, after the tree and after global route aims at
+  20 ps of setup slack in place of 0 (run 021). Every stage group rose from
+  +2.8 ps or less to +30 ps or more after the tree, for 2.2 points of SLVT.
+* Top: the tree adds the tile's measured insertion at the tile pins, read
+  from the tile's clock reports, in place of a figure written at release
+  1.0 (run 021). The hold misses at the ``adc_`` tile pins went away.
+* Receive buffer: each request word lands in a register of its own with
+  only the reset between pin and D, and moves into the two stored entries a
+  clock later; ready is decoded from the words held. Decoder: the next
+  output word, state and index are computed for both levels of
+  ``cfg_tx_ready``, which selects between them (run 022, C1 to C3). Words,
+  order and every port's cycle timing are release 1.2's, which
+  ``make cfg-proof`` proves from reset against release 1.2's units.
+* Timing ECO: the top's setup guard is one buffer's cost at SS (30 ps), setup
+  is repaired first, and a guarded hold endpoint gets smaller steps, an SLVT
+  or LVT buffer and then its own driver at a higher Vt, each kept only while
+  its setup at SS keeps the margin (run 022).
+* Tile: the read data's output budget is 470 ps (section 6, run 022).
+
+Tried and taken back (run 022): repeaters on ``scan_clk`` (the derate
+window of the shift clock stayed at 16.7 ps), a top repair margin of 45 ps
+(faster ``cfg_`` paths at FF, 24 hold misses) and a top ECO setup margin of
+21.5 ps (no room left for hold).
+
+11.5 Candidates not taken
+-------------------------
+
+Run 023 gives the figures of each candidate of the plan. Data-flow
+placement guides (+27.3 ps against +30.0 ps) and useful skew (nothing
+found within 11 ps) gave no gain and are not used. Clock gate enables
+needed no cloning (tile +31.6 ps, top +23.2 ps after the tree). Synthesis
+chooses its arithmetic from the clock and takes no path groups, so it runs
+as before with the new period. SLVT was spent through the repair margin.
+
+11.6 Power by grade
+-------------------
+
+.. table:: Workload power at TT by grade (run 024)
+
+   ==================  ====================  ====================  ====================================================
+   Figure              0.800 ns (5.0 GBd)    0.941 ns (4.25 GBd)   Goals
+   ==================  ====================  ====================  ====================================================
+   tile, ffe_lane      8.148 mW              6.932 mW              8.54 mW at 0.800 ns; 7.37 mW at 0.941 ns (release
+                                                                   1.2's)
+   top cells           6.003 mW              5.107 mW              6.37 mW at 0.800 ns
+   array, ffe_array    71.185 mW             60.560 mW             74.70 mW at 0.800 ns; 65.20 mW at 0.941 ns (release
+                                                                   1.2's)
+   ==================  ====================  ====================  ====================================================
+
+The 0.800 ns figures are sign-off's, on the sustained workload's activity
+at TT (run 024). Release 1.3 adds no power run at 0.941 ns: the 0.941 ns
+figures scale sign-off's internal and switching power by 0.800/0.941, the
+same energy a cycle, and keep its leakage.
+
+Leakage at TT is 0.032 mW a tile and 0.019 mW for the top cells. Per cycle
+the tile takes 6.52 pJ against release 1.2's 6.21 pJ (+5.0%), and the array
+56.9 pJ against 54.3 pJ (+4.8%). Section 10.1 gives the power at 0.800 ns
+at each corner.
