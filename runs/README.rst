@@ -54,4 +54,6 @@ compares (its ``record`` check).
    023  tile      tree (trials)        +27.3 ps   0      --        --        --           --         guides and
                                                                                                         skew dropped
    024  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.3
+   025  both      ECO sign-off PASS    +20.2 ps   0      +12.0 ps  0         0            2,232      metal-only
+                                                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

@@ -14,19 +14,19 @@ ffe_array,synth_cells,9789
 ffe_array,timed_endpoints,12736
 ffe_array,wire_length_um,135097
 ffe_array-eco,bench_decisions_per_cycle,32
-ffe_array-eco,cell_area_um2,2232.14
+ffe_array-eco,cell_area_um2,2232.34
 ffe_array-eco,core_area_um2,59178.1
 ffe_array-eco,die_area_um2,59346.4
 ffe_array-eco,excepted_endpoints,44
 ffe_array-eco,exceptions,12
-ffe_array-eco,hold_slack_ns,0.010567
-ffe_array-eco,max_delays_ns,0.941
-ffe_array-eco,period_ns,0.941
-ffe_array-eco,power_mw,57.7223
-ffe_array-eco,setup_slack_ns,0.065285
-ffe_array-eco,synth_cells,9574
-ffe_array-eco,timed_endpoints,12660
-ffe_array-eco,wire_length_um,147989
+ffe_array-eco,hold_slack_ns,0.014027
+ffe_array-eco,max_delays_ns,0.8
+ffe_array-eco,period_ns,0.8
+ffe_array-eco,power_mw,71.1859
+ffe_array-eco,setup_slack_ns,0.020192
+ffe_array-eco,synth_cells,9787
+ffe_array-eco,timed_endpoints,12736
+ffe_array-eco,wire_length_um,135098
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2265
 ffe_lane,core_area_um2,4022.48
@@ -41,15 +41,15 @@ ffe_lane,synth_cells,14044
 ffe_lane,timed_endpoints,8230
 ffe_lane,wire_length_um,67066.7
 ffe_lane-eco,bench_decisions_per_cycle,32
-ffe_lane-eco,cell_area_um2,2167
-ffe_lane-eco,core_area_um2,3879.91
+ffe_lane-eco,cell_area_um2,2265
+ffe_lane-eco,core_area_um2,4022.48
 ffe_lane-eco,die_area_um2,4199.04
 ffe_lane-eco,excepted_endpoints,0
 ffe_lane-eco,exceptions,2
-ffe_lane-eco,hold_slack_ns,0.012901
-ffe_lane-eco,period_ns,0.941
-ffe_lane-eco,power_mw,6.59996
-ffe_lane-eco,setup_slack_ns,0.033258
-ffe_lane-eco,synth_cells,13127
+ffe_lane-eco,hold_slack_ns,0.011993
+ffe_lane-eco,period_ns,0.8
+ffe_lane-eco,power_mw,8.14781
+ffe_lane-eco,setup_slack_ns,0.03947
+ffe_lane-eco,synth_cells,13910
 ffe_lane-eco,timed_endpoints,8232
-ffe_lane-eco,wire_length_um,66199
+ffe_lane-eco,wire_length_um,67124.4
