@@ -127,8 +127,11 @@ $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
 # run 022) lets the entries' hold at FF be repaired.
 # Setup is repaired first, at SS, then hold at both FF modes. A setup
 # margin of 21.5 ps left the cfg_ paths no room for their hold at shift FF
-# (run 022), so the margin is the flow's 20 ps.
-$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff,14,20,30))
+# (run 022), so the margin is the flow's 20 ps. A last shift session reads
+# the setup guard again after the hold buffers of the first two, so that
+# the input-port pass below spends the setup that they left, not the
+# estimate of it.
+$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff shift:ff,14,20,30))
 
 # Flat timing reads the top's input-port paths up to 5.1 ps under the
 # top's own hold (run 022: 14.02 against 8.9 ps at shift FF), because its

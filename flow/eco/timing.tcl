@@ -170,8 +170,12 @@ set chain_limit  6
 # smaller buffer. A step stays if hold at this corner rises and the
 # endpoint's setup at SS, read in the guard session, keeps the margin
 # after 2.5 times the hold gained: hold buffers cost 2.4 to 2.6 times at SS
-# what they give at FF (run 022). The checks after the ECO read both again.
-set setup_per_hold 2.5
+# what they give at FF (run 022). A driver at a higher Vt costs more: the
+# kit's delay tables give its cells 2.0 to 3.0 times at SS what a Vt step
+# adds at FF, and the derates (1.05 late, 0.95 early) raise that to 3.3.
+# The checks after the ECO read both again.
+set setup_per_hold        2.5
+set setup_per_hold_driver 3.3
 set guard_limit [expr {$setup_target + $::env(ECO_SETUP_GUARD)}]
 
 proc slower_masters {master} {
@@ -187,13 +191,14 @@ proc slower_masters {master} {
     return $found
 }
 
-proc hold_step_fits {name start setup} {
+proc hold_step_fits {name start setup {ratio ""}} {
+    if {$ratio eq ""} { set ratio $::setup_per_hold }
     set gain [expr {[endpoint_slack min $name] - $start}]
-    expr {$gain > 0 && $setup - $::setup_per_hold * $gain >= $::setup_target}
+    expr {$gain > 0 && $setup - $ratio * $gain >= $::setup_target}
 }
 
 proc slow_endpoint_driver {name {target ""} {origin ""}} {
-    if {$target eq ""} { set target $target }
+    if {$target eq ""} { set target $::hold_target }
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { return 0 }
     # An endpoint off the guard has at least the guard's limit of setup.
@@ -246,7 +251,8 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
         foreach candidate [slower_masters $kept] {
             if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
             replace_cell $cell $candidate
-            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}]]} {
+            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}] \
+                     $::setup_per_hold_driver]} {
                 set kept $candidate
                 if {[endpoint_slack min $name] >= $target} break
             }
