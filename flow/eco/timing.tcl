@@ -268,7 +268,8 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
 
 global_route -start_incremental
 
-if {$kind eq "base" && [dict size $missing]} {
+# The input-port pass runs even where no endpoint misses the margin.
+if {$kind eq "base" && ([dict size $missing] || [dict size $port_origin])} {
     if {$delay eq "min"} {
         dict for {name slack} $missing {
             switch [dict get $state $name] {
