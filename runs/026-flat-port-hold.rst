@@ -57,3 +57,41 @@ Read on the build of commit ``7449e3a``, whose layouts are those of run
 The same commit mends the regular pass for guarded endpoints, which
 compared hold with an empty target and so took no step; no endpoint was
 guarded in run 024 at either level, so that changes no layout of it.
+
+3 First measuring run
+=====================
+
+``make all`` on commit ``c9215eb`` (P1, with the pass allowed to run in a
+session where no endpoint misses the margin, which the first commit had
+left out). The tile's ECO took the same 76 buffers and no resize, as
+expected. The top's first three sessions took the same cells as in run
+024, and the last shift session resized three drivers and added one
+buffer:
+
+.. code-block:: text
+
+   u_decoder.state[2]      _1675_ AO32x1 SLVT to RVT   hold 14.82 to 19.35 ps   setup 35.38 to 18.41 ps
+   u_decoder.cfg_tx_data[14] _1756_ AO32x1 LVT to RVT  hold 17.07 to 19.83 ps   setup 29.51 to 17.34 ps
+   u_decoder.cfg_tx_data[15] _1759_ AO32x2 SLVT to LVT hold 17.06 to 18.78 ps   setup 32.23 ps before
+   u_decoder.cfg_tx_last   BUFx2 SLVT before its pin   hold 18.72 to 27.01 ps   setup 41.81 ps before
+
+The ECO's own check then failed setup at SS: 17.34 and 18.41 ps on the
+two RVT steps, under the 20 ps margin. Their setup cost 3.75 and 4.4 times
+their hold gain, against the 3.3 priced: the delay tables leave out the
+driver's slower edge, which raises the flop's setup time at SS. P1 as
+committed is not kept.
+
+.. table:: Change and its expected gain (committed before the run)
+
+   ====  ============================================  ============================  ==============================
+   Item  Change                                        Breakdown line                Expected
+   ====  ============================================  ============================  ==============================
+   P2    P1 with a higher-Vt driver priced at 4.5      the two RVT steps above:      ``_1675_`` to LVT rather than
+         times its hold gain, above the 3.75 and 4.4   setup 17.34 and 18.41 ps      RVT: ``state[2]`` top hold
+         that the first run measured                                                 about 17 ps, setup about 25
+                                                                                     ps; ``_1756_`` kept at LVT;
+                                                                                     the ECO's checks pass (top
+                                                                                     setup +20 ps or more, hold 14
+                                                                                     ps); flat hold at shift FF 11
+                                                                                     ps or more
+   ====  ============================================  ============================  ==============================

@@ -172,10 +172,12 @@ set chain_limit  6
 # after 2.5 times the hold gained: hold buffers cost 2.4 to 2.6 times at SS
 # what they give at FF (run 022). A driver at a higher Vt costs more: the
 # kit's delay tables give its cells 2.0 to 3.0 times at SS what a Vt step
-# adds at FF, and the derates (1.05 late, 0.95 early) raise that to 3.3.
-# The checks after the ECO read both again.
+# adds at FF, the derates (1.05 late, 0.95 early) raise that to 3.3, and
+# its slower edge costs the flop's setup too. Two such steps cost 3.75 and
+# 4.4 times their hold gain (run 026), so they are priced at 4.5. The
+# checks after the ECO read both again.
 set setup_per_hold        2.5
-set setup_per_hold_driver 3.3
+set setup_per_hold_driver 4.5
 set guard_limit [expr {$setup_target + $::env(ECO_SETUP_GUARD)}]
 
 proc slower_masters {master} {
