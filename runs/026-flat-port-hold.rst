@@ -95,3 +95,42 @@ committed is not kept.
                                                                                      ps); flat hold at shift FF 11
                                                                                      ps or more
    ====  ============================================  ============================  ==============================
+
+4 Second measuring run
+======================
+
+``make all`` on commit ``6f5915b`` (P2), then ``make flat-timing`` and
+``signoff run signoff/ffe_array.toml --only timing``. The tile's ECO took
+the same 76 buffers again. At the top, the first three ECO sessions took
+the same cells as in run 024, and the last shift session made three
+changes:
+
+.. code-block:: text
+
+   u_decoder.state[2]        _1675_ AO32x1 SLVT to LVT   hold 14.82 to 16.57 ps   setup 35.38 to 28.8 ps
+   u_decoder.cfg_tx_data[15] _1759_ AO32x2 SLVT to LVT   hold 17.06 to 18.79 ps   setup 32.23 to 25.4 ps
+   u_decoder.cfg_tx_last     BUFx2 SLVT before its pin   hold 18.72 to 27.03 ps   setup 41.81 to 23.7 ps
+
+.. table:: Expected against measured (P2)
+
+   ==================================  ======================  ======================
+   Figure                              Expected                Measured
+   ==================================  ======================  ======================
+   ``_1675_``                          to LVT                  to LVT
+   ``state[2]`` hold at shift FF, top  about 17 ps             16.57 ps
+   ``state[2]`` setup at SS, top       about 25 ps             28.8 ps
+   ``_1756_``                          kept at LVT             kept at LVT
+   top ECO checks                      pass                    setup +20.79 ps, hold
+                                                               14.02 ps, PASS
+   top sign-off timing                 +20.2 ps, 14.0 ps       +20.2 ps, 14.0 ps
+   flat hold at shift FF               11 ps or more           11.8 ps, on
+                                                               ``cfg_tx_ready`` into
+                                                               ``cfg_tx_data[1]``
+   other flat figures                  unchanged               func FF 12.0 ps, func
+                                                               SS +30.6 / 26.9 ps,
+                                                               shift SS 18.7 ps
+   ==================================  ======================  ======================
+
+The two LVT steps cost 3.8 and 3.9 times their hold gain in setup, within
+the 4.5 priced, and the buffer 2.2 times, within its 2.5. Flat hold at shift FF now meets the 10 ps margin with 1.8
+ps to spare, and P2 is kept for the next release run.
