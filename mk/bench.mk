@@ -122,6 +122,15 @@ bench-gating-bad: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES)
 	$(call gating_bad,products,ffe_lane.sv,s/(reset | window_valid)/(1)/,ffe_lane_gating: FAIL .* with its gate closed)
 	$(call gating_bad,snapshot,err_stats.sv,s/(reset || snapshot)/(1)/,ffe_array_gating: FAIL .* with its gate closed)
 
+# Sign-off's surviving mutant 25 of the array in release 1.3, bit 5 of
+# tap 8's reset copy inverted, in a copy of the RTL and so in every lane.
+# No port shows it, since the copy takes the coefficient one edge later,
+# and the gate checkers must stop the workload on it. Mutant 22 of the
+# tile is judged by the four-state reset run (checks.mk).
+.PHONY: bench-survivors
+bench-survivors: $(BENCH_RTL) $(BENCH_MODEL) $(BENCH_FILES)
+	$(call gating_bad,survivor_25,ffe_products.sv,s/coef_copy\[p\] <= default_coef(k);/coef_copy[p] <= default_coef(k) ^ ((k == 8) ? 32 : 0);/,ffe_lane_gating: FAIL .* coefficient copies is .* expected)
+
 # The model alone, with a parameter package of its own.
 bench-lint-model:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL rtl/ffe_pkg.sv $(BENCH_MODEL)

@@ -66,6 +66,33 @@ reset-x-bad: $(RESET_X_RTL) $(RESET_X_BENCH)
 	$(call simulate_fails,$(RESET_X_BAD)/rtl.log,$(RESET_X_TOP),$(RESET_X_BAD)/rtl.f,)
 
 # ----------------------------------------------------------------------
+# Coefficient copies from a power-up state
+# ----------------------------------------------------------------------
+
+# Sign-off's mutant 22 of release 1.3 takes reset out of tap 11's copy
+# gate. Two-state runs start the copies at tap 11's default and four-state
+# runs clock them on the unknown enable, so neither the benches nor the
+# gate checkers see it. This bench starts every tap where only the reset
+# term loads the copies, and the mutant must fail it.
+COPY_RESET       := $(CHECKS)/copy_reset
+COPY_RESET_TOP   := copy_reset_tb
+COPY_RESET_BENCH := tests/copy_reset/copy_reset_tb.sv
+
+.PHONY: copy-reset copy-reset-bad
+
+copy-reset: $(RESET_X_RTL) $(COPY_RESET_BENCH)
+	$(call sim_file_list,$(COPY_RESET)/rtl.f,$(RVT_MODELS),,$(RESET_X_RTL) $(COPY_RESET_BENCH))
+	$(call simulate,$(COPY_RESET)/rtl.log,$(COPY_RESET_TOP),$(COPY_RESET)/rtl.f,)
+
+copy-reset-bad: $(RESET_X_RTL) $(COPY_RESET_BENCH)
+	@mkdir -p $(COPY_RESET)/bad
+	sed 's/(reset | (coef\[k\] != coef_copy\[0\]))/(((k != 11) \&\& reset) | (coef[k] != coef_copy[0]))/' \
+	    rtl/ffe_products.sv > $(COPY_RESET)/bad/ffe_products.sv
+	! cmp -s rtl/ffe_products.sv $(COPY_RESET)/bad/ffe_products.sv
+	$(call sim_file_list,$(COPY_RESET)/bad/rtl.f,$(RVT_MODELS),,$(subst rtl/ffe_products.sv,$(COPY_RESET)/bad/ffe_products.sv,$(RESET_X_RTL)) $(COPY_RESET_BENCH))
+	$(call simulate_fails,$(COPY_RESET)/bad/rtl.log,$(COPY_RESET_TOP),$(COPY_RESET)/bad/rtl.f,)
+
+# ----------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------
 

@@ -39,9 +39,9 @@ early-ffe_array: $(BUILD)/ffe_array/7_detail_place.odb
 
 # Every step runs even after a failure, and the last line counts them.
 TEST_STEPS := function-ffe_array function-ffe_lane ci-ffe_lane ci-ffe_array \
-              early-ffe_lane early-ffe_array reset-x reset-x-bad \
+              early-ffe_lane early-ffe_array reset-x reset-x-bad copy-reset copy-reset-bad \
               scan-shift-ffe_lane scan-shift-bad stats-wrap stats-wrap-bad bench bench-gating-bad \
-              cfg-proof cfg-proof-bad
+              bench-survivors cfg-proof cfg-proof-bad
 
 test:
 	@mkdir -p $(BUILD)/test
