@@ -38,25 +38,49 @@ early-ffe_array: $(BUILD)/ffe_array/7_detail_place.odb
 # ----------------------------------------------------------------------
 
 # Every step runs even after a failure, and the last line counts them.
-TEST_STEPS := function-ffe_array function-ffe_lane ci-ffe_lane ci-ffe_array \
-              early-ffe_lane early-ffe_array reset-x reset-x-bad copy-reset copy-reset-bad \
-              scan-shift-ffe_lane scan-shift-bad stats-wrap stats-wrap-bad bench bench-gating-bad \
-              bench-survivors cfg-proof cfg-proof-bad
+# Sign-off's function runs need nothing that make builds, so they run
+# beside the other steps: their 8 jobs and the flow's 4 threads keep to
+# the machine's cores, and the test takes about as long as the longer
+# list alone.
+TEST_SIGNOFF_STEPS := function-ffe_array function-ffe_lane
+TEST_FLOW_STEPS    := ci-ffe_lane ci-ffe_array early-ffe_lane early-ffe_array reset-x reset-x-bad copy-reset copy-reset-bad \
+                      scan-shift-ffe_lane scan-shift-bad stats-wrap stats-wrap-bad bench bench-gating-bad bench-survivors \
+                      cfg-proof cfg-proof-bad
+TEST_STEPS := $(TEST_SIGNOFF_STEPS) $(TEST_FLOW_STEPS)
 
-test:
-	@mkdir -p $(BUILD)/test
-	@passed=0; failed=0; failures=""; \
-	for step in $(TEST_STEPS); do \
+# One list in order, each step's verdict written beside its log
+.PHONY: test-list
+test-list:
+	@for step in $(TEST_LIST); do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/test/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	    echo PASS > $(BUILD)/test/$$step.result; echo "PASS $$step"; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; \
+	    echo FAIL > $(BUILD)/test/$$step.result; echo "FAIL $$step"; \
 	    tail -25 $(BUILD)/test/$$step.log; \
 	  fi; \
 	  echo "   $$(( $$(date +%s) - start )) s"; \
 	  grep -h "^SIGNOFF\|^FAIL \|^PASS \|^figures:" $(BUILD)/test/$$step.log | tail -12; \
+	done
+
+# A step without a verdict counts as failed.
+test:
+	@mkdir -p $(BUILD)/test
+	@rm -f $(BUILD)/test/*.result $(BUILD)/test/list_*.out
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory test-list TEST_LIST="$(TEST_SIGNOFF_STEPS)" > $(BUILD)/test/list_signoff.out 2>&1 & \
+	$(MAKE) --no-print-directory test-list TEST_LIST="$(TEST_FLOW_STEPS)" 2>&1 | tee $(BUILD)/test/list_flow.out; \
+	wait; \
+	cat $(BUILD)/test/list_signoff.out; \
+	passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  if [ "$$(cat $(BUILD)/test/$$step.result 2>/dev/null)" = PASS ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
 	done; \
+	echo "test: both lists took $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
