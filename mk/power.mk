@@ -5,7 +5,7 @@
 .PHONY: power-changes power-breakdown test-power-breakdown
 
 # Run whose sign-off the breakdown is read from, named in its tables
-BREAKDOWN_RUN    ?= 024
+BREAKDOWN_RUN    ?= 027
 BREAKDOWN_OUT    ?= doc/tables
 BREAKDOWN_SCRIPT := flow/common/power_breakdown.py
 BREAKDOWN_LEVELS := ffe_lane ffe_array
