@@ -1,6 +1,6 @@
 name,figure,value
 ffe_array,bench_decisions_per_cycle,32
-ffe_array,cell_area_um2,2232.34
+ffe_array,cell_area_um2,2232.42
 ffe_array,core_area_um2,59178.1
 ffe_array,die_area_um2,59346.4
 ffe_array,excepted_endpoints,44
@@ -9,7 +9,7 @@ ffe_array,hold_slack_ns,0.014027
 ffe_array,max_delays_ns,0.8
 ffe_array,period_ns,0.8
 ffe_array,power_mw,71.1853
-ffe_array,setup_slack_ns,0.020192
+ffe_array,setup_slack_ns,0.020189
 ffe_array,synth_cells,9789
 ffe_array,timed_endpoints,12736
 ffe_array,wire_length_um,135097
