@@ -159,18 +159,18 @@ with the testbench held, are listed below in the same form.
    S1    The grid is held while the current        low       Release 1.2's drops (tile 0.313%, top 0.929%,     sign-off ``ir`` at both levels
          rises; the plan gave no measured drop of            flat 1.619% at 1.25 times) scaled to the goal     and ``make flat-ir`` at 1.25
          release 1.2, so the scaled drops read               power give about 0.40%, 1.20% and 2.10%.          times the workload power, run
-         0.57%, 2.18% and 3.44% flat.                        Measured in run 024 at 0.800 ns: tile 0.341% and  024
+         0.57%, 2.18% and 3.44% flat.                        Measured in run 027 at 0.800 ns: tile 0.341% and  027
                                                              top 1.169% at the workload's power in sign-off,
                                                              and 1.987% flat at 1.25 times it (88.982 mW).
    S2    The energy goals were derived from        medium    Goals 8.54, 74.70 and 6.37 mW derived from run    ``goals`` at both levels; ``make
          figures that the plan did not state, and            018's 6.600, 57.723 and 4.923 mW times 1.25 /     power-breakdown`` for the top
-         the slower grade's power was never                  1.0625 times 1.10 (specification, section 11.6).  cells; run 024 for 0.941 ns
-         checked.                                            Met in run 024: tile 8.148 mW, array 71.185 mW,
+         the slower grade's power was never                  1.0625 times 1.10 (specification, section 11.6).  cells; run 027 for 0.941 ns
+         checked.                                            Met in run 027: tile 8.148 mW, array 71.185 mW,
                                                              top cells 6.003 mW; at 0.941 ns, scaled from
                                                              sign-off's split, 6.932 and 60.560 mW against
                                                              7.37 and 65.20 mW.
    S3    A breakdown at placement with ideal       medium    The breakdown is taken after clock tree           ``make timing-breakdown``,
-         clocks hides a gate's enable and skew.              synthesis with propagated clocks (run 020), and   tables of runs 020 and 024
+         clocks hides a gate's enable and skew.              synthesis with propagated clocks (run 020), and   tables of runs 020 and 027
                                                              every change was judged there or after routing
                                                              (runs 021, 022).
    S4    The ``cfg_`` budget ignored the 20 ps     low       282 ps stated after the margin (specification,    top sign-off ``slack`` at 0.800
@@ -179,10 +179,11 @@ with the testbench held, are listed below in the same form.
                                                              lands words straight from the pins and            cfg-proof``
                                                              ``cfg_tx_ready`` only selects between
                                                              precomputed values (run 022). Top setup at SS
-                                                             +20.2 ps in sign-off (run 024); the ``cfg_``
+                                                             +20.2 ps in sign-off (run 027); the ``cfg_``
                                                              paths' hold at shift FF and setup at SS leave
                                                              each other only a few picoseconds, and flat
-                                                             timing reads their hold 4.7 ps lower (9.8 ps).
+                                                             timing reads their hold about 5 ps lower (11.8
+                                                             ps at least, run 027, after run 026's change).
    S5    Release 1.2's core was at 54.4%, so the   low       The first 0.800 ns synthesis was checked against  tile floorplan check in CI; die
          scan netlist could grow only about 1%               about 2,230 um2 at placement start: 2,167.4 um2   area goal; run 020
          before the floorplan check fails.                   with scan and 49.8 um2 of spares (run 020). The

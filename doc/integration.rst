@@ -115,7 +115,7 @@ with each corner's Liberty. Sign-off itself reports the TT figure.
 .. include:: tables/power.rst
 
 The table is for the 5.0 GBd grade (0.800 ns). At TT the array draws
-71.185 mW, 8.148 mW a tile and 6.003 mW the top cells (run 024). The
+71.185 mW, 8.148 mW a tile and 6.003 mW the top cells (run 027). The
 4.25 GBd grade on the same layout draws the same energy a cycle: scaling
 sign-off's internal and switching power by 0.800/0.941 and keeping its
 leakage gives 60.560 mW for the array and 6.932 mW a tile at TT, within

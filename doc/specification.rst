@@ -390,9 +390,9 @@ spine register and up to 60 um of buffered wire on every tile path.
 
 ``make tile-budgets`` times every tile pin in the routed top at SS and
 checks each budget against what the top leaves it. At release 1.3 the least
-margin is +8.2 ps, on the sample inputs (run 024):
+margin is +8.2 ps, on the sample inputs (run 027):
 
-.. include:: tables/tile_budgets_024.rst
+.. include:: tables/tile_budgets_027.rst
 
 The drivers and loads below model the neighbours of each port.
 
@@ -591,7 +591,7 @@ move-cost``: three of its gates are moved by 5, 10 and 15 um in a copy of
 the final layout, their nets are routed again and extracted as sign-off
 does, and the path is timed again. At 0.800 ns each micron of move costs
 3.4 to 4.2 ps (3.39, 3.97 and 4.17 ps at 15.7, 30.3 and 45.5 um of moves
-in all, run 024), so a change on that path (+45.3 ps at SS) can take
+in all, runs 024 and 027), so a change on that path (+45.3 ps at SS) can take
 spares about 10 um from its gates. Release 1.1 measured about 5.2 ps a
 micron (run 014). The functional ECO stage reports the slack of every
 register input that a change list rewires, before and after, and the ECO's
@@ -661,7 +661,9 @@ whose slack at SS lies within a guard above the setup margin. Such a
 guarded endpoint gets smaller steps instead, one SLVT or LVT buffer before
 its pin and then its own driver at a higher Vt or a smaller size, each kept
 only if its setup at SS, read in the guard session, keeps the margin after
-2.5 times the hold gained. Only new and
+2.5 times the hold gained by a buffer, and 4.5 times that gained by a
+driver step, whose slower edge also raises the flop's setup time (two
+such steps cost 3.75 and 4.4 times, run 026). Only new and
 resized cells are legalized, and only the nets that were touched are routed
 again. A fresh extraction then checks hold at FF in both modes and setup at
 SS in functional mode, and the stage fails on any miss.
@@ -678,8 +680,10 @@ top). An empty session list leaves it out.
    ==================  ==============  ===============================================
    sessions            shift FF,       hold is the only miss at FF, and setup at SS
                        func FF; at     is checked after; at the top, setup at SS is
-                       the top func    repaired first (release 1.3)
-                       SS first
+                       the top func    repaired first (release 1.3), and a last shift
+                       SS first and    FF session reads the setup guard again, so
+                       shift FF last   that the input-port pass spends the setup that
+                                       the hold buffers left (run 026)
    hold margin         14 ps           flat timing reads up to 2 ps less than a
                                        level alone, and the layout tool's timer up to
                                        1.2 ps less than sign-off's on port paths, so
@@ -772,7 +776,8 @@ and by unit, and gives for every register group its bits, whether a clock
 gate drives it, and the share of the workload's cycles on which its content
 changes (counted by ``tests/power/change_monitor.sv`` in the same run).
 Release 1.1's breakdown is run 016, release 1.2's its release run 018, and
-release 1.3's its release run 024, at 0.800 ns.
+release 1.3's its release run 027, at 0.800 ns (the same as run 024's
+but for one more hold buffer at the top).
 
 .. include:: tables/power_breakdown_016_ffe_lane.rst
 
@@ -782,9 +787,9 @@ release 1.3's its release run 024, at 0.800 ns.
 
 .. include:: tables/power_breakdown_018_ffe_array.rst
 
-.. include:: tables/power_breakdown_024_ffe_lane.rst
+.. include:: tables/power_breakdown_027_ffe_lane.rst
 
-.. include:: tables/power_breakdown_024_ffe_array.rst
+.. include:: tables/power_breakdown_027_ffe_array.rst
 
 10.3 What is gated and why
 --------------------------
@@ -872,8 +877,8 @@ Function, cycle timing of every port and register, outlines, pins, grid,
 bumps, layers, port budgets in picoseconds, margins, spares and ECO stages
 are those of release 1.2. The release run times the flat design at
 0.941 ns once in both modes (``make flat-timing-941``): setup at SS
-+171.6 ps and hold 26.9 ps in func, setup +928.0 ps and hold 13.5 ps
-in shift (run 024).
++171.6 ps and hold 26.9 ps in func, setup +928.0 ps and hold 18.7 ps
+in shift (run 027).
 
 11.2 Per-stage budget at 0.800 ns
 ---------------------------------
@@ -890,7 +895,7 @@ the margin at the new period (run 020).
 .. table:: Per-stage budget of the tile at 0.800 ns, SS, after the tree
 
    ======================================  ==================  ========================  ==========================
-   Stage (edges)                           Budget              Worst before (run 020)    Worst at release (run 024)
+   Stage (edges)                           Budget              Worst before (run 020)    Worst at release (run 027)
    ======================================  ==================  ========================  ==========================
    edge 0 to 1: broadcast and multipliers  752 ps              +2.8 ps                   +34.7 ps
    edge 1 to 2: carry-save pair            752 ps              +6.0 ps                   +26.5 ps
@@ -922,11 +927,12 @@ the period changed (run 020).
 
 .. include:: tables/timing_breakdown_020_ffe_array.rst
 
-At release (run 024):
+At release (run 027, the same as run 024, since run 026 changed only the
+ECO after routing):
 
-.. include:: tables/timing_breakdown_024_ffe_lane.rst
+.. include:: tables/timing_breakdown_027_ffe_lane.rst
 
-.. include:: tables/timing_breakdown_024_ffe_array.rst
+.. include:: tables/timing_breakdown_027_ffe_array.rst
 
 11.4 What changed and why
 -------------------------
@@ -971,7 +977,7 @@ as before with the new period. SLVT was spent through the repair margin.
 11.6 Power by grade
 -------------------
 
-.. table:: Workload power at TT by grade (run 024)
+.. table:: Workload power at TT by grade (run 027)
 
    ==================  ====================  ====================  ====================================================
    Figure              0.800 ns (5.0 GBd)    0.941 ns (4.25 GBd)   Goals
@@ -984,7 +990,7 @@ as before with the new period. SLVT was spent through the repair margin.
    ==================  ====================  ====================  ====================================================
 
 The 0.800 ns figures are sign-off's, on the sustained workload's activity
-at TT (run 024). Release 1.3 adds no power run at 0.941 ns: the 0.941 ns
+at TT (run 027). Release 1.3 adds no power run at 0.941 ns: the 0.941 ns
 figures scale sign-off's internal and switching power by 0.800/0.941, the
 same energy a cycle, and keep its leakage.
 
