@@ -746,8 +746,10 @@ them pass.
 
 The rehearsal of a metal-only change applies a sticky saturation bit of the
 tile (``STATUS[10]``, not part of the release) and metal revision 0x01 at
-the top to a release's layouts: run 015 to release 1.1's, and run 019, with
-change lists renewed for the new netlist, to release 1.2's.
+the top to a release's layouts: run 015 to release 1.1's, run 019, with
+change lists renewed for the new netlist, to release 1.2's, and runs 025
+and 028, with the lists renewed again, to release 1.3's (commits
+``955c396`` and ``ccb6fe4``).
 
 10 Power
 ========

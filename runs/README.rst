@@ -59,4 +59,6 @@ compares (its ``record`` check).
    026  top       routed, timing ECO   +20.2 ps   0      +14.0 ps  0         --           --         flat port hold,
                                                                                                         driver price
    027  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.3
+   028  both      ECO sign-off PASS    +20.2 ps   0      +12.0 ps  0         0            2,232      metal-only
+                                                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

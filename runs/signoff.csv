@@ -14,7 +14,7 @@ ffe_array,synth_cells,9789
 ffe_array,timed_endpoints,12736
 ffe_array,wire_length_um,135097
 ffe_array-eco,bench_decisions_per_cycle,32
-ffe_array-eco,cell_area_um2,2232.34
+ffe_array-eco,cell_area_um2,2232.42
 ffe_array-eco,core_area_um2,59178.1
 ffe_array-eco,die_area_um2,59346.4
 ffe_array-eco,excepted_endpoints,44
@@ -23,7 +23,7 @@ ffe_array-eco,hold_slack_ns,0.014027
 ffe_array-eco,max_delays_ns,0.8
 ffe_array-eco,period_ns,0.8
 ffe_array-eco,power_mw,71.1859
-ffe_array-eco,setup_slack_ns,0.020192
+ffe_array-eco,setup_slack_ns,0.020189
 ffe_array-eco,synth_cells,9787
 ffe_array-eco,timed_endpoints,12736
 ffe_array-eco,wire_length_um,135098
