@@ -36,7 +36,8 @@ LANE     := $(BUILD)/ffe_lane
 LANE_RTL := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/ffe_sample_line.sv rtl/ffe_products.sv \
             rtl/ffe_adder_tree.sv rtl/ffe_slicer.sv rtl/ffe_lms_gradient.sv \
             rtl/ffe_lms_accum.sv rtl/ffe_lane_csr.sv rtl/ffe_lane.sv
-LANE_SDC := constraints/ffe_lane.func.sdc constraints/ffe_lane.shift.sdc constraints/ffe_lane.flow.sdc
+LANE_SDC := constraints/ffe_lane.func.sdc constraints/ffe_lane.shift.sdc constraints/ffe_lane.flow.sdc \
+            constraints/core_clock.sdc
 LANE_TCL := flow/ffe_lane/settings.tcl flow/ffe_lane/guides.tcl flow/ffe_lane/corners.tcl \
             $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS) $(LANE_SDC)
 
@@ -44,7 +45,7 @@ LANE_TCL := flow/ffe_lane/settings.tcl flow/ffe_lane/guides.tcl flow/ffe_lane/co
 
 synth-ffe_lane: $(LANE)/synth/ffe_lane.v
 
-$(LANE)/synth/inputs.stamp: tools/synth.tcl $(LANE_RTL) constraints/ffe_lane.func.sdc FORCE
+$(LANE)/synth/inputs.stamp: tools/synth.tcl $(LANE_RTL) constraints/ffe_lane.func.sdc constraints/core_clock.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
 
 $(LANE)/synth/ffe_lane.v: $(LANE)/synth/inputs.stamp
@@ -120,7 +121,8 @@ $(LANE)/views/sdc/%.sdc: constraints/%.sdc
 
 # One session a corner, so that no view takes another corner's delays.
 $(LANE)/views/ffe_lane.%.lib: $(LANE)/views/inputs.stamp $(LANE)/views/handoff/ffe_lane.spef \
-                              $(LANE)/views/sdc/ffe_lane.func.sdc $(LANE)/views/sdc/ffe_lane.flow.sdc
+                              $(LANE)/views/sdc/ffe_lane.func.sdc $(LANE)/views/sdc/ffe_lane.flow.sdc \
+                              $(LANE)/views/sdc/core_clock.sdc
 	$(call layout_run,$(LANE),flow/ffe_lane/views.tcl,views_$*,VIEW_CORNER=$* VIEW_SPEF=$(LANE)/views/handoff/ffe_lane.spef)
 
 $(LANE)/views/ffe_lane.lef: $(LANE)/views/inputs.stamp

@@ -8,7 +8,8 @@
 # Clock
 # ----------------------------------------------------------------------
 
-create_clock -name core_clk -period 800 [get_ports clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 
@@ -72,7 +73,7 @@ set_output_delay {*}$outside -min   0 $cfg_outputs
 # which resolve any arrival, so the port has no clocked budget. Its wire
 # is still bounded to one period so that the release reaches both flops
 # within a cycle, and the hold side has nothing to check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------

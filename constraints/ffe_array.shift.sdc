@@ -81,5 +81,6 @@ set_output_delay {*}$outside -min   0 $cfg_outputs
 # which resolve any arrival, so the port has no clocked budget. Its wire
 # is still bounded to one core period, as in functional mode, and the
 # hold side has nothing to check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+source [file join [file dirname [info script]] core_clock.sdc]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

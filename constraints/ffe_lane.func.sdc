@@ -8,7 +8,8 @@
 # Clock
 # ----------------------------------------------------------------------
 
-create_clock -name core_clk -period 800 [get_ports clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 

@@ -10,7 +10,7 @@ ARRAY_RTL  := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.s
               rtl/cfg_top_regs.sv rtl/adapt_supervisor.sv rtl/err_stats.sv rtl/lane_spine.sv \
               rtl/pcs_aligner.sv rtl/ffe_lane.sv rtl/ffe_array.sv
 ARRAY_SDC  := constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc \
-              constraints/ffe_array.flow.sdc
+              constraints/ffe_array.flow.sdc constraints/core_clock.sdc
 ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \
               flow/ffe_array/corners.tcl \
               $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS) $(ARRAY_SDC)
@@ -26,7 +26,7 @@ ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \
 # The tile is hardened, so synthesis sees it as a black box.
 synth-ffe_array: $(ARRAY)/synth/ffe_array.v
 
-$(ARRAY)/synth/inputs.stamp: tools/synth.tcl $(ARRAY_RTL) constraints/ffe_array.func.sdc FORCE
+$(ARRAY)/synth/inputs.stamp: tools/synth.tcl $(ARRAY_RTL) constraints/ffe_array.func.sdc constraints/core_clock.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS))
 
 $(ARRAY)/synth/ffe_array.v: $(ARRAY)/synth/inputs.stamp
@@ -245,7 +245,7 @@ $(ARRAY)/views/sdc/%.sdc: constraints/%.sdc
 
 $(ARRAY)/views/ffe_array.%.lib: export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
 $(ARRAY)/views/ffe_array.%.lib: $(ARRAY)/views/inputs.stamp $(ARRAY)/views/sdc/ffe_array.func.sdc \
-                               $(ARRAY)/views/sdc/ffe_array.flow.sdc
+                               $(ARRAY)/views/sdc/ffe_array.flow.sdc $(ARRAY)/views/sdc/core_clock.sdc
 	$(call layout_run,$(ARRAY),flow/ffe_array/views.tcl,views_$*,VIEW_CORNER=$*)
 
 $(ARRAY)/views/ffe_array.lef: $(ARRAY)/views/inputs.stamp

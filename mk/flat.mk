@@ -77,20 +77,39 @@ flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE
               FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS)
 
 # The reports are no targets, so that make keeps those of a failing case.
+# $(call flat_timing_case,CASE,REPORT_DIR,LOG,VARIABLES)
+define flat_timing_case
+	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,$(3),$(flat_inputs) $(4) \
+	    FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+	    FLAT_CHECKS="$(call flat_checks,$(word 2,$(subst _, ,$(1))))" FLAT_REPORT=$(2)/$(1).rpt \
+	    FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_$(word 2,$(subst _, ,$(1)))))")
+endef
+
+FLAT_SPEFS := $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF))
+
 flat-timing: $(FLAT_TIMING:%=flat-timing-%)
 
 .PHONY: $(FLAT_TIMING:%=flat-timing-%)
-$(FLAT_TIMING:%=flat-timing-%): flat-timing-%: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF))
-	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,timing_$*,$(flat_inputs) \
-	    FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	    FLAT_CHECKS="$(call flat_checks,$(word 2,$(subst _, ,$*)))" FLAT_REPORT=$(FLAT)/timing/$*.rpt \
-	    FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_$(word 2,$(subst _, ,$*))))")
+$(FLAT_TIMING:%=flat-timing-%): flat-timing-%: $(FLAT_SPEFS)
+	$(call flat_timing_case,$*,$(FLAT)/timing,timing_$*,)
+
+# The 4.25 GBd grade times the same layout with the core period that its
+# sign-off sets, in both modes at SS and FF.
+FLAT_SLOW_PERIOD := 941
+
+flat-timing-941: $(FLAT_TIMING:%=flat-timing-941-%)
+
+.PHONY: $(FLAT_TIMING:%=flat-timing-941-%)
+$(FLAT_TIMING:%=flat-timing-941-%): flat-timing-941-%: $(FLAT_SPEFS)
+	$(call flat_timing_case,$*,$(FLAT)/grade_941,timing_941_$*,CORE_PERIOD_PS=$(FLAT_SLOW_PERIOD))
+	@grep -q '^core period *$(FLAT_SLOW_PERIOD) ps$$' $(FLAT)/grade_941/$*.rpt \
+	    || { echo "FAIL $(FLAT)/grade_941/$*.rpt is not timed at $(FLAT_SLOW_PERIOD) ps"; exit 1; }
 
 # Both must fail. The first reads for u_lane5 a copy of the tile's SPEF
 # cut after its first 2,000 nets:
 #   FAIL 13258 driven nets have no parasitics, first u_lane5/_1800_/Y ...
-# The second times a copy of the functional constraints at 700 ps:
-#   FAIL setup WNS ... ps in func at SS
+# The second times the functional constraints at a period of 700 ps:
+#   FAIL setup worst ... ps under the 20.0 ps margin in func at SS
 test-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
 	@mkdir -p $(FLAT)/checks
 	awk '/^\*D_NET/ { nets++ } nets <= 2000' $(FLAT_TILE_SPEF_SS) > $(FLAT)/checks/lane5_cut.spef
@@ -98,32 +117,10 @@ test-flat-timing: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
 	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/checks/timing_lane5_spef.rpt \
 	    FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(if $(filter 5,$(lane)),$(FLAT)/checks/lane5_cut.spef,$(FLAT_TILE_SPEF_SS)))")
 	@grep -q '^FAIL .* have no parasitics' $(FLAT)/checks/timing_lane5_spef.log
-	sed 's/-period 800 /-period 700 /' constraints/ffe_array.func.sdc > $(FLAT)/checks/func_700ps.sdc
-	$(call layout_check_fails,$(FLAT),tests/flat/flat_timing.tcl,timing_700ps,$(flat_inputs) \
+	$(call layout_check_fails,$(FLAT),tests/flat/flat_timing.tcl,timing_700ps,$(flat_inputs) CORE_PERIOD_PS=700 \
 	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/checks/timing_700ps.rpt \
-	    FLAT_SDC=$(FLAT)/checks/func_700ps.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
-	@grep -q '^FAIL setup WNS' $(FLAT)/checks/timing_700ps.log
-
-# The 4.25 GBd grade runs the same layout at 0.941 ns. Its constraints
-# are those of 0.800 ns with the period, and the reset bound that follows
-# it, set to 941 ps. Both modes are timed once at SS.
-FLAT_SLOW_GRADE := func shift
-
-.PHONY: flat-timing-941
-flat-timing-941: $(filter $(FLAT)/%,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF_SS))
-	@mkdir -p $(FLAT)/grade_941
-	@for mode in $(FLAT_SLOW_GRADE); do \
-	    sed 's/-period 800 /-period 941 /; s/^set_max_delay 800 /set_max_delay 941 /' constraints/ffe_array.$$mode.sdc \
-	        > $(FLAT)/grade_941/ffe_array.$$mode.sdc; \
-	    grep -q 'set_max_delay 941 ' $(FLAT)/grade_941/ffe_array.$$mode.sdc \
-	        || { echo "FAIL the reset bound of $$mode did not follow the period"; exit 1; }; \
-	done
-	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,timing_941_func,$(flat_inputs) \
-	    FLAT_MODE=func FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/grade_941/func_SS.rpt \
-	    FLAT_SDC=$(FLAT)/grade_941/ffe_array.func.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
-	$(call layout_check,$(FLAT),tests/flat/flat_timing.tcl,timing_941_shift,$(flat_inputs) \
-	    FLAT_MODE=shift FLAT_CORNER=SS FLAT_CHECKS="setup hold" FLAT_REPORT=$(FLAT)/grade_941/shift_SS.rpt \
-	    FLAT_SDC=$(FLAT)/grade_941/ffe_array.shift.sdc FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
+	    FLAT_TILE_SPEFS="$(foreach lane,$(FLAT_LANES),$(FLAT_TILE_SPEF_SS))")
+	@grep -q '^FAIL setup worst' $(FLAT)/checks/timing_700ps.log
 
 # ----------------------------------------------------------------------
 # Flat IR drop
@@ -176,6 +173,19 @@ flat_ir_inputs = FLAT_IR_DEF=$(FLAT)/ir/ffe_array_flat.def FLAT_SOURCES=$(FLAT_S
 flat-ir: $(FLAT)/ir/ffe_array_flat.def $(filter $(FLAT)/%,$(FLAT_TOP_POWER))
 	$(call layout_check,$(FLAT),tests/flat/flat_ir.tcl,ir,$(flat_ir_inputs) FLAT_IR_SCALE=$(FLAT_IR_SCALE) \
 	    FLAT_REPORT=$(FLAT)/ir/flat_ir.rpt)
+
+# The 4.25 GBd grade draws less, so its drop is judged at 1.25 times its
+# own sign-off's workload power, on the same grid.
+FLAT_SLOW_POWER := $(BUILD)/signoff/ffe_array_4g25/power/instances.tsv
+FLAT_SLOW_TILE  := $(BUILD)/signoff/ffe_lane_4g25/power/instances.tsv
+
+.PHONY: flat-ir-941
+flat-ir-941: $(FLAT)/ir/ffe_array_flat.def
+	@for file in $(FLAT_SLOW_POWER) $(FLAT_SLOW_TILE); do \
+	    test -s $$file || { echo "FAIL no workload power at $$file, run the 4.25 GBd sign-off first"; exit 1; }; done
+	$(call layout_check,$(FLAT),tests/flat/flat_ir.tcl,ir_941,$(flat_ir_inputs) FLAT_IR_SCALE=$(FLAT_IR_SCALE) \
+	    FLAT_TOP_POWER=$(FLAT_SLOW_POWER) FLAT_TILE_POWER=$(FLAT_SLOW_TILE) \
+	    FLAT_POWER_ORIGIN="sign-off workload of the 4.25 GBd grade" FLAT_REPORT=$(FLAT)/grade_941/flat_ir.rpt)
 
 # Ten times the power must fail:
 #   FAIL VDD drops 26.606% at 10.00 times the power, over 3.00%

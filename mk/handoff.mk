@@ -5,6 +5,13 @@
 HANDOFF_MODES     := func shift
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_LEVELS    := ffe_lane ffe_array
+
+# Speed grades by sign-off suffix and core period in ps
+HANDOFF_GRADES      := 5g0 4g25
+HANDOFF_SUFFIX_5g0  :=
+HANDOFF_SUFFIX_4g25 := _4g25
+HANDOFF_PERIOD_5g0  := 800
+HANDOFF_PERIOD_4g25 := 941
 HANDOFF_TIMEOUT   ?= 900
 
 # The layout tool's clock arrivals differ from sign-off's timer by up to
@@ -12,8 +19,11 @@ HANDOFF_TIMEOUT   ?= 900
 # slacks in ps are allowed this far from the signed-off ones.
 HANDOFF_TOLERANCE ?= 3
 
-HANDOFF_SDC_ffe_lane  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(BUILD)/ffe_lane/views/ffe_lane.$(mode).%.sdc))
-HANDOFF_SDC_ffe_array := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(BUILD)/ffe_array/views/ffe_array.$(mode).%.sdc))
+# $(call handoff_files,LEVEL)
+handoff_files = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+    $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/views/$(1)$(HANDOFF_SUFFIX_$(grade)).$(mode).%.sdc)))
+HANDOFF_SDC_ffe_lane  := $(call handoff_files,ffe_lane)
+HANDOFF_SDC_ffe_array := $(call handoff_files,ffe_array)
 
 # Layout, parasitics and netlist of each level
 HANDOFF_DB_ffe_lane       := $(BUILD)/ffe_lane/final.odb
@@ -70,51 +80,57 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef_rules,$(level))))
 # Generation
 # ----------------------------------------------------------------------
 
-# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+# The grade sets the core period through the variable that the
+# constraints read.
+# $(call handoff_sdc_rule,LEVEL,MODE,CORNER,GRADE)
 define handoff_sdc_rule
-$(BUILD)/$(1)/views/handoff/$(2).$(3).stamp: flow/views/handoff_sdc.tcl flow/$(1)/settings.tcl \
-        flow/$(1)/corners.tcl constraints/$(1).$(2).sdc $(HANDOFF_DB_$(1)) \
-        $(call handoff_spef_$(1),$(3)) $(call handoff_tile_$(1),$(3)) FORCE
-	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/views/handoff/$(1)$(HANDOFF_SUFFIX_$(4)).$(2).$(3).stamp: flow/views/handoff_sdc.tcl \
+        flow/$(1)/settings.tcl flow/$(1)/corners.tcl constraints/$(1).$(2).sdc constraints/core_clock.sdc \
+        $(HANDOFF_DB_$(1)) $(call handoff_spef_$(1),$(3)) $(call handoff_tile_$(1),$(3)) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $(HANDOFF_PERIOD_$(4)))
 
-$(BUILD)/$(1)/views/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/views/handoff/$(2).$(3).stamp
-	$$(call layout_run,$(BUILD)/$(1),flow/views/handoff_sdc.tcl,handoff_sdc_$(2)_$(3),\
-	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=$(HANDOFF_DB_$(1)) \
-	    HANDOFF_SPEF=$(call handoff_spef_$(1),$(3)) HANDOFF_SDC=$$@ TILE_VIEWS=$(HANDOFF_TILE_VIEWS))
+$(BUILD)/$(1)/views/$(1)$(HANDOFF_SUFFIX_$(4)).$(2).$(3).sdc: $(BUILD)/$(1)/views/handoff/$(1)$(HANDOFF_SUFFIX_$(4)).$(2).$(3).stamp
+	$$(call layout_run,$(BUILD)/$(1),flow/views/handoff_sdc.tcl,handoff_sdc_$(4)_$(2)_$(3),\
+	    CORE_PERIOD_PS=$(HANDOFF_PERIOD_$(4)) HANDOFF_LOG=handoff_sdc_$(4)_$(2)_$(3) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	    HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(call handoff_spef_$(1),$(3)) HANDOFF_SDC=$$@ \
+	    TILE_VIEWS=$(HANDOFF_TILE_VIEWS))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+    $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner),$(grade)))))))
 
 # ----------------------------------------------------------------------
 # Check against sign-off
 # ----------------------------------------------------------------------
 
-# The timer reads the hand-off files alone and must give sign-off's worst
-# slacks of the mode and corner from build/signoff/LEVEL/report.json, so
-# it runs after the sign-off steps of make signoff.
-# $(call handoff_check,LEVEL,MODE,CORNER,SDC,LOG)
+# The timer reads the hand-off files alone and must give the worst slacks
+# of the mode and corner that the grade's sign-off signed off, from
+# build/signoff/NAME/report.json, so it runs after the sign-off steps of
+# make signoff.
+# $(call handoff_check,LEVEL,MODE,CORNER,SDC,LOG[,GRADE])
 handoff_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
-    CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_REPORT=$(BUILD)/signoff/$(1)/report.json \
+    CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_REPORT=$(BUILD)/signoff/$(1)$(HANDOFF_SUFFIX_$(or $(6),5g0))/report.json \
     CHECK_NETLIST=$(HANDOFF_NETLIST_$(1)) CHECK_SPEF=$(call handoff_spef_$(1),$(3)) \
     CHECK_TILE_LIB=$(call handoff_tile_$(1),$(3)) \
     timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit tests/views/check_sdc.tcl > $(5) 2>&1
 
 HANDOFF_CHECKS := $(BUILD)/checks/handoff_sdc
-HANDOFF_CASES  := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(level).$(mode).%)))
+HANDOFF_CASES  := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),\
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(level).$(mode).%.$(grade)))))
 
-# $(call handoff_case,LEVEL,MODE,CORNER)
+# $(call handoff_case,LEVEL,MODE,CORNER,GRADE)
 handoff_case = \
-    if $(call handoff_check,$(1),$(2),$(3),$(BUILD)/$(1)/views/$(1).$(2).$(3).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3).log); \
+    if $(call handoff_check,$(1),$(2),$(3),$(BUILD)/$(1)/views/$(1)$(HANDOFF_SUFFIX_$(4)).$(2).$(3).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3).$(4).log,$(4)); \
     then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-    grep -h "^PASS \|^FAIL " $(HANDOFF_CHECKS)/$(1).$(2).$(3).log \
-        || echo "FAIL $(1) $(2) $(3) no verdict, see $(HANDOFF_CHECKS)/$(1).$(2).$(3).log";
+    if grep -q "^PASS \|^FAIL " $(HANDOFF_CHECKS)/$(1).$(2).$(3).$(4).log; \
+    then grep -h "^PASS \|^FAIL " $(HANDOFF_CHECKS)/$(1).$(2).$(3).$(4).log | sed 's/$$/, $(4)/'; \
+    else echo "FAIL $(1) $(2) $(3) $(4) no verdict, see $(HANDOFF_CHECKS)/$(1).$(2).$(3).$(4).log"; fi;
 
 # Every case runs, and the last line counts them. A case that prints no
 # verdict, such as one that timed out, counts as failed.
 check-handoff-sdc: $(HANDOFF_SDC_ffe_lane) $(HANDOFF_SDC_ffe_array)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@passed=0; failed=0; \
-	$(foreach case,$(HANDOFF_CASES),$(call handoff_case,$(word 1,$(subst ., ,$(case))),$(word 2,$(subst ., ,$(case))),$(word 3,$(subst ., ,$(case))))) \
+	$(foreach case,$(HANDOFF_CASES),$(call handoff_case,$(word 1,$(subst ., ,$(case))),$(word 2,$(subst ., ,$(case))),$(word 3,$(subst ., ,$(case))),$(word 4,$(subst ., ,$(case))))) \
 	echo "check-handoff-sdc: $$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
 

@@ -8,7 +8,7 @@
 BREAKDOWN_RUN    ?= 027
 BREAKDOWN_OUT    ?= doc/tables
 BREAKDOWN_SCRIPT := flow/common/power_breakdown.py
-BREAKDOWN_LEVELS := ffe_lane ffe_array
+BREAKDOWN_NAMES  := ffe_lane ffe_array ffe_lane_4g25 ffe_array_4g25
 
 CHANGES_DIR     := $(BUILD)/power
 CHANGES_MONITOR := tests/power/change_monitor.sv
@@ -52,13 +52,21 @@ power-changes: $(CHANGES)
 # ----------------------------------------------------------------------
 
 # Workload power of the top's own cells at TT at 0.800 ns: release 1.2's
-# 4.923 mW per cycle times 1.25 / 1.0625, plus 10%
-BREAKDOWN_GOAL_ffe_array := --goal-mw 6.37
+# 4.923 mW per cycle times 1.25 / 1.0625, plus 10%. At 0.941 ns the
+# 4.25 GBd grade's goal is 6.21 mW.
+BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.37
+BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 6.21
 
-breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(1) --run $(BREAKDOWN_RUN) --changes $(CHANGES) \
-    $(BREAKDOWN_GOAL_$(1)) $(2)
+# Sign-off names of a grade: the level and the grade's suffix
+breakdown_level  = $(patsubst %_4g25,%,$(1))
+breakdown_grade  = $(if $(filter %_4g25,$(1)),_4g25)
+breakdown_period = $(if $(filter %_4g25,$(1)),0.941,0.800)
+
+breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(call breakdown_level,$(1)) \
+    --grade "$(call breakdown_grade,$(1))" --period-ns $(call breakdown_period,$(1)) --run $(BREAKDOWN_RUN) \
+    --changes $(CHANGES) $(BREAKDOWN_GOAL_$(1)) $(2)
 breakdown_inputs = $(foreach file,power/instances.tsv report.json layout/final.v,$(BUILD)/signoff/$(1)/$(file)) \
-                   $(BUILD)/signoff/ffe_lane/report.json
+                   $(BUILD)/signoff/ffe_lane$(call breakdown_grade,$(1))/report.json
 
 # Sign-off's files must not be rebuilt from here, so a content stamp
 # hashes them instead of naming them as prerequisites.
@@ -73,7 +81,7 @@ $(CHANGES_DIR)/signoff_%.stamp: FORCE
 $(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp
 	$(call breakdown,$*,--out $@)
 
-power-breakdown: $(BREAKDOWN_LEVELS:%=$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst)
+power-breakdown: $(BREAKDOWN_NAMES:%=$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst)
 
 # $(call breakdown_fail,NAME,LEVEL,OPTIONS,MESSAGE)
 define breakdown_fail

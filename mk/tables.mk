@@ -13,6 +13,16 @@ TABLES_SCRIPT := flow/common/handoff_tables.py
 POWER_LEVELS  := ffe_lane ffe_array
 POWER_CORNERS := ss tt ff
 
+# Each grade's power comes from its own sign-off's workload run at its own
+# core period. Grades by folder suffix, sign-off suffix and period in ps.
+POWER_GRADES       := 5g0 4g25
+POWER_FOLDER_5g0   := power
+POWER_FOLDER_4g25  := power_4g25
+POWER_SIGNOFF_5g0  :=
+POWER_SIGNOFF_4g25 := _4g25
+POWER_PERIOD_5g0   := 800
+POWER_PERIOD_4g25  := 941
+
 # ----------------------------------------------------------------------
 # Workload power by corner
 # ----------------------------------------------------------------------
@@ -23,7 +33,7 @@ POWER_CORNERS := ss tt ff
 POWER_PARASITICS ?= signoff
 
 upper_corner   = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
-power_activity = $(BUILD)/signoff/$(1)/activity/activity.tcl
+power_activity = $(BUILD)/signoff/$(1)$(POWER_SIGNOFF_$(2))/activity/activity.tcl
 power_views    = $(if $(filter ffe_lane,$(1)),$(BUILD)/ffe_lane/views/ffe_lane.$(2).spef,$(BUILD)/ffe_array/final.spef)
 power_spef     = $(if $(filter views,$(POWER_PARASITICS)),$(call power_views,$(1),$(2)),$(BUILD)/signoff/$(1)/parasitics/$(call upper_corner,$(2)).spef)
 
@@ -40,19 +50,23 @@ define power_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call power_level,LEVEL,GRADE)
 define power_level
-$(BUILD)/$(1)/power/inputs.stamp: FORCE
-	$$(call power_stamp,$(POWER_INPUTS_$(1)) $(call power_activity,$(1)) \
+$(BUILD)/$(1)/$(POWER_FOLDER_$(2))/inputs.stamp: FORCE
+	$$(call power_stamp,$(POWER_INPUTS_$(1)) $(call power_activity,$(1),$(2)) \
 	    $(foreach corner,$(POWER_CORNERS),$(call power_spef,$(1),$(corner))))
 
-$(BUILD)/$(1)/power/workload.%.rpt: flow/$(1)/power.tcl flow/views/workload_power.tcl flow/$(1)/settings.tcl flow/$(1)/corners.tcl \
-                                    constraints/$(1).func.sdc $(BUILD)/$(1)/power/inputs.stamp
-	$$(call layout_run,$(BUILD)/$(1),flow/$(1)/power.tcl,power_$$*,TILE_VIEWS=$(BUILD)/ffe_lane/views \
-	    POWER_CORNER=$$* POWER_ACTIVITY=$(call power_activity,$(1)) POWER_SPEF=$$(call power_spef,$(1),$$*))
+$(BUILD)/$(1)/$(POWER_FOLDER_$(2))/workload.%.rpt: flow/$(1)/power.tcl flow/views/workload_power.tcl \
+        flow/$(1)/settings.tcl flow/$(1)/corners.tcl constraints/$(1).func.sdc constraints/core_clock.sdc \
+        $(BUILD)/$(1)/$(POWER_FOLDER_$(2))/inputs.stamp
+	$$(call layout_run,$(BUILD)/$(1),flow/$(1)/power.tcl,power_$(2)_$$*,TILE_VIEWS=$(BUILD)/ffe_lane/views \
+	    POWER_CORNER=$$* POWER_ACTIVITY=$(call power_activity,$(1),$(2)) POWER_SPEF=$$(call power_spef,$(1),$$*) \
+	    POWER_DIR=$(BUILD)/$(1)/$(POWER_FOLDER_$(2)) POWER_LOG=power_$(2)_$$* CORE_PERIOD_PS=$(POWER_PERIOD_$(2)))
 endef
-$(foreach level,$(POWER_LEVELS),$(eval $(call power_level,$(level))))
+$(foreach level,$(POWER_LEVELS),$(foreach grade,$(POWER_GRADES),$(eval $(call power_level,$(level),$(grade)))))
 
-POWER_REPORTS := $(foreach level,$(POWER_LEVELS),$(POWER_CORNERS:%=$(BUILD)/$(level)/power/workload.%.rpt))
+POWER_REPORTS := $(foreach level,$(POWER_LEVELS),$(foreach grade,$(POWER_GRADES),\
+    $(POWER_CORNERS:%=$(BUILD)/$(level)/$(POWER_FOLDER_$(grade))/workload.%.rpt)))
 
 power-corners: $(POWER_REPORTS)
 

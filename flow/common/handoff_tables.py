@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -375,64 +376,71 @@ def clocks_table(arguments, designs, sources):
     return table(arguments.clock_title, header, rows, shown)
 
 
+# Speed grades: name, sign-off suffix, power folder and core period in ns
+GRADES = (("5.0 GBd", "", "power", "0.800"), ("4.25 GBd", "_4g25", "power_4g25", "0.941"))
+
+
 def power_table(arguments):
     build = Path(arguments.build)
-    results = {}
-    for level in LEVELS:
-        for corner in CORNERS:
-            report = build / level / "power" / f"workload.{corner}.rpt"
-            if not report.is_file():
-                raise TableError(f"missing corner {corner.upper()} of {level}: no {report}")
-            text = report.read_text()
-            fields = read_fields(report, ["design", "corner", "supply_v", "temperature_c"])
-            if fields["design"][0] != level or fields["corner"][0] != corner:
-                raise TableError(f"{report}: holds {fields['design'][0]} at {fields['corner'][0]}")
-            groups = dict(re.findall(r"^(Total|Macro)\s+\S+\s+\S+\s+\S+\s+(\S+)\s*$", text, re.M))
-            if set(groups) != {"Total", "Macro"}:
-                raise TableError(f"{report}: no Total or Macro row")
-
-            # The tiles' power is the tile's own figure, so the top counts
-            # its cells alone. Its macro row holds only the top wires that
-            # tile outputs drive, which sign-off leaves out as well.
-            results[level, corner] = {
-                "power": float(groups["Total"]) - float(groups["Macro"]),
-                "supply": read_number(report, fields, "supply_v"),
-                "temperature": read_number(report, fields, "temperature_c"),
-            }
-
-    # Sign-off measures the workload at TT only.
-    signoff = {}
-    for level in LEVELS:
-        path = build / "signoff" / level / "report.json"
-        figures = read_figures(path)
-        if "power_mw" not in figures:
-            raise TableError(f"{path}: no figure power_mw")
-        signoff[level] = figures["power_mw"]
-
     rows = []
-    for corner in CORNERS:
-        tile = results[TILE, corner]
-        top = results[TOP, corner]
-        if tile["supply"] != top["supply"]:
-            raise TableError(f"{corner.upper()}: tile at {tile['supply']} V, top at {top['supply']} V")
-        array = top["power"] + LANES * tile["power"]
-        reference = "--"
-        if corner == "tt":
-            for name, value in ((TILE, tile["power"]), (TOP, array)):
-                deviation = 100 * (value / signoff[name] - 1)
-                print(f"handoff_tables: {name} at TT {value:.3f} mW, sign-off {signoff[name]:.3f} mW, "
-                      f"{deviation:+.2f}%")
-                if abs(deviation) > arguments.power_tolerance:
-                    raise TableError(f"{name} at TT {value:.3f} mW is {deviation:+.2f}% from sign-off's "
-                                     f"{signoff[name]:.3f} mW, over {arguments.power_tolerance}%")
-            reference = f"{signoff[TILE]:.2f} / {signoff[TOP]:.2f}"
-        rows.append([corner.upper(), f"{tile['supply']:.2f}", f"{tile['temperature']:.0f}",
-                     f"{tile['power']:.2f}", f"{top['power']:.2f}", f"{LANES * tile['power']:.2f}",
-                     f"{array:.2f}", reference])
-    header = ["Corner", "Supply (V)", "Temperature (C)", "Tile", "Top cells", f"{LANES} tiles", "Array",
-              "Sign-off tile / array"]
-    shown = ["build/{ffe_array,ffe_lane}/power/workload.{ss,tt,ff}.rpt",
-             "build/signoff/{ffe_array,ffe_lane}/report.json"]
+    for grade, suffix, folder, period in GRADES:
+        results = {}
+        for level in LEVELS:
+            for corner in CORNERS:
+                report = build / level / folder / f"workload.{corner}.rpt"
+                if not report.is_file():
+                    raise TableError(f"missing corner {corner.upper()} of {level} at {grade}: no {report}")
+                text = report.read_text()
+                fields = read_fields(report, ["design", "corner", "period_ps", "supply_v", "temperature_c"])
+                if fields["design"][0] != level or fields["corner"][0] != corner:
+                    raise TableError(f"{report}: holds {fields['design'][0]} at {fields['corner'][0]}")
+                if abs(read_number(report, fields, "period_ps") - 1e3 * float(period)) > 0.5:
+                    raise TableError(f"{report}: timed at {fields['period_ps'][0]} ps, not {period} ns")
+                groups = dict(re.findall(r"^(Total|Macro)\s+\S+\s+\S+\s+\S+\s+(\S+)\s*$", text, re.M))
+                if set(groups) != {"Total", "Macro"}:
+                    raise TableError(f"{report}: no Total or Macro row")
+
+                # The tiles' power is the tile's own figure, so the top counts
+                # its cells alone. Its macro row holds only the top wires that
+                # tile outputs drive, which sign-off leaves out as well.
+                results[level, corner] = {
+                    "power": float(groups["Total"]) - float(groups["Macro"]),
+                    "supply": read_number(report, fields, "supply_v"),
+                    "temperature": read_number(report, fields, "temperature_c"),
+                }
+
+        # Sign-off measures the workload at TT only.
+        signoff = {}
+        for level in LEVELS:
+            path = build / "signoff" / (level + suffix) / "report.json"
+            figures = read_figures(path)
+            if "power_mw" not in figures:
+                raise TableError(f"{path}: no figure power_mw")
+            signoff[level] = figures["power_mw"]
+
+        for corner in CORNERS:
+            tile = results[TILE, corner]
+            top = results[TOP, corner]
+            if tile["supply"] != top["supply"]:
+                raise TableError(f"{corner.upper()}: tile at {tile['supply']} V, top at {top['supply']} V")
+            array = top["power"] + LANES * tile["power"]
+            reference = "--"
+            if corner == "tt":
+                for name, value in ((TILE, tile["power"]), (TOP, array)):
+                    deviation = 100 * (value / signoff[name] - 1)
+                    print(f"handoff_tables: {name}{suffix} at TT {value:.3f} mW, sign-off {signoff[name]:.3f} mW, "
+                          f"{deviation:+.2f}%")
+                    if abs(deviation) > arguments.power_tolerance:
+                        raise TableError(f"{name}{suffix} at TT {value:.3f} mW is {deviation:+.2f}% from "
+                                         f"sign-off's {signoff[name]:.3f} mW, over {arguments.power_tolerance}%")
+                reference = f"{signoff[TILE]:.2f} / {signoff[TOP]:.2f}"
+            rows.append([grade, period, corner.upper(), f"{tile['supply']:.2f}", f"{tile['temperature']:.0f}",
+                         f"{tile['power']:.2f}", f"{top['power']:.2f}", f"{LANES * tile['power']:.2f}",
+                         f"{array:.2f}", reference])
+    header = ["Grade", "Period (ns)", "Corner", "Supply (V)", "Temperature (C)", "Tile", "Top cells",
+              f"{LANES} tiles", "Array", "Sign-off tile / array"]
+    shown = ["build/{ffe_array,ffe_lane}/{power,power_4g25}/workload.{ss,tt,ff}.rpt",
+             "build/signoff/{ffe_array,ffe_lane}{,_4g25}/report.json"]
     return table(arguments.power_title, header, rows, shown)
 
 
@@ -467,16 +475,20 @@ def scan_table(arguments, designs, sources):
 # Main
 # ----------------------------------------------------------------------
 
+# Grade names of the hand-off checks' logs by sign-off suffix
+HANDOFF_GRADES = {"": "5g0", "_4g25": "4g25"}
+
+
 def handoff_sdc_table(arguments, sources):
     folder = Path(arguments.build) / "checks/handoff_sdc"
     pattern = re.compile(r"^(PASS|FAIL) (\S+) (\S+) (\S+) setup (\S+) ps \(signed off (\S+)\) "
                          r"hold (\S+) ps \(signed off (\S+)\)$")
     rows = []
     paths = []
-    for level in (TOP, TILE):
+    for (grade, suffix, _, _), level in itertools.product(GRADES, (TOP, TILE)):
         for mode in ("func", "shift"):
             for corner in ("ss", "tt", "ff"):
-                path = require(folder / f"{level}.{mode}.{corner}.log")
+                path = require(folder / f"{level}.{mode}.{corner}.{HANDOFF_GRADES[suffix]}.log")
                 paths.append(path)
                 verdicts = [line for line in path.read_text().splitlines() if line.startswith(("PASS ", "FAIL "))]
                 if len(verdicts) != 1:
@@ -487,9 +499,9 @@ def handoff_sdc_table(arguments, sources):
                 verdict, name, found_mode, found_corner, setup, setup_signed, hold, hold_signed = found.groups()
                 if (name, found_mode, found_corner) != (level, mode, corner):
                     raise TableError(f"{path}: verdict of {name} {found_mode} {found_corner}")
-                rows.append(["array" if level == TOP else "tile", mode, corner.upper(), setup, setup_signed,
-                             hold, hold_signed, verdict.lower()])
-    header = ["Level", "Mode", "Corner", "Setup", "Signed off", "Hold", "Signed off", "Check"]
+                rows.append([grade, "array" if level == TOP else "tile", mode, corner.upper(), setup,
+                             setup_signed, hold, hold_signed, verdict.lower()])
+    header = ["Grade", "Level", "Mode", "Corner", "Setup", "Signed off", "Hold", "Signed off", "Check"]
     title = f"Hand-off SDC slacks in ps against sign-off, run {arguments.run}"
     return table(title, header, rows, [sources.show(folder) + "/*.log"])
 

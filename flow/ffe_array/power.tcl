@@ -28,6 +28,7 @@ foreach file $libraries { read_liberty $file }
 read_liberty $tile_view
 read_db $build_dir/10_final.odb
 read_sdc constraints/ffe_array.func.sdc
+source constraints/core_clock.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -37,12 +38,12 @@ read_spef $spef
 
 lassign [annotate_workload $activity] pins missing
 set groups [power_groups]
-write_power_report $build_dir/power $corner [list design ffe_array corner $corner \
+write_power_report $::env(POWER_DIR) $corner [list design ffe_array corner $corner period_ps $core_period \
     liberty [file tail [lindex $libraries 0]] supply_v $supply temperature_c $temperature \
     spef $spef activity $activity pins $pins unannotated [llength $missing]] $missing $groups
 
 set total [expr {([lindex [dict get $groups Total] 3] - [lindex [dict get $groups Macro] 3]) * 1e3}]
-puts [format "power_%s: top cells %.3f mW at %s V, %d of %d pins annotated" $corner $total $supply \
+puts [format "%s: top cells %.3f mW at %s V, %d of %d pins annotated" $::env(POWER_LOG) $total $supply \
     [expr {$pins - [llength $missing]}] $pins]
 if {[llength $missing]} {
     puts "FAIL [llength $missing] pins have no workload activity, first [lindex $missing 0]"

@@ -5,7 +5,7 @@
 set level  $::env(HANDOFF_LEVEL)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set log    handoff_sdc_${mode}_$corner
+set log    $::env(HANDOFF_LOG)
 
 source flow/$level/settings.tcl
 source flow/$level/corners.tcl
@@ -36,6 +36,7 @@ read_spef $::env(HANDOFF_SPEF)
 set source_sdc constraints/$level.$mode.sdc
 set ::clock_tree_built 1
 source $source_sdc
+source constraints/core_clock.sdc
 
 if {[lindex $outside 2] ne "-reference_pin"} {
     error "$log: no reference pin found, the helper gave {$outside}"
@@ -75,7 +76,8 @@ set text [list \
     "# ----------------------------------------------------------------------" \
     "" \
     "# Written by flow/views/handoff_sdc.tcl from $source_sdc" \
-    "# with the layout's $upper timing, and valid at $upper alone."]
+    "# with the layout's $upper timing, and valid at $upper alone, for a" \
+    "# core clock period of $core_period ps."]
 
 # The source's own banner gives way to the one above.
 if {[string match "# ---*" [lindex $lines 0]] && [string match "# ---*" [lindex $lines 2]]} {
@@ -87,6 +89,8 @@ set replaced 0
 set held_at_flops 0
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
+    if {[regexp {^\s*source\s+.*core_clock\.sdc\]\s*$} $line]} continue
+    regsub -all {\$core_period\y} $line $core_period line
 
     if {[regexp {^\s*set\s+outside\s+\[at_mean_arrival\s+\S+\]\s*$} $line]} {
         lappend text \
@@ -132,7 +136,7 @@ foreach line $lines {
 if {!$units_written} { error "$log: no units comment in $source_sdc" }
 if {$mode eq "shift" && !$held_at_flops} { error "$log: no scan_en case analysis in $source_sdc" }
 if {!$replaced} { error "$log: no port delay of $source_sdc counts from the mean arrival" }
-set leftover [lsearch -all -inline -regexp $text {at_mean_arrival|mean_clock_arrival|\$outside|signoff/sdc\.tcl}]
+set leftover [lsearch -all -inline -regexp $text {at_mean_arrival|mean_clock_arrival|\$outside|signoff/sdc\.tcl|core_clock\.sdc|\$core_period}]
 if {[llength $leftover]} { error "$log: helper calls left in the output: [join $leftover { | }]" }
 
 set file [open $::env(HANDOFF_SDC) w]

@@ -22,6 +22,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # A placed netlist has no tree yet, so its clocks stay ideal.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc $sdc
+source constraints/core_clock.sdc
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # ----------------------------------------------------------------------
@@ -69,12 +70,17 @@ puts $file "mode          $mode"
 puts $file "corner        $corner"
 puts $file "clocks        $clocks"
 puts $file "constraints   $sdc"
+puts $file "core period   $core_period ps"
 puts $file "top           $top_netlist"
 puts $file "              $top_spef"
 puts $file "tile          $tile_netlist"
 foreach lane $lanes spef $tile_spefs { puts $file [format "%-13s %s" $lane $spef] }
 puts $file [format "unannotated   %d excused (tie cells, unloaded outputs), %d missing" $excused [llength $missing]]
 puts $file ""
+
+# Setup +20 ps at SS and hold 10 ps at FF, as at each level
+set margins [dict create setup 20.0 hold 10.0]
+if {[info exists ::env(FLAT_MARGINS)]} { set margins $::env(FLAT_MARGINS) }
 
 set summary {}
 foreach check {setup hold} delay {max min} {
@@ -93,7 +99,10 @@ foreach check {setup hold} delay {max min} {
     }
     if {$check in $checks} {
         lappend summary [format "%s %.1f ps" $check $worst]
-        if {$worst < 0} { fail "$check WNS [format %.1f $worst] ps in $mode at $corner" }
+        set margin [dict get $margins $check]
+        if {$worst < $margin} {
+            fail "$check worst [format %.1f $worst] ps under the $margin ps margin in $mode at $corner"
+        }
     }
 }
 puts $file ""
