@@ -5,7 +5,7 @@
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test function-ffe_array function-ffe_lane early-ffe_lane early-ffe_array
+.PHONY: test function-ffe_array function-ffe_lane early-ffe_lane early-ffe_array grades-ffe_lane grades-ffe_array
 
 # ----------------------------------------------------------------------
 # Sign-off's function group on the RTL
@@ -22,6 +22,10 @@ function-ffe_lane:
 	$(SIGNOFF) run signoff/ffe_lane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_ffe_lane
 
+# The 4.25 GBd grade's configurations read, with their design descriptions
+grades-ffe_lane grades-ffe_array: grades-%: grade-designs
+	$(SIGNOFF) run signoff/$*_4g25.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grade_$*
+
 # ----------------------------------------------------------------------
 # Early sign-off on the placed databases
 # ----------------------------------------------------------------------
@@ -34,6 +38,20 @@ early-ffe_array: $(BUILD)/ffe_array/7_detail_place.odb
 	$(SIGNOFF) run signoff/ffe_array.toml --early $(BUILD)/ffe_array/7_detail_place.def -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------
+# Scan capture on the placed netlists
+# ----------------------------------------------------------------------
+
+# The test builds no routed layout, so the capture and scan enable checks
+# run on the placed netlists, which hold the same scan flops and chains.
+CAPTURE_PLACED := CAPTURE_TOP_NETLIST=$(BUILD)/ffe_array/7_detail_place.v \
+                  CAPTURE_TILE_NETLIST=$(BUILD)/ffe_lane/6_detail_place.v
+
+.PHONY: capture-placed
+capture-placed: $(BUILD)/ffe_array/7_detail_place.odb $(BUILD)/ffe_lane/6_detail_place.odb
+	$(MAKE) --no-print-directory $(CAPTURE_PLACED) scan-capture scan-capture-bad scan-enable-ffe_lane \
+	    scan-enable-ffe_array scan-enable-bad
+
+# ----------------------------------------------------------------------
 # Test command
 # ----------------------------------------------------------------------
 
@@ -42,10 +60,10 @@ early-ffe_array: $(BUILD)/ffe_array/7_detail_place.odb
 # beside the other steps: their 8 jobs and the flow's 4 threads keep to
 # the machine's cores, and the test takes about as long as the longer
 # list alone.
-TEST_SIGNOFF_STEPS := function-ffe_array function-ffe_lane
+TEST_SIGNOFF_STEPS := function-ffe_array function-ffe_lane grades-ffe_lane grades-ffe_array
 TEST_FLOW_STEPS    := ci-ffe_lane ci-ffe_array early-ffe_lane early-ffe_array reset-x reset-x-bad copy-reset copy-reset-bad \
                       scan-shift-ffe_lane scan-shift-bad stats-wrap stats-wrap-bad bench bench-gating-bad bench-survivors \
-                      cfg-proof cfg-proof-bad
+                      cfg-proof cfg-proof-bad capture-placed
 TEST_STEPS := $(TEST_SIGNOFF_STEPS) $(TEST_FLOW_STEPS)
 
 # One list in order, each step's verdict written beside its log

@@ -33,10 +33,11 @@ ECO_FINAL_ffe_array := 10_final
 # $(call eco_signoff,LEVEL,NAME,OUT,OPTIONS)
 ECO_SIGNOFF_ONLY ?=
 eco_signoff = $(SIGNOFF) run signoff/$(1).toml -D variant=eco -D eco=$(2) -D build=$(BUILD) \
-              $(if $(filter ffe_lane,$(1)),-D bench_define=$(or $(firstword $(ECO_DEFINES)),ECO_NONE)) \
+              $(if $(filter ffe_lane%,$(1)),-D bench_define=$(or $(firstword $(ECO_DEFINES)),ECO_NONE)) \
               --out $(3) -j $(SIGNOFF_JOBS) $(4)
 
 .PHONY: eco eco-rtl eco-layout eco-views eco-signoff-ffe_lane eco-signoff-ffe_array \
+        eco-signoff-ffe_lane_4g25 eco-signoff-ffe_array_4g25 \
         eco-frozen-ffe_lane eco-frozen-ffe_array eco-equiv-ffe_lane eco-equiv-ffe_array eco-levels \
         eco-flat-timing eco-chains-ffe_lane eco-chains-ffe_array eco-shift-ffe_lane eco-shift-ffe_array \
         eco-bad-unnamed-si eco-bad-si eco-bad-base eco-bad-move eco-summary eco-rehearsal
@@ -65,12 +66,22 @@ $(ECO_DIR)/designs/%.json: $(ECO_SOURCE)/patched
 	    design["bench"]["defines"] = sys.argv[4].split(); json.dump(design, open(sys.argv[2], "w"), indent=2)' \
 	    $(if $(filter ffe_lane,$*),designs/ffe_lane.json,design.json) $@ $(ECO_SOURCE) "$(ECO_DEFINES)"
 
-eco-rtl: $(ECO_DIR)/designs/ffe_lane.json $(ECO_DIR)/designs/ffe_array.json
+# The 4.25 GBd grade's descriptions follow the variant's own.
+$(ECO_DIR)/designs/ffe_lane_4g25.json: $(ECO_DIR)/designs/ffe_lane.json flow/common/grade_design.py
+	$(call grade_design,$<,$@)
 
-$(ECO_DIR)/ffe_lane/synth/ffe_lane.v: $(ECO_SOURCE)/patched tools/synth.tcl constraints/ffe_lane.func.sdc
+$(ECO_DIR)/designs/ffe_array_4g25.json: $(ECO_DIR)/designs/ffe_array.json flow/common/grade_design.py
+	$(call grade_design,$<,$@)
+
+eco-rtl: $(ECO_DIR)/designs/ffe_lane.json $(ECO_DIR)/designs/ffe_array.json \
+         $(ECO_DIR)/designs/ffe_lane_4g25.json $(ECO_DIR)/designs/ffe_array_4g25.json
+
+$(ECO_DIR)/ffe_lane/synth/ffe_lane.v: $(ECO_SOURCE)/patched tools/synth.tcl constraints/ffe_lane.func.sdc \
+                                     constraints/core_clock.sdc
 	$(call synthesize,ffe_lane,$(@D),constraints/ffe_lane.func.sdc,$(LANE_RTL:rtl/%=$(ECO_SOURCE)/rtl/%),)
 
-$(ECO_DIR)/ffe_array/synth/ffe_array.v: $(ECO_SOURCE)/patched tools/synth.tcl constraints/ffe_array.func.sdc
+$(ECO_DIR)/ffe_array/synth/ffe_array.v: $(ECO_SOURCE)/patched tools/synth.tcl constraints/ffe_array.func.sdc \
+                                       constraints/core_clock.sdc
 	$(call synthesize,ffe_array,$(@D),constraints/ffe_array.func.sdc,$(ARRAY_RTL:rtl/%=$(ECO_SOURCE)/rtl/%),ffe_lane)
 
 # ----------------------------------------------------------------------
@@ -131,12 +142,15 @@ eco-views: $(ECO_DIR)/ffe_lane/views/ffe_lane.ss.lib $(ECO_DIR)/ffe_array/10_fin
 # Sign-off of the variants
 # ----------------------------------------------------------------------
 
-# The tile runs first, since the top's levels check reads its report.
-eco-signoff-ffe_lane: eco-views $(ECO_DIR)/ffe_lane/synth/ffe_lane.v $(ECO_DIR)/designs/ffe_lane.json
-	$(call eco_signoff,ffe_lane,$(ECO_NAME),$(ECO_DIR)/signoff/ffe_lane,$(ECO_SIGNOFF_ONLY:%=--only %) $(SIGNOFF_RECORD))
+# Each grade's tile runs first, since its top's levels check reads the
+# tile's report. Each configuration has its own folder and run name.
+eco-signoff-ffe_lane eco-signoff-ffe_lane_4g25: eco-signoff-%: eco-views $(ECO_DIR)/ffe_lane/synth/ffe_lane.v \
+                                                $(ECO_DIR)/designs/%.json
+	$(call eco_signoff,$*,$(ECO_NAME),$(ECO_DIR)/signoff/$*,$(ECO_SIGNOFF_ONLY:%=--only %) $(SIGNOFF_RECORD))
 
-eco-signoff-ffe_array: eco-views $(ECO_DIR)/ffe_array/synth/ffe_array.v $(ECO_DIR)/designs/ffe_array.json
-	$(call eco_signoff,ffe_array,$(ECO_NAME),$(ECO_DIR)/signoff/ffe_array,$(ECO_SIGNOFF_ONLY:%=--only %) $(SIGNOFF_RECORD))
+eco-signoff-ffe_array eco-signoff-ffe_array_4g25: eco-signoff-%: eco-views $(ECO_DIR)/ffe_array/synth/ffe_array.v \
+                                                  $(ECO_DIR)/designs/%.json
+	$(call eco_signoff,$*,$(ECO_NAME),$(ECO_DIR)/signoff/$*,$(ECO_SIGNOFF_ONLY:%=--only %) $(SIGNOFF_RECORD))
 
 # Single judging steps, each with its own folder
 eco-frozen-ffe_lane eco-equiv-ffe_lane: $(ECO_DIR)/ffe_lane/final.odb
@@ -161,7 +175,7 @@ eco-levels: eco-views $(ECO_DIR)/designs/ffe_array.json
 
 # Both modes at SS and FF, by the flat rules on the variant's folder
 eco-flat-timing: eco-views
-	$(eco_build) flat-timing
+	$(eco_build) flat-timing flat-timing-941
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -275,7 +289,8 @@ eco-summary:
 	@for level in $(ECO_LEVELS); do \
 	    echo "== $$level"; \
 	    cat $(ECO_DIR)/$$level/reports/eco.rpt 2>/dev/null || echo "no change list, base layout kept"; \
-	    for run in $(BUILD)/signoff/$$level $(ECO_DIR)/signoff/$$level; do \
+	    for run in $(BUILD)/signoff/$$level $(ECO_DIR)/signoff/$$level $(BUILD)/signoff/$${level}_4g25 \
+	               $(ECO_DIR)/signoff/$${level}_4g25; do \
 	        python3 -c 'import json, sys; figures = json.load(open(sys.argv[1] + "/report.json"))["figures"]; \
 	            print(sys.argv[1], "verdict", json.load(open(sys.argv[1] + "/report.json"))["verdict"], \
 	                  "setup", figures.get("setup_slack_ns"), "hold", figures.get("hold_slack_ns"))' $$run 2>/dev/null \
@@ -283,7 +298,7 @@ eco-summary:
 	    done; \
 	done
 	@echo "== flat, base then ECO"
-	@for case in func_SS func_FF shift_SS shift_FF; do \
+	@for case in func_SS func_FF shift_SS shift_FF 941_func_SS 941_func_FF 941_shift_SS 941_shift_FF; do \
 	    for flat in $(BUILD)/flat $(ECO_DIR)/flat; do \
 	        if [ -s $$flat/checks/timing_$$case.log ]; then echo "$$flat: $$(tail -1 $$flat/checks/timing_$$case.log)"; \
 	        else echo "$$flat: no $$case run"; fi; \
@@ -295,7 +310,8 @@ eco-summary:
 # has no row for them before the first rehearsal, so their record check
 # would fail and the top's levels check with it.
 ECO_RECORD ?= --record
-ECO_STEPS  := eco-views eco-signoff-ffe_lane eco-signoff-ffe_array eco-flat-timing \
+ECO_STEPS  := eco-views eco-signoff-ffe_lane eco-signoff-ffe_array eco-signoff-ffe_lane_4g25 \
+             eco-signoff-ffe_array_4g25 eco-flat-timing \
              eco-chains-ffe_lane eco-shift-ffe_lane eco-chains-ffe_array eco-shift-ffe_array \
              eco-bad-si eco-bad-unnamed-si eco-bad-base eco-bad-move
 

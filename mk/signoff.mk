@@ -2,17 +2,41 @@
 # signoff.mk: whole sign-off of both levels and the project's checks
 # ----------------------------------------------------------------------
 
-.PHONY: signoff signoff-ffe_lane signoff-ffe_array pictures
+.PHONY: signoff signoff-ffe_lane signoff-ffe_array signoff-ffe_lane_4g25 signoff-ffe_array_4g25 \
+        grade-designs pictures
 
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-# The tile is signed off first, since the top's levels check reads its run.
-signoff-ffe_lane: layout-ffe_lane views-ffe_lane
-	$(SIGNOFF) run signoff/ffe_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+# ----------------------------------------------------------------------
+# Design descriptions of the 4.25 GBd grade
+# ----------------------------------------------------------------------
 
-signoff-ffe_array: layout-ffe_array
-	$(SIGNOFF) run signoff/ffe_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+# Each level's own description with the core clock at 0.941 ns, so that
+# the grade's sign-off runs its benches, power and drop at that period.
+GRADE_PERIOD_NS := 0.941
+GRADE_DESIGNS   := $(BUILD)/designs/ffe_lane_4g25.json $(BUILD)/designs/ffe_array_4g25.json
+grade_design     = python3 flow/common/grade_design.py $(1) $(2) --period-ns $(GRADE_PERIOD_NS)
+
+$(BUILD)/designs/ffe_lane_4g25.json: designs/ffe_lane.json flow/common/grade_design.py
+	$(call grade_design,$<,$@)
+
+$(BUILD)/designs/ffe_array_4g25.json: design.json flow/common/grade_design.py
+	$(call grade_design,$<,$@)
+
+grade-designs: $(GRADE_DESIGNS)
+
+# ----------------------------------------------------------------------
+# Sign-off of each level and grade
+# ----------------------------------------------------------------------
+
+# Each grade's tile is signed off before its top, since the top's levels
+# check reads the tile run of its grade.
+signoff-ffe_lane signoff-ffe_lane_4g25: signoff-%: layout-ffe_lane views-ffe_lane grade-designs
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-ffe_array signoff-ffe_array_4g25: signoff-%: layout-ffe_array grade-designs
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -49,11 +73,13 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 
 # Each level's sign-off, then the checks that the command does not make.
 # Every step runs even after a failure, and the last line counts them.
-SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array power-breakdown test-power-breakdown \
-                 timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets flat-timing-941 \
+SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array signoff-ffe_lane_4g25 signoff-ffe_array_4g25 same-layout same-layout-bad \
+                 power-breakdown test-power-breakdown \
+                 timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets flat-timing-941 test-flat-timing \
                  check-handoff-sdc test-check-handoff-sdc \
                  load-proof load-proof-bad cfg-proof cfg-proof-bad flat-timing flat-ir-map test-flat-ir-map \
-                 scan-shift-ffe_lane scan-shift-ffe_array reset-x-netlist \
+                 flat-ir-941 scan-shift-ffe_lane scan-shift-ffe_array scan-capture scan-capture-bad \
+                 scan-enable-ffe_lane scan-enable-ffe_array scan-enable-bad hold-cause hold-cause-bad reset-x-netlist \
                  check-final-ffe_array clocks-ffe_lane clocks-ffe_array \
                  handoff-tables test-handoff-tables spare-map test-spare-map move-cost pictures
 

@@ -2,7 +2,7 @@
 # ffe_lane.base.toml: tile files of the base build
 # ----------------------------------------------------------------------
 
-design = "designs/ffe_lane.json"
+design = "$grade_design"
 
 [files]
 synth = "build/ffe_lane/synth/ffe_lane.v"

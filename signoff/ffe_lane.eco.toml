@@ -2,8 +2,8 @@
 # ffe_lane.eco.toml: tile files of a metal-only ECO variant
 # ----------------------------------------------------------------------
 
-name   = "ffe_lane-eco"
-design = "$build/eco/$eco/designs/ffe_lane.json"
+name   = "$config-eco"
+design = "$build/eco/$eco/designs/$config.json"
 
 # The netlist to prove against is the changed RTL's synthesis.
 [files]

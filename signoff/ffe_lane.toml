@@ -1,56 +1,18 @@
-include = ["signoff/ffe_lane.limits.toml", "signoff/ffe_lane.$variant.toml"]
+include = ["signoff/ffe_lane.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml"]
+
+# ----------------------------------------------------------------------
+# ffe_lane.toml: lane tile sign-off, 5.0 GBd grade
+# ----------------------------------------------------------------------
 
 # The base build, or a metal-only ECO of it with -D variant=eco -D eco=NAME
 [vars]
-variant      = "base"
-eco          = ""
-build        = "build"
-bench_define = "ECO_NONE"
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ffe_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ffe_lane.shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Tile port budgets (specification, section 6)
-# ----------------------------------------------------------------------
-
-# Samples first, since a later entry can only tighten an earlier one.
-[[timing.port]]
-name     = "adc_*"
-input_ns = [0.0, 0.400]
-driver   = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.450]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
-
-# ----------------------------------------------------------------------
-# Tile testbench at its own ports
-# ----------------------------------------------------------------------
-
-[[extra_bench]]
-top      = "ffe_lane_tb"
-files    = ["model/ffe_lane_model.sv", "tb/ffe_lane_tb.sv"]
-defines  = ["$bench_define"]
-plusargs = ["+test=registers", "+test=adaptation", "+test=reset_traffic", "+test=samples", "+test=write_timing"]
+variant        = "base"
+eco            = ""
+build          = "build"
+bench_define   = "ECO_NONE"
+config         = "ffe_lane"
+grade_design   = "designs/ffe_lane.json"
+core_period_ps = "800"
 
 # ----------------------------------------------------------------------
 # Release 1.3 energy target

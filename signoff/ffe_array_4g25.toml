@@ -1,0 +1,27 @@
+include = ["signoff/ffe_array_4g25.limits.toml", "signoff/ffe_array.bumps.toml", "signoff/ffe_array.project.toml",
+           "signoff/ffe_array.$variant.toml"]
+
+# ----------------------------------------------------------------------
+# ffe_array_4g25.toml: top sign-off, 4.25 GBd grade
+# ----------------------------------------------------------------------
+
+# The same layout as the 5.0 GBd grade, with the tile counted from its
+# own grade's run. The design description is the top's with the core
+# clock at 0.941 ns, written by make grade-designs.
+[vars]
+variant        = "base"
+eco            = ""
+build          = "build"
+config         = "ffe_array_4g25"
+tile_config    = "ffe_lane_4g25"
+grade_design   = "build/designs/ffe_array_4g25.json"
+core_period_ps = "941"
+
+# ----------------------------------------------------------------------
+# Energy goal of the grade
+# ----------------------------------------------------------------------
+
+# Release 1.2's goal at 0.941 ns
+[[goal]]
+figure = "power_mw"
+max    = 65.20

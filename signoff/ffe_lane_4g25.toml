@@ -1,0 +1,26 @@
+include = ["signoff/ffe_lane_4g25.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml"]
+
+# ----------------------------------------------------------------------
+# ffe_lane_4g25.toml: lane tile sign-off, 4.25 GBd grade
+# ----------------------------------------------------------------------
+
+# The same layout as the 5.0 GBd grade. The design description is the
+# tile's with the core clock at 0.941 ns, written by make grade-designs.
+[vars]
+variant        = "base"
+eco            = ""
+build          = "build"
+bench_define   = "ECO_NONE"
+config         = "ffe_lane_4g25"
+grade_design   = "build/designs/ffe_lane_4g25.json"
+core_period_ps = "941"
+
+# ----------------------------------------------------------------------
+# Energy goal of the grade
+# ----------------------------------------------------------------------
+
+# Release 1.2's goal at 0.941 ns, so that the grade draws no more than
+# it did before the faster grade came.
+[[goal]]
+figure = "power_mw"
+max    = 7.37
