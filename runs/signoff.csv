@@ -27,6 +27,20 @@ ffe_array-eco,setup_slack_ns,0.020189
 ffe_array-eco,synth_cells,9787
 ffe_array-eco,timed_endpoints,12736
 ffe_array-eco,wire_length_um,135098
+ffe_array_4g25,bench_decisions_per_cycle,32
+ffe_array_4g25,cell_area_um2,2232.42
+ffe_array_4g25,core_area_um2,59178.1
+ffe_array_4g25,die_area_um2,59346.4
+ffe_array_4g25,excepted_endpoints,44
+ffe_array_4g25,exceptions,12
+ffe_array_4g25,hold_slack_ns,0.014027
+ffe_array_4g25,max_delays_ns,0.941
+ffe_array_4g25,period_ns,0.941
+ffe_array_4g25,power_mw,60.4964
+ffe_array_4g25,setup_slack_ns,0.161189
+ffe_array_4g25,synth_cells,9789
+ffe_array_4g25,timed_endpoints,12736
+ffe_array_4g25,wire_length_um,135097
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2265
 ffe_lane,core_area_um2,4022.48
@@ -53,3 +67,16 @@ ffe_lane-eco,setup_slack_ns,0.03947
 ffe_lane-eco,synth_cells,13910
 ffe_lane-eco,timed_endpoints,8232
 ffe_lane-eco,wire_length_um,67124.4
+ffe_lane_4g25,bench_decisions_per_cycle,32
+ffe_lane_4g25,cell_area_um2,2265
+ffe_lane_4g25,core_area_um2,4022.48
+ffe_lane_4g25,die_area_um2,4199.04
+ffe_lane_4g25,excepted_endpoints,0
+ffe_lane_4g25,exceptions,2
+ffe_lane_4g25,hold_slack_ns,0.011988
+ffe_lane_4g25,period_ns,0.941
+ffe_lane_4g25,power_mw,6.92439
+ffe_lane_4g25,setup_slack_ns,0.180515
+ffe_lane_4g25,synth_cells,14044
+ffe_lane_4g25,timed_endpoints,8230
+ffe_lane_4g25,wire_length_um,67066.7
