@@ -434,11 +434,11 @@ def power_table(arguments):
                         raise TableError(f"{name}{suffix} at TT {value:.3f} mW is {deviation:+.2f}% from "
                                          f"sign-off's {signoff[name]:.3f} mW, over {arguments.power_tolerance}%")
                 reference = f"{signoff[TILE]:.2f} / {signoff[TOP]:.2f}"
-            rows.append([grade, period, corner.upper(), f"{tile['supply']:.2f}", f"{tile['temperature']:.0f}",
+            rows.append([grade, corner.upper(), f"{tile['supply']:.2f}", f"{tile['temperature']:.0f}",
                          f"{tile['power']:.2f}", f"{top['power']:.2f}", f"{LANES * tile['power']:.2f}",
                          f"{array:.2f}", reference])
-    header = ["Grade", "Period (ns)", "Corner", "Supply (V)", "Temperature (C)", "Tile", "Top cells",
-              f"{LANES} tiles", "Array", "Sign-off tile / array"]
+    header = ["Grade", "Corner", "Supply (V)", "Temperature (C)", "Tile", "Top cells", f"{LANES} tiles", "Array",
+              "Sign-off tile / array"]
     shown = ["build/{ffe_array,ffe_lane}/{power,power_4g25}/workload.{ss,tt,ff}.rpt",
              "build/signoff/{ffe_array,ffe_lane}{,_4g25}/report.json"]
     return table(arguments.power_title, header, rows, shown)
