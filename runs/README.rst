@@ -61,4 +61,8 @@ compares (its ``record`` check).
    027  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.3
    028  both      ECO sign-off PASS    +20.2 ps   0      +12.0 ps  0         0            2,232      metal-only
                                                                                                         rehearsal
+   029  both      4.25 GBd sign-off    +161.2 ps  0      +12.0 ps  0         0            2,232      grade
+                  PASS                                                                                  configurations
+   030  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.4,
+                  in both grades                                                                        both grades
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
