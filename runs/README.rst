@@ -65,4 +65,6 @@ compares (its ``record`` check).
                   PASS                                                                                  configurations
    030  both      whole sign-off PASS  +20.2 ps   0      +12.0 ps  0         0            2,232      release 1.4,
                   in both grades                                                                        both grades
+   031  both      ECO sign-off PASS    +20.2 ps   0      +12.0 ps  0         0            2,232      metal-only
+                  in both grades                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

@@ -41,6 +41,20 @@ ffe_array_4g25,setup_slack_ns,0.161189
 ffe_array_4g25,synth_cells,9789
 ffe_array_4g25,timed_endpoints,12736
 ffe_array_4g25,wire_length_um,135097
+ffe_array_4g25-eco,bench_decisions_per_cycle,32
+ffe_array_4g25-eco,cell_area_um2,2232.42
+ffe_array_4g25-eco,core_area_um2,59178.1
+ffe_array_4g25-eco,die_area_um2,59346.4
+ffe_array_4g25-eco,excepted_endpoints,44
+ffe_array_4g25-eco,exceptions,12
+ffe_array_4g25-eco,hold_slack_ns,0.014027
+ffe_array_4g25-eco,max_delays_ns,0.941
+ffe_array_4g25-eco,period_ns,0.941
+ffe_array_4g25-eco,power_mw,60.4969
+ffe_array_4g25-eco,setup_slack_ns,0.161189
+ffe_array_4g25-eco,synth_cells,9787
+ffe_array_4g25-eco,timed_endpoints,12736
+ffe_array_4g25-eco,wire_length_um,135098
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2265
 ffe_lane,core_area_um2,4022.48
@@ -80,3 +94,16 @@ ffe_lane_4g25,setup_slack_ns,0.180515
 ffe_lane_4g25,synth_cells,14044
 ffe_lane_4g25,timed_endpoints,8230
 ffe_lane_4g25,wire_length_um,67066.7
+ffe_lane_4g25-eco,bench_decisions_per_cycle,32
+ffe_lane_4g25-eco,cell_area_um2,2265
+ffe_lane_4g25-eco,core_area_um2,4022.48
+ffe_lane_4g25-eco,die_area_um2,4199.04
+ffe_lane_4g25-eco,excepted_endpoints,0
+ffe_lane_4g25-eco,exceptions,2
+ffe_lane_4g25-eco,hold_slack_ns,0.011993
+ffe_lane_4g25-eco,period_ns,0.941
+ffe_lane_4g25-eco,power_mw,6.92445
+ffe_lane_4g25-eco,setup_slack_ns,0.18047
+ffe_lane_4g25-eco,synth_cells,13910
+ffe_lane_4g25-eco,timed_endpoints,8232
+ffe_lane_4g25-eco,wire_length_um,67124.4
