@@ -192,3 +192,50 @@ with the testbench held, are listed below in the same form.
                                                              start is 54.5% with the spares (check_tile), and
                                                              the die area 4,199 um2.
    ====  ========================================  ========  ================================================  ================================
+
+5 Release 1.4
+=============
+
+The findings on the plan for release 1.4, which signs off the 4.25 GBd
+grade beside the 5.0 GBd grade on the layout of release 1.3, are listed
+below in the same form.
+
+.. table:: Review findings of release 1.4
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   G1    A grade configuration that shares the level's design   high      Each grade has its own design description, equal to   ``make signoff-ffe_lane_4g25
+         description runs every bench at its core clock of                the level's but for the core clock's period and       signoff-ffe_array_4g25`` (``power_mw``
+         0.800 ns. The 4.25 GBd grade's power and static drop             target of 0.941 ns, for the base build and for each   goals, ``ir``, ``timing`` targets),
+         are then the faster grade's (8.148 and 71.185 mW                 ECO variant (``make grade-designs``; specification,   run 030; ``grades-ffe_lane`` and
+         against goals of 7.37 and 65.20 mW), and the clock               section 12.1).                                        ``grades-ffe_array`` of ``make test``
+         target of 0.800 ns is met in no mode.
+   G2    The top counts every tile copy with the power and      high      ``ffe_array_4g25`` reads the report of                ``levels`` and ``power_mw`` of
+         verdict of one tile run, and reads ``ffe_lane``'s by             ``ffe_lane_4g25``, for the base build and the ECO     ``ffe_array_4g25`` in ``make
+         default. ``ffe_array_4g25`` then draws about 8 x                 variant, and make signs off each grade's tile before  signoff``, run 030
+         8.148 + 5.1 = 70.3 mW against its goal of 65.20 mW               its top. The array is expected at about 60.6 mW.
+         even with G1 fixed, and its levels check follows the
+         0.800 ns tile.
+   G3    ECO variants named ``ffe_lane-eco`` and                medium    The run name, the output folder and the rows of       ``make eco-rehearsal``, whose ECO
+         ``ffe_array-eco`` in both grades make the record                 runs/signoff.csv carry the grade                      variants are signed off in both
+         check compare 0.941 ns figures with 0.800 ns rows                (``ffe_lane_4g25-eco``, ``ffe_array_4g25-eco``). The  grades, run 031
+         (the period 17.6% off, setup 0.14 ns off against                 release run records the rows of the new names.
+         0.019 ns allowed), and the two grades empty each
+         other's output folder.
+   G4    The tile has no ``test_mode`` or ``scan_clk``, so a    medium    Capture is judged at the top with the tiles linked,   ``make scan-capture``, ``make
+         capture run of the tile compares a stimulus with                 over several seeds, with the share of changed flops   scan-enable-ffe_lane
+         itself. At the top a wrong scan enable shows only                stated. A structural check requires every scan        scan-enable-ffe_array``, each seen to
+         where a flop's data and scan inputs differ, and a                flop's scan enable and every clock gate's test        fail on the bad netlist (``make
+         gated flop takes no edge in either run, so a bad                 enable to come from the ``scan_en`` tree alone. The   scan-capture-bad scan-enable-bad``),
+         netlist can pass by chance.                                      bad input ties an ungated flop's scan enable to       run 030
+                                                                          ``test_mode``, with its data and scan inputs made to
+                                                                          differ.
+   G5    The shift constraints bound ``rst_n`` to 800 ps too,   low       constraints/core_clock.sdc sets the period, and the   ``make check-handoff-sdc`` in both
+         so the slower grade would sign off shift with the                ``rst_n`` bound follows it in both modes. The slower  grades; ``make flat-timing-941`` in
+         faster grade's bound (787 against 928 ps flat), its              grade's sign-off, flat timing, hand-off SDC and       both modes at SS and FF
+         hand-off SDC and the integration notes would disagree            power tables set ``CORE_PERIOD_PS`` instead of
+         by 141 ps, and a flat timing that edits the period               editing a file.
+         into the files stops matching once the period has one
+         source.
+   ====  =====================================================  ========  ====================================================  ======================================

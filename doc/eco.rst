@@ -120,7 +120,10 @@ eco-rehearsal ECO=tests/cases/NAME``.
                                and equivalence with the changed RTL's synthesis
    ``eco-signoff-ffe_array``   Sign-off of the top variant on the tile's ECO views, with its
                                ``[frozen]``, equivalence and levels check
-   ``eco-flat-timing``         Flat timing of both ECO layouts, both modes at SS and FF
+   ``eco-signoff-LEVEL_4g25``  The same two sign-offs in the 4.25 GBd grade's configurations,
+                               the top reading the tile variant's run of that grade
+   ``eco-flat-timing``         Flat timing of both ECO layouts, both modes at SS and FF, at
+                               0.800 and 0.941 ns
    ``eco-chains-LEVEL``        Chain walk of the ECO netlists, whose lengths and inversions must
                                equal those of the base netlists
    ``eco-shift-LEVEL``         Shift simulation of the ECO netlists with the base's chain figures
@@ -140,8 +143,11 @@ tile without one is unchanged, and its release sign-off and views stand.
 ``ECO_SIGNOFF_ONLY`` can name the other groups for such a level, which
 gives SIGNOFF PARTIAL, not a sign-off.
 
-The variants' sign-offs in ``make eco-rehearsal`` run with ``--record``
-(``ECO_RECORD``), since ``runs/signoff.csv`` has no rows for
-``ffe_lane-eco`` and ``ffe_array-eco`` before the first rehearsal. Without
-them the tile's ``record`` check fails, and the top's ``levels`` check with
-it.
+A variant's run name carries its grade (``ffe_lane-eco``,
+``ffe_array-eco``, ``ffe_lane_4g25-eco``, ``ffe_array_4g25-eco``), and
+each runs in its own folder, build/eco/NAME/signoff/CONFIG, so neither
+grade empties or overwrites the other's report or rows. The variants'
+sign-offs in ``make eco-rehearsal`` run with ``--record`` (``ECO_RECORD``),
+since ``runs/signoff.csv`` has no rows for a variant's name before its
+first rehearsal. Without them the tile's ``record`` check fails, and the
+top's ``levels`` check with it.

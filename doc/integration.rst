@@ -11,27 +11,32 @@ KOFU-FFE Integration Notes
 ==========
 
 The array is delivered as one hard block, ``ffe_array``, with the lane tile
-``ffe_lane`` hardened inside it eight times. ``make`` builds every view below
-from the repository into ``build/``. The figures in these notes come from
-the release sign-off, run 014, unless a table names another run.
+``ffe_lane`` hardened inside it eight times, and it is sold in two speed
+grades on the same layout. ``make`` builds every view below from the
+repository into ``build/``. The figures in these notes are those of run
+030, the release 1.4 sign-off of both grades from a clean checkout,
+unless a table names another run.
 
 .. table:: Hand-off views
 
-   ==========  ==========================================  ==========================================
-   View        Array, in ``build/ffe_array/views/``        Tile, in ``build/ffe_lane/views/``
-   ==========  ==========================================  ==========================================
-   GDS         ``ffe_array.gds``, tiles merged in          ``ffe_lane.gds``
-   LEF         ``ffe_array.lef``                           ``ffe_lane.lef``
-   Liberty     ``ffe_array.{ss,tt,ff}.lib``                ``ffe_lane.{ss,tt,ff}.lib``
-   Netlist     ``ffe_array.v``, tiles as instances         ``ffe_lane.v``
-   SPEF        ``ffe_array.{ss,tt,ff}.spef``, top only     ``ffe_lane.{ss,tt,ff}.spef``
-   SDC         ``ffe_array.{func,shift}.{ss,tt,ff}.sdc``   ``ffe_lane.{func,shift}.{ss,tt,ff}.sdc``
-   ==========  ==========================================  ==========================================
+   ==============  ==============================================  =============================================
+   View            Array, in ``build/ffe_array/views/``            Tile, in ``build/ffe_lane/views/``
+   ==============  ==============================================  =============================================
+   GDS             ``ffe_array.gds``, tiles merged in              ``ffe_lane.gds``
+   LEF             ``ffe_array.lef``                               ``ffe_lane.lef``
+   Liberty         ``ffe_array.{ss,tt,ff}.lib``                    ``ffe_lane.{ss,tt,ff}.lib``
+   Netlist         ``ffe_array.v``, tiles as instances             ``ffe_lane.v``
+   SPEF            ``ffe_array.{ss,tt,ff}.spef``, top only         ``ffe_lane.{ss,tt,ff}.spef``
+   SDC (5.0 GBd)   ``ffe_array.{func,shift}.{ss,tt,ff}.sdc``       ``ffe_lane.{func,shift}.{ss,tt,ff}.sdc``
+   SDC (4.25 GBd)  ``ffe_array_4g25.{func,shift}.{ss,tt,ff}.sdc``  ``ffe_lane_4g25.{func,shift}.{ss,tt,ff}.sdc``
+   ==============  ==============================================  =============================================
 
 The array's netlist and SPEF hold the top level only. A flat analysis reads
 them with the tile's netlist and SPEF for each of ``u_lane0`` to
 ``u_lane7``. The kit's rules have one extraction corner, so the three SPEF
-files of a level hold the same parasitics.
+files of a level hold the same parasitics. Only the SDC depends on the
+grade. The Liberty views are timing models that hold no clock period, so
+every other view serves both grades.
 
 2 Pins
 ======
@@ -54,23 +59,39 @@ The tile's pins are given for a chip team that places the tile on its own.
 3.1 Clocks
 ----------
 
-``clk`` carries the core clock from the PLL: ``core_clk`` at 0.800 ns
-(1.25 GHz) for the 5.0 GBd grade, and 0.941 ns (1.0625 GHz) for the
-4.25 GBd grade on the same layout. ``scan_clk`` carries the shift clock
-(10 ns).
+``clk`` carries the core clock from the PLL and ``scan_clk`` the shift
+clock (10 ns). The two speed grades differ only in the period of
+``core_clk``, and each is signed off in its own sign-off configurations
+(specification, section 12).
 
-The constraints and the hand-off SDC are written for 0.800 ns. For the
-4.25 GBd grade, constrain the block with the same files and ``-period 941``
-on ``core_clk``, and the maximum delay of ``rst_n`` set to 941 ps, which
-follows the period; nothing else changes. No path of ``core_clk`` is
-multicycle and every port budget is a fixed time, so every setup slack is
-141 ps larger at 0.941 ns and hold is unchanged. The release run timed the
-flat block so once in both modes (``make flat-timing-941``). ``clock_mux`` beside the ``clk`` pin
-selects ``scan_clk`` while ``test_mode`` is 1. The insertion delay below is
-the mean clock arrival at the block's registers, counted from the pin. The
-port budgets count from this mean arrival, so a chip-level clock tree that
-balances the block against its neighbours must take the delay of the
-block's corner into account.
+.. table:: Speed grades
+
+   ========  ==================  ==============================  =====================================
+   Grade     ``core_clk``        Hand-off SDC                    Sign-off configurations
+   ========  ==================  ==============================  =====================================
+   5.0 GBd   1.25 GHz, 800 ps    ``LEVEL.MODE.CORNER.sdc``       ``ffe_lane``, ``ffe_array``
+   4.25 GBd  1.0625 GHz, 941 ps  ``LEVEL_4g25.MODE.CORNER.sdc``  ``ffe_lane_4g25``, ``ffe_array_4g25``
+   ========  ==================  ==============================  =====================================
+
+The period is set in one place. constraints/core_clock.sdc sets
+``core_period`` to 800 ps, or to the value of ``CORE_PERIOD_PS`` when that
+variable is set in the timer's environment. The functional constraints of
+both levels and the array's shift constraints read it, for
+``create_clock -period`` on ``clk`` and for the maximum delay from
+``rst_n``, which is one core period in both modes. No other constraint
+names the period, and every port budget is a fixed time. A chip team that
+times the 4.25 GBd grade from constraints/ therefore sets
+``CORE_PERIOD_PS`` to 941 and changes nothing else. The hand-off SDC of
+each grade holds its period and its ``rst_n`` bound as numbers. No path of
+``core_clk`` is multicycle, so every setup slack is about 141 ps larger at
+0.941 ns and hold does not change.
+
+``clock_mux`` beside the ``clk`` pin selects ``scan_clk`` while
+``test_mode`` is 1. The insertion delay below is the mean clock arrival at
+the block's registers, counted from the pin, and does not depend on the
+grade. The port budgets count from this mean arrival, so a chip-level clock
+tree that balances the block against its neighbours must take the delay of
+the block's corner into account.
 
 .. include:: tables/clocks.rst
 
@@ -108,26 +129,37 @@ no scan chain.
 ------------------
 
 The power below is that of the sustained workload (all eight lanes adapting
-on random full-scale data, bench run ``test=workload``) at each corner. It
-comes from the sign-off run's switching activity and parasitics, evaluated
-with each corner's Liberty. Sign-off itself reports the TT figure.
+on random full-scale data, bench run ``test=workload``) at each corner, for
+each grade at its own period. It comes from the switching activity and
+parasitics of that grade's sign-off run, whose bench runs at the grade's
+period, evaluated with each corner's Liberty. Sign-off itself reports the
+TT figure.
 
 .. include:: tables/power.rst
 
-The table is for the 5.0 GBd grade (0.800 ns). At TT the array draws
-71.185 mW, 8.148 mW a tile and 6.003 mW the top cells (run 027). The
-4.25 GBd grade on the same layout draws the same energy a cycle: scaling
-sign-off's internal and switching power by 0.800/0.941 and keeping its
-leakage gives 60.560 mW for the array and 6.932 mW a tile at TT, within
-release 1.2's 65.20 and 7.37 mW. The other corners scale alike. The static
-drop at TT is 0.341% in the tile and 1.169% at the top, and 1.987% flat at
-1.25 times the workload's power, against 0.5%, 1.9% and 3%, so the bump
-map of release 1.1 holds for both grades.
+At TT the 5.0 GBd grade draws 71.185 mW, 8.148 mW a tile and 6.003 mW the
+top cells. The 4.25 GBd grade draws 60.496 mW, 6.924 mW a tile and
+5.101 mW the top cells, against release 1.2's goals of 65.20, 7.37 and
+6.21 mW.
+
+The static drop of each grade is measured at its own workload power, in
+each level's sign-off at TT and flat at 1.25 times that power, on the bump
+map of section 4.2 and against the limits of the specification, section 8.
+
+.. table:: Static drop by grade
+
+   ==============================  =====  ==========================  ==========================
+   Static drop                     Limit  5.0 GBd (run 030)           4.25 GBd (run 030)
+   ==============================  =====  ==========================  ==========================
+   tile, at the workload's power   0.5%   0.341%                      0.290%
+   top, at the workload's power    1.9%   1.169%                      0.993%
+   flat, at 1.25 times that power  3%     1.987% (VDD), 1.956% (VSS)  1.689% (VDD), 1.662% (VSS)
+   ==============================  =====  ==========================  ==========================
 
 The port budgets in picoseconds are those of release 1.2 and hold for both
 grades: 330 ps of input delay on ``adc_``, 420 ps of output delay on
 ``pcs_`` and 470 ps each way on ``cfg_``, from the mean clock arrival, with
-a minimum of 0. At 0.941 ns every setup slack is 141 ps larger.
+a minimum of 0.
 
 4.2 Bump map
 ------------
@@ -175,6 +207,9 @@ keep-out's north edge, on M5.
 5 Scan
 ======
 
+5.1 Chains
+----------
+
 Chain ``2L + C`` of the array runs through chain C of lane L, and chains 16
 and 17 through the top's own flops. The scan flops have a QN output only, so
 a chain with an odd number of flops inverts. Shifting needs ``test_mode`` 1
@@ -189,6 +224,44 @@ two chains were stitched again: chains 16 and 17 now hold 1,456 flops each
 and neither inverts (release 1.2: 1,446 not inverting and 1,447
 inverting). A test program for release 1.2 needs the new lengths and
 polarity of chains 16 and 17.
+
+5.2 Capture
+-----------
+
+Capture is checked at the top, on the array's final netlists with the tiles
+linked, because the tile has no ``test_mode`` and takes its shift clock on
+``clk``. ``make scan-capture`` runs a short simulation for each of several
+seeds. It loads every chain with a pseudo-random pattern by ``scan_clk``,
+with the data inputs at fixed pseudo-random values and ``rst_n`` asserted
+as in shift, gives one capture pulse of ``scan_clk`` with ``test_mode`` 1
+and ``scan_en`` 0, and unloads every chain. The unloaded values must hold
+no unknown value and must equal those of a second run that loads the same
+pattern, captures on one ``clk`` edge with ``test_mode`` 0, and unloads in
+the same way. A flop behind a closed clock gate keeps its loaded value in
+both runs, so the table gives the share of flops whose value the capture
+changed.
+
+.. table:: Scan capture at the top (run 030)
+
+   ====  ==============  ======================  ==============  ======
+   Seed  Flops unloaded  Changed by the capture  Unknown values  Result
+   ====  ==============  ======================  ==============  ======
+   1     19,352          31.7%                   0               pass
+   2     19,352          43.3%                   0               pass
+   3     19,352          38.5%                   0               pass
+   ====  ==============  ======================  ==============  ======
+
+A random pattern shows a wrong scan enable only where a flop's data and
+scan inputs differ, so a structural check of each level's final netlist
+goes with it (``make scan-enable-ffe_lane scan-enable-ffe_array``). Every
+scan flop's scan enable and every clock gate's test enable must be driven
+from the ``scan_en`` port's tree and from nothing else (specification,
+section 4). It found every one of them on that tree: 2,055 scan flops and
+23 clock gates in the tile, and 2,912 scan flops, 41 clock gates and the
+eight tiles' ``scan_en`` pins at the top. Both checks fail on a copy of the array's
+netlist in which the scan enable of one ungated scan flop is tied to
+``test_mode``, with the pattern chosen so that this flop's data and scan
+inputs differ at capture (``make scan-capture-bad scan-enable-bad``).
 
 6 Constraints
 =============
@@ -211,12 +284,15 @@ In shift mode the files hold ``scan_en`` at 1 on the scan flops' enables
 rather than at the port, and cut paths through the clock gates' test
 enables. With the port held, OpenSTA passes no clock edge through a clock
 gate whose test enable is constant 1, and leaves the gate's registers
-untimed: the array's worst shift-mode hold at SS (27.5 ps, on a gated
-statistics register) then read 31.1 ps.
+untimed. In release 1.1 it then read the array's worst shift-mode hold at
+SS, on a gated statistics register, as 31.1 ps instead of 27.5 ps.
 
-Each file was read by OpenSTA with the level's netlist, its hand-off SPEF
-and the kit's Liberty (and the tile's Liberty view at the array) and no
-other file, and gave the signed-off slacks below.
+The files of the two grades differ only in the period of ``core_clk`` and,
+at the array, the ``rst_n`` bound that follows it (section 3.1). Each file was read by
+OpenSTA with the level's netlist, its hand-off SPEF and the kit's Liberty
+(and the tile's Liberty view at the array) and no other file, and gave the
+slacks that its own grade's sign-off signed off, as below
+(``make check-handoff-sdc``).
 
 .. include:: tables/handoff_sdc.rst
 
@@ -271,10 +347,10 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0300 at release 1.3:
-base-layer revision 0x03 and metal revision 0x00. Release 1.2 read 0x0200
-and release 1.1 0x0100.
-Each bit comes from a pair of tie cells
+``METAL_REV`` (top address 0x05, read-only) reads 0x0300 at releases 1.3
+and 1.4, which share their base layers, as base-layer revision 0x03 and
+metal revision 0x00. Release 1.2 read 0x0200 and release 1.1 0x0100. Each
+bit comes from a pair of tie cells
 (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
 side, one of them driving the bit. Software reads it to tell two metal
 revisions of the same base layers apart, and every metal-only change raises
@@ -299,13 +375,15 @@ the steps below, all of which must pass before it is delivered.
    ==========================================  ==========================================
    Step                                        What it shows
    ==========================================  ==========================================
-   sign-off of each changed level, with        the level meets every limit, and its base
-   ``[frozen]`` against the released layout    layers, pins and outline are unchanged
+   sign-off of each changed level in both      the level meets every limit, and its base
+   grades, with ``[frozen]`` against the       layers, pins and outline are unchanged
+   released layout
    equivalence with the changed RTL's          the netlist does what the patched RTL does
    synthesis
    levels check at the top on the tile's ECO   the top is judged through the changed tile
    views
-   flat timing in both modes at SS and FF      no path across the tile's edge misses
+   flat timing in both modes at SS and FF, at  no path across the tile's edge misses its
+   0.800 and 0.941 ns                          margin
    chain walk and shift simulation on the ECO  the chains keep their length and stated
    netlists                                    inversion
    ==========================================  ==========================================
@@ -322,7 +400,11 @@ These were not checked, or checked only in part.
 
 * DRC runs on the windows that sign-off samples (36 of 49 on the tile and
   124 of 620 on the array), not on the whole layout.
-* Scan capture is not simulated. Shift is simulated through every chain.
+* Scan capture is simulated at the top only, with the tiles linked, and
+  only for the patterns of the seeds run (section 5.2).
+* The tile's port budgets are checked against the routed top at 0.800 ns
+  only. The 4.25 GBd grade leaves the tile the same budgets and the top's
+  paths 141 ps more.
 * The Liberty views are not compared with a flat timing of the block by
   the chip's timer. The project's flat timing reads netlists and SPEF.
 * Electromigration of the mesh and the dynamic drop are not analyzed.

@@ -12,12 +12,13 @@ KOFU-FFE Receive Equalizer Array Specification
 
 KOFU-FFE is the receive DSP of a backplane switch chip. It equalizes eight
 NRZ lanes in ASAP7: at 5.0 GBd with a core clock of 1.25 GHz, and at
-4.25 GBd with 1.0625 GHz on the same layout (section 11). Every clock, each
-lane takes four 6-bit ADC samples and gives four decisions, with no stalls.
-The array holds eight instances of one hardened lane tile (``ffe_lane``,
-instances ``u_lane0`` to ``u_lane7``) and the top logic (``ffe_array``). It
-has no memories and no macros. Ports and registers are given in the
-interface document (KOFU-FFE Receive Equalizer Array Interface).
+4.25 GBd with 1.0625 GHz on the same layout (sections 11 and 12). Every
+clock, each lane takes four 6-bit ADC samples and gives four decisions,
+with no stalls. The array holds eight instances of one hardened lane tile
+(``ffe_lane``, instances ``u_lane0`` to ``u_lane7``) and the top logic
+(``ffe_array``). It has no memories and no macros. Ports and registers are
+given in the interface document (KOFU-FFE Receive Equalizer Array
+Interface).
 
 Each lane is a block-parallel feed-forward equalizer of ``TAPS`` taps with a
 sign-data LMS update. The error reaches the update a fixed number of cycles
@@ -232,7 +233,8 @@ synthesized top therefore holds 32 tie cells under ``u_metal_rev_bit_*``.
 A release with new base layers raises the base-layer revision and sets the
 metal revision to 0x00, and a metal-only change raises the metal revision.
 Release 1.3 therefore reads 0x0300, where release 1.2 read 0x0200 and
-release 1.1 0x0100. The values at release 1.3 are given below.
+release 1.1 0x0100. Release 1.4 keeps the base layers of release 1.3, so
+it reads 0x0300 as well. The values at release 1.3 are given below.
 
 .. table:: ``METAL_REV`` at release 1.3
 
@@ -256,13 +258,13 @@ release 1.1 0x0100. The values at release 1.3 are given below.
    ``shift``   ``scan_clk`` on ``scan_clk`` (tile: ``clk``)    10 ns     ``test_mode`` 1, ``scan_en`` 1
    ==========  ==============================================  ========  ===================================
 
-The 4.25 GBd grade runs the same layout with ``core_clk`` at 0.941 ns
-(section 11). Uncertainty is 28 ps for setup and 8 ps for hold in both
-modes. Setup is
-timed at SS (0.63 V, 100 C) and hold at SS and FF. The two clocks are
-asynchronous and never run together, and ``test_mode`` changes only while
-both are stopped. ``clock_mux`` beside the clock pin selects ``scan_clk``
-when ``test_mode`` is 1. There is one functional clock domain.
+The 4.25 GBd grade runs the same layout with ``core_clk`` at 0.941 ns, set
+as section 12.2 describes. Uncertainty is 28 ps for setup and 8 ps for hold
+in both modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
+The two clocks are asynchronous and never run together, and ``test_mode``
+changes only while both are stopped. ``clock_mux`` beside the clock pin
+selects ``scan_clk`` when ``test_mode`` is 1. There is one functional clock
+domain.
 
 Scan is full. Scan flops (SDFH, with QN only, so chains invert) replace every
 flop but the two of ``reset_sync`` after the floorplan, and the chains are
@@ -389,10 +391,11 @@ spine register and up to 60 um of buffered wire on every tile path.
    ==================================  ========  ==========  ===============================================
 
 ``make tile-budgets`` times every tile pin in the routed top at SS and
-checks each budget against what the top leaves it. At release 1.3 the least
-margin is +8.2 ps, on the sample inputs (run 027):
+checks each budget against what the top leaves it. On release 1.3's
+layout, which release 1.4 keeps, the least margin is +8.2 ps, on the sample
+inputs (run 030):
 
-.. include:: tables/tile_budgets_027.rst
+.. include:: tables/tile_budgets_030.rst
 
 The drivers and loads below model the neighbours of each port.
 
@@ -430,39 +433,51 @@ The north band holds the slicers, the gradient, the accumulators, the
 register bank and the output registers beside the spine pins. Each tap's
 coefficient copies sit at the foot of its column.
 
-The tile's size follows from the scan netlist of ``TAPS`` = 12.
+The tile's size follows from the scan netlist of ``TAPS`` = 12. The
+figures below are those of the release 1.3 layout, which release 1.4 keeps.
+The areas, the side at 54% and the core come from the floorplan stage's log
+of that layout, and the core area and the utilization agree with run 030's
+record.
 
 .. table:: Tile outline
 
-   ====================================  ================  =========================================
-   Quantity                              Value             Derivation
-   ====================================  ================  =========================================
-   scan netlist cell area                1,982 um2         synthesis, then scan flops swapped in
-   spare cell area                       49.8 um2          28 clusters of 1.78 um2
-   side at 54%                           61.3 um           square root of both areas / 0.54
-   side                                  64.8 um           rounded up to 6 M8 periods
-   core                                  61.56 x 61.34 um  228 rows of 1,136 sites, centred
-   utilization at placement start        54.4%             cells, spares and taps over the core
-   ====================================  ================  =========================================
+   ==============================  ================  ================================================
+   Quantity                        Value             Derivation
+   ==============================  ================  ================================================
+   scan netlist cell area          2,119.4 um2       14,044 cells of synthesis, scan flops swapped in
+   spare cell area                 49.8 um2          28 clusters of 1.78 um2
+   core side at 54%                63.38 um          square root of both areas / 0.54
+   side                            64.8 um           rounded up to 6 M8 periods
+   core                            63.40 x 63.45 um  235 rows of 1,174 sites, centred, 4,022.5 um2
+   utilization at placement start  54.5%             cells, spares and taps over the core (53.3%
+                                                     without the spares)
+   ==============================  ================  ================================================
 
-The first estimate of the plan was 26,000 cells a tile. Synthesis gives
-12,749 cells at ``TAPS`` = 12, the largest tap count allowed, so the planned
-size is about 12,750 cells a tile and about 112,000 for the array. The
-25,500 cells of the tile's sign-off configuration (its ``cells`` setting)
-are twice the planned size. Both outlines are held from the freeze on as
-sign-off goals on the die area.
+The core is the square that holds both areas at 54%, rounded up to whole
+rows and sites, and rounding the side up to whole M8 periods leaves an
+empty ring around it. The 825 tap and end cells (24.1 um2) then raise
+utilization at placement start to the 54.5% that the floorplan check
+reads.
+
+The first estimate of the plan was 26,000 cells a tile. Release 1.0's
+synthesis gave 12,749 cells at ``TAPS`` = 12, the largest tap count allowed
+(run 001), so the tile's planned size was set at about 12,750 cells and the
+``cells`` setting of its sign-off configuration at twice that, 25,500. The
+clock gates and comparators of release 1.2 and the synthesis at 0.800 ns of
+release 1.3 took the tile to 14,044 cells at synthesis and 15,894 placed,
+and the array to 142,657 placed cells (run 030). Both outlines are held
+from the freeze on as sign-off goals on the die area.
 
 .. table:: Size and outline goals
 
-   ==========================  ==================  ==========================
-   Quantity                    Goal                Value
-   ==========================  ==================  ==========================
-   tile cells, planned         about 12,750        12,749 at synthesis
-   tile die area               4,200 um2 or less   4,199.04 um2 (64.8 um
-                                                   square)
-   array die area              59,350 um2 or less  59,346.43 um2 (305.28 x
-                                                   194.4 um)
-   ==========================  ==================  ==========================
+   ======================  ==================  =================================
+   Quantity                Goal or setting     Value (run 030)
+   ======================  ==================  =================================
+   tile cells (``cells``)  25,500              14,044 at synthesis
+   top cells (``cells``)   20,000              9,789 at synthesis
+   tile die area           4,200 um2 or less   4,199.04 um2 (64.8 um square)
+   array die area          59,350 um2 or less  59,346.43 um2 (305.28 x 194.4 um)
+   ======================  ==================  =================================
 
 7.2 Top
 -------
@@ -732,14 +747,15 @@ them pass.
    Check                                           Passes when
    ==============================================  ===============================================
    sign-off of each changed level, as a variant    SIGNOFF PASS, with ``[frozen]`` keeping the
-   of its configuration                            base layers, placement, clock tree, ports,
+   of both grades' configurations                  base layers, placement, clock tree, ports,
                                                    pins, pin order and outline of the database
                                                    that the ECO started from
    equivalence                                     the ECO netlist equals the changed RTL's
                                                    synthesis (sign-off's ``equiv`` check)
-   levels check at the top                         the top's variant passes on the tile's ECO
-                                                   views and sign-off run
-   flat timing                                     both modes at SS and FF, no negative slack
+   levels check at the top                         the top's variant of each grade passes on the
+                                                   tile's ECO views and that grade's tile run
+   flat timing                                     both modes at SS and FF, at 0.800 and
+                                                   0.941 ns, setup +20 ps and hold 10 ps or more
    chain walk and shift simulation                 every ECO netlist's chains keep the lengths
                                                    and inversions of the base
    ==============================================  ===============================================
@@ -764,9 +780,11 @@ activity and its own extraction. Release 1.3's goals are on energy per
 cycle, at most 10% above release 1.2's at 0.800 ns: 8.54 mW or less for
 the tile and 74.70 mW or less for the array in each level's sign-off
 configuration, and 6.37 mW or less for the top cells from the breakdown
-below (section 11.6). The table gives the power at each corner at
-0.800 ns, from the layout tool's power report on the same activity and on
-sign-off's extraction of that corner.
+below (section 11.6). The 4.25 GBd grade's goals are release 1.2's, 7.37,
+65.20 and 6.21 mW at 0.941 ns, judged on that grade's own bench run
+(section 12.3). The table gives the power of both grades at each corner,
+from the layout tool's power report on the activity of each grade's
+sign-off run and on sign-off's extraction of that corner.
 
 .. include:: tables/power.rst
 
@@ -777,9 +795,11 @@ sign-off's extraction of that corner.
 and by unit, and gives for every register group its bits, whether a clock
 gate drives it, and the share of the workload's cycles on which its content
 changes (counted by ``tests/power/change_monitor.sv`` in the same run).
-Release 1.1's breakdown is run 016, release 1.2's its release run 018, and
-release 1.3's its release run 027, at 0.800 ns (the same as run 024's
-but for one more hold buffer at the top).
+The breakdowns of release 1.1 (run 016) and release 1.2 (its release run
+018) are history. Release 1.4's release run 030 writes the breakdown of
+both grades on release 1.3's layout, the 5.0 GBd one at 0.800 ns (the same
+as release 1.3's run 027) and the 4.25 GBd one from that grade's own
+sign-off at 0.941 ns.
 
 .. include:: tables/power_breakdown_016_ffe_lane.rst
 
@@ -789,9 +809,13 @@ but for one more hold buffer at the top).
 
 .. include:: tables/power_breakdown_018_ffe_array.rst
 
-.. include:: tables/power_breakdown_027_ffe_lane.rst
+.. include:: tables/power_breakdown_030_ffe_lane.rst
 
-.. include:: tables/power_breakdown_027_ffe_array.rst
+.. include:: tables/power_breakdown_030_ffe_array.rst
+
+.. include:: tables/power_breakdown_030_ffe_lane_4g25.rst
+
+.. include:: tables/power_breakdown_030_ffe_array_4g25.rst
 
 10.3 What is gated and why
 --------------------------
@@ -858,29 +882,33 @@ reads them.
 11 Release 1.3: the 5.0 GBd grade
 =================================
 
+The figures of this section are history, from the runs of release 1.3,
+except where a run of release 1.4 is named.
+
 11.1 Grades and clocks
 ----------------------
 
 .. table:: Speed grades of the one layout
 
-   ======================  ==========================  ====================  ====================================================
-   Grade                   Lanes                       Core clock            Constrained by
-   ======================  ==========================  ====================  ====================================================
-   5.0 GBd (release 1.3)   8 lanes, 4 samples a clock  1.25 GHz, 0.800 ns    the committed constraints; the hand-off SDC is
-                                                                             written for it
-   4.25 GBd                8 lanes, 4 samples a clock  1.0625 GHz, 0.941 ns  the same constraints with the period, and the
-                                                                             reset's maximum delay that follows it, set to 0.941
-                                                                             ns; every port budget is absolute, so every setup
-                                                                             slack grows by 141 ps and hold does not change
-   ======================  ==========================  ====================  ====================================================
+   =====================  ==========================  ====================  ================================================
+   Grade                  Lanes                       Core clock            Constrained by
+   =====================  ==========================  ====================  ================================================
+   5.0 GBd (release 1.3)  8 lanes, 4 samples a clock  1.25 GHz, 0.800 ns    the committed constraints, whose period is
+                                                                            800 ps unless it is set (section 12.2)
+   4.25 GBd               8 lanes, 4 samples a clock  1.0625 GHz, 0.941 ns  the same constraints with the period set to
+                                                                            941 ps, which the reset's maximum delay follows.
+                                                                            Every port budget is absolute, so every setup
+                                                                            slack grows by 141 ps and hold does not change.
+   =====================  ==========================  ====================  ================================================
 
 The grade is a new base-layer release (``METAL_REV`` 0x0300, section 3.3).
 Function, cycle timing of every port and register, outlines, pins, grid,
 bumps, layers, port budgets in picoseconds, margins, spares and ECO stages
-are those of release 1.2. The release run times the flat design at
-0.941 ns once in both modes (``make flat-timing-941``): setup at SS
-+171.6 ps and hold 26.9 ps in func, setup +928.0 ps and hold 18.7 ps
-in shift (run 027).
+are those of release 1.2. Release 1.3's release run timed the flat design
+at 0.941 ns once in both modes (``make flat-timing-941``): setup at SS
++171.6 ps and hold 26.9 ps in func, setup +928.0 ps and hold 18.7 ps in
+shift (run 027). Release 1.4 signs the 4.25 GBd grade off by itself
+(section 12).
 
 11.2 Per-stage budget at 0.800 ns
 ---------------------------------
@@ -929,12 +957,12 @@ the period changed (run 020).
 
 .. include:: tables/timing_breakdown_020_ffe_array.rst
 
-At release (run 027, the same as run 024, since run 026 changed only the
-ECO after routing):
+At release, on release 1.3's layout (run 030, the same as release 1.3's
+run 027):
 
-.. include:: tables/timing_breakdown_027_ffe_lane.rst
+.. include:: tables/timing_breakdown_030_ffe_lane.rst
 
-.. include:: tables/timing_breakdown_027_ffe_array.rst
+.. include:: tables/timing_breakdown_030_ffe_array.rst
 
 11.4 What changed and why
 -------------------------
@@ -959,7 +987,9 @@ committed before the run that measured it (runs 021 and 022).
   is repaired first, and a guarded hold endpoint gets smaller steps, an SLVT
   or LVT buffer and then its own driver at a higher Vt, each kept only while
   its setup at SS keeps the margin (run 022).
-* Tile: the read data's output budget is 470 ps (section 6, run 022).
+* Tile: the read data's output budget is 550 ps, the worse of two routed
+  tops' needs (498.2 ps) and about 50 ps for later layouts (section 6, run
+  022).
 
 Tried and taken back (run 022): repeaters on ``scan_clk`` (the derate
 window of the shift clock stayed at 16.7 ps), a top repair margin of 45 ps
@@ -979,24 +1009,172 @@ as before with the new period. SLVT was spent through the repair margin.
 11.6 Power by grade
 -------------------
 
+Release 1.3 measured the workload power of the 5.0 GBd grade and scaled
+that of the 4.25 GBd grade from it, as the table shows.
+
 .. table:: Workload power at TT by grade (run 027)
 
-   ==================  ====================  ====================  ====================================================
-   Figure              0.800 ns (5.0 GBd)    0.941 ns (4.25 GBd)   Goals
-   ==================  ====================  ====================  ====================================================
-   tile, ffe_lane      8.148 mW              6.932 mW              8.54 mW at 0.800 ns; 7.37 mW at 0.941 ns (release
-                                                                   1.2's)
-   top cells           6.003 mW              5.107 mW              6.37 mW at 0.800 ns
-   array, ffe_array    71.185 mW             60.560 mW             74.70 mW at 0.800 ns; 65.20 mW at 0.941 ns (release
-                                                                   1.2's)
-   ==================  ====================  ====================  ====================================================
+   ================  ==================  ================  ===================================================
+   Figure            0.800 ns (5.0 GBd)  0.941 ns, scaled  Goals
+                                         (history)
+   ================  ==================  ================  ===================================================
+   tile, ffe_lane    8.148 mW            6.932 mW          8.54 mW at 0.800 ns, 7.37 mW at 0.941 ns (release
+                                                           1.2's)
+   top cells         6.003 mW            5.107 mW          6.37 mW at 0.800 ns
+   array, ffe_array  71.185 mW           60.560 mW         74.70 mW at 0.800 ns, 65.20 mW at 0.941 ns (release
+                                                           1.2's)
+   ================  ==================  ================  ===================================================
 
 The 0.800 ns figures are sign-off's, on the sustained workload's activity
-at TT (run 027). Release 1.3 adds no power run at 0.941 ns: the 0.941 ns
+at TT (run 027). Release 1.3 added no power run at 0.941 ns. Its 0.941 ns
 figures scale sign-off's internal and switching power by 0.800/0.941, the
-same energy a cycle, and keep its leakage.
+same energy a cycle, and keep its leakage. They are history, since release
+1.4 measures the 4.25 GBd grade's power in that grade's own sign-off
+(section 12.3).
 
 Leakage at TT is 0.032 mW a tile and 0.019 mW for the top cells. Per cycle
 the tile takes 6.52 pJ against release 1.2's 6.21 pJ (+5.0%), and the array
-56.9 pJ against 54.3 pJ (+4.8%). Section 10.1 gives the power at 0.800 ns
-at each corner.
+56.9 pJ against 54.3 pJ (+4.8%). Section 10.1 gives the power of both
+grades at each corner.
+
+12 Release 1.4: both grades signed off
+======================================
+
+Release 1.4 signs off the 4.25 GBd grade by itself, beside the 5.0 GBd
+grade, because a chip team times and budgets each grade from its own
+signed-off run and takes its power as measured, not scaled. It changes no
+RTL, testbench, model, layout script, outline, grid or pin, so its layout
+is release 1.3's (commit ``ccb6fe4``) and ``METAL_REV`` reads 0x0300.
+
+12.1 Sign-off configurations
+----------------------------
+
+Each level has one sign-off configuration a grade. All four read the same
+netlists, parasitics and GDS, and each is judged by the whole sign-off,
+bench, mutants, equivalence, DRC and LVS included, since only a whole run
+gives SIGNOFF PASS.
+
+.. table:: Sign-off configurations
+
+   ==================  ========  ==================================  =================================  ===========================
+   Configuration       Grade     Limits file                         Design description                 Tile run that the top reads
+   ==================  ========  ==================================  =================================  ===========================
+   ``ffe_lane``        5.0 GBd   signoff/ffe_lane.limits.toml        designs/ffe_lane.json              --
+   ``ffe_array``       5.0 GBd   signoff/ffe_array.limits.toml       design.json                        ``ffe_lane``
+   ``ffe_lane_4g25``   4.25 GBd  signoff/ffe_lane_4g25.limits.toml   build/designs/ffe_lane_4g25.json   --
+   ``ffe_array_4g25``  4.25 GBd  signoff/ffe_array_4g25.limits.toml  build/designs/ffe_array_4g25.json  ``ffe_lane_4g25``
+   ==================  ========  ==================================  =================================  ===========================
+
+A configuration is assembled from the files below. The array's
+configurations also include signoff/ffe_array.bumps.toml, the feed points
+that the bump map's script writes.
+
+.. table:: Files of a sign-off configuration
+
+   ==========================  ======================  ===================================================
+   File                        Held for                Contents
+   ==========================  ======================  ===================================================
+   signoff/NAME.toml           each configuration      the files that it includes, and ``[vars]`` with the
+                                                       name, the tile configuration (top), the design
+                                                       description, ``core_period_ps`` and the energy goal
+   signoff/NAME.limits.toml    each configuration      the locked limits, the ``_4g25`` files being
+                                                       the 0.800 ns files with ``core_clk`` at 0.941 ns
+   signoff/LEVEL.project.toml  both grades of a level  modes, port budgets or drivers and loads,
+                                                       inserted scan, the tile's extra bench, crossings,
+                                                       coverage exclusion, and the array's check of its
+                                                       bump feed points
+   signoff/LEVEL.base.toml,    both grades of a level  files, the design description that ``[vars]``
+   signoff/LEVEL.eco.toml                              names, the tile macro of the array and, for an
+                                                       ECO, its ``[frozen]`` layers and run name
+   ==========================  ======================  ===================================================
+
+Three things follow the grade, because the command takes them from the
+configuration:
+
+* The design description. The command runs every bench with the first
+  clock's period of the level's design description, so the workload's
+  activity, and with it the power and the static drop, comes from a bench
+  run at that period. The timing check also compares each clock's target
+  with the constraints. ``make grade-designs`` (flow/common/grade_design.py)
+  writes each level's 4.25 GBd description, equal to its own but for the
+  core clock's period and target of 0.941 ns. An ECO variant gets its own
+  beside its other descriptions (build/eco/NAME/designs/).
+* The tile run that the top reads. The top counts each tile copy with the
+  power and verdict of a tile run, so ``ffe_array`` reads
+  build/signoff/ffe_lane/report.json and ``ffe_array_4g25`` reads
+  build/signoff/ffe_lane_4g25/report.json (build/eco/NAME/signoff/ for an
+  ECO variant), and make signs off each grade's tile before its top.
+* The run name of an ECO variant, which carries the grade
+  (``ffe_lane-eco``, ``ffe_array-eco``, ``ffe_lane_4g25-eco``,
+  ``ffe_array_4g25-eco``). Each has its own output folder,
+  build/eco/NAME/signoff/CONFIGURATION, and its own rows in
+  runs/signoff.csv, so neither grade's run overwrites the other's.
+
+CI reads both 4.25 GBd configurations with their design descriptions
+(sign-off's ``lock`` and ``design`` checks) on every landing.
+
+12.2 Core period
+----------------
+
+The core period is set in one place. constraints/core_clock.sdc sets
+``core_period`` to 800 ps, or to the value of the environment variable
+``CORE_PERIOD_PS`` when it is set. The functional constraints of both
+levels and the top's shift constraints read it, and use it twice:
+
+* ``create_clock -period $core_period`` on ``clk`` in functional mode.
+* The top's maximum delay from ``rst_n``, one core period in both modes.
+
+No other value of the constraints names the period. The port budgets are
+fixed times (section 6) and stay as they are at 0.941 ns. The layout is
+built at the default of 800 ps. Every run of the 4.25 GBd grade sets
+``CORE_PERIOD_PS`` to 941. The grade's sign-off configurations pass their
+``core_period_ps`` to each mode, and ``make flat-timing-941``, the grade's
+hand-off SDC and its power tables set it themselves. The tile's Liberty
+views hold no period, so one set a corner serves both grades.
+
+12.3 Goals of the 4.25 GBd grade
+--------------------------------
+
+The goals of the grade are those of release 1.2, judged on the grade's own
+bench run at 0.941 ns, and its margins are those of every release. Setup
+grows by about 141 ps and hold does not depend on the period, so a miss in
+this grade points to its configuration or constraints, not to the layout.
+The expected figures below scale release 1.3's power split (section 11.6)
+and the static drops with it, add 141 ps to run 027's setup slacks, keep
+its hold slacks, and give its flat timing at 0.941 ns.
+
+.. table:: Goals and results of the 4.25 GBd grade
+
+   =================================  =============  ====================  =================
+   Figure                             Goal or limit  Expected              Measured (run 030)
+   =================================  =============  ====================  =================
+   ``power_mw``, ``ffe_lane_4g25``    7.37 mW        about 6.93 mW         6.924 mW
+   ``power_mw``, ``ffe_array_4g25``   65.20 mW       about 60.6 mW         60.496 mW
+   top cells, from the breakdown      6.21 mW        about 5.1 mW          5.101 mW
+   static drop at the workload, tile  0.5%           about 0.29%           0.290%
+   static drop at the workload, top   1.9%           about 1.0%            0.993%
+   flat static drop at 1.25 x power   3%             about 1.7%            1.689%
+   setup at SS, func, tile / array    +20 ps         about +180 / +161 ps  +180.5 / +161.2 ps
+   hold at SS and FF, tile / array    10 ps          +12.0 / +14.0 ps      +12.0 / +14.0 ps
+   flat setup at SS, func / shift     +20 ps         +171.6 / +928.0 ps    +171.6 / +928.0 ps
+   flat hold at FF, func / shift      10 ps          +12.0 / +11.8 ps      +12.0 / +11.8 ps
+   hand-off SDC against sign-off      within 3 ps    --                    12 of 12 cases
+   =================================  =============  ====================  =================
+
+12.4 Same layout
+----------------
+
+``make same-layout`` proves that the layout is release 1.3's. It builds
+commit ``ccb6fe4`` in a clone of the repository at the same thread count,
+which every final stamp records, and compares each level's final files
+with this build's. The final DEF and netlist must be byte-equal, the stamps
+must end in the same tool versions and settings, and the two GDS files must
+show no difference in a layout comparison, since the GDS writer puts the
+date into every file. ``make same-layout-bad`` shows that a changed copy of
+each file fails the comparison. In the release run (run 030) the final
+DEF and netlist of both levels were byte-equal to those of ``ccb6fe4``,
+and the GDS files differed only in their dates.
+
+If any input of the layout has to change, the release is a new base-layer
+release, ``METAL_REV`` reads 0x0400, and both grades are signed off on the
+new layout.

@@ -109,7 +109,10 @@ sign-off's extraction of that corner (integration notes, section 4). The
 power by 0.800/0.941 and keeps its leakage. The SLVT share counts the
 placed cells without fill, decap and taps in each final DEF (1,170 of
 15,505 at the top), and hold buffers are the cells named ``hold*`` or
-``eco_hold*`` there. The release 1.2 column is run 024's.
+``eco_hold*`` there. The release 1.2 column repeats that of run 024's
+record, which took run 018's figures, worked out the energy a cycle from
+them, and added release 1.2's tile core as run 020 measured it (231 rows
+of 1,152 sites), release 1.2's chain lengths and the move cost of run 014.
 
 3 Slack by path group
 =====================
