@@ -64,61 +64,193 @@ proc swap_scan_flops {swap_map enable_port} {
 # Stitch
 # ----------------------------------------------------------------------
 
-# Orders the flops of one chain in columns, down the first and up the
-# next, so that a chain with an even number of columns starts and ends
-# at the north edge beside its ports.
-proc serpentine {flops columns} {
-    set xs [lmap flop $flops { lindex $flop 1 }]
-    set low  [tcl::mathfunc::min {*}$xs]
-    set high [tcl::mathfunc::max {*}$xs]
-    set step [expr {max(1, ($high - $low + 1) / double($columns))}]
-    set ordered {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set members {}
-        foreach flop $flops {
-            set index [expr {min($columns - 1, int(([lindex $flop 1] - $low) / $step))}]
-            if {$index == $column} { lappend members $flop }
+# The clock gate behind a flop's clock pin, through any buffers, or root
+# for a flop on the free clock.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        set order [expr {$column % 2 ? "-increasing" : "-decreasing"}]
-        lappend ordered {*}[lsort -integer $order -index 2 $members]
+        if {$driver eq ""} { return root }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} { return [$cell getName] }
+        if {![regexp {^(BUF|HB|CKINV|INV)} $master]} { return root }
+        set net ""
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+        if {$net eq ""} { return root }
     }
-    return $ordered
+    return root
 }
 
-# Splits the scan flops into chains of equal length by x, west to east,
-# and links each chain from scan_in[c] through SI and QN to scan_out[c].
-# Chains invert at every flop, since SDFH has QN only.
-proc stitch_scan_chains {count column_width} {
-    set block [ord::get_db_block]
+proc distance {a b} {
+    expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+proc path_length {start flops} {
+    set length 0
+    set here $start
+    foreach flop $flops {
+        incr length [distance $here $flop]
+        set here $flop
+    }
+    return $length
+}
+
+# Nearest neighbour from a point through a set of flops
+proc nearest_order {start flops} {
+    set order {}
+    set here $start
+    while {[llength $flops]} {
+        set best 0
+        set best_distance [distance $here [lindex $flops 0]]
+        for {set index 1} {$index < [llength $flops]} {incr index} {
+            set next [distance $here [lindex $flops $index]]
+            if {$next < $best_distance} {
+                set best $index
+                set best_distance $next
+            }
+        }
+        set here [lindex $flops $best]
+        lappend order $here
+        set flops [lreplace $flops $best $best]
+    }
+    return $order
+}
+
+# Columns of one group, alternately down and up
+proc column_order {flops column_width dbu east down} {
+    set xs [lmap flop $flops { lindex $flop 1 }]
+    set low [tcl::mathfunc::min {*}$xs]
+    set step [expr {$column_width * $dbu}]
+    set columns [dict create]
+    foreach flop $flops {
+        dict lappend columns [expr {int(([lindex $flop 1] - $low) / $step)}] $flop
+    }
+    set keys [lsort -integer [dict keys $columns]]
+    if {!$east} { set keys [lreverse $keys] }
+    set order {}
+    foreach key $keys {
+        set sense [expr {$down ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lsort -integer $sense -index 2 [dict get $columns $key]]
+        set down [expr {!$down}]
+    }
+    return $order
+}
+
+# The shortest of the column orders and the nearest-neighbour order,
+# counting the link into the group
+proc group_order {start flops column_width dbu} {
+    set best [nearest_order $start $flops]
+    set best_length [path_length $start $best]
+    foreach east {1 0} {
+        foreach down {1 0} {
+            set order [column_order $flops $column_width $dbu $east $down]
+            set length [path_length $start $order]
+            if {$length < $best_length} {
+                set best $order
+                set best_length $length
+            }
+        }
+    }
+    return $best
+}
+
+# Scan flops with their location and clock group
+proc scan_flops {} {
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        lappend flops [list $inst $x $y [clock_group $inst]]
     }
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
+    return $flops
+}
+
+proc port_point {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set box [$bterm getBBox]
+    list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Stitches the chains so that each clock group's flops are consecutive.
+# Groups go to chains west to east by their centre, the group at a chain
+# boundary split by x, so that the lengths stay those of an even split.
+# Each chain then takes its groups nearest first from its scan input,
+# each group in the shortest of its column and nearest-neighbour orders.
+# Chains invert at every flop, since SDFH has QN only.
+proc stitch_by_gate {chains column_width} {
+    set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set flops [scan_flops]
+    set total [llength $flops]
+    set count [llength $chains]
 
+    set groups [dict create]
+    foreach flop $flops { dict lappend groups [lindex $flop 3] $flop }
+    set centres {}
+    dict for {group members} $groups {
+        set sum 0
+        foreach flop $members { incr sum [lindex $flop 1] }
+        lappend centres [list $group [expr {$sum / double([llength $members])}]]
+    }
+
+    # Groups to chains
+    set queue {}
+    foreach centre [lsort -real -index 1 $centres] {
+        lappend queue {*}[lsort -integer -index 1 [dict get $groups [lindex $centre 0]]]
+    }
     set lengths {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
-        set last  [expr {($chain + 1) * $total / $count - 1}]
-        set members [lrange $flops $first $last]
-        set xs [lmap flop $members { lindex $flop 1 }]
-        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-        set columns [expr {max(2, 2 * round($span / $column_width / 2.0))}]
+    set report {}
+    foreach chain $chains {
+        set index [lsearch $chains $chain]
+        set first [expr {$index * $total / $count}]
+        set last  [expr {($index + 1) * $total / $count - 1}]
+        set members [dict create]
+        foreach flop [lrange $queue $first $last] { dict lappend members [lindex $flop 3] $flop }
 
-        set order [serpentine $members $columns]
+        # Groups in order from the scan input
+        set here [port_point $block "scan_in\[$chain\]"]
+        set order {}
+        while {[dict size $members]} {
+            set best ""
+            dict for {group list} $members {
+                foreach flop $list {
+                    set next [distance $here $flop]
+                    if {$best eq "" || $next < $best_distance} {
+                        set best $group
+                        set best_distance $next
+                    }
+                }
+            }
+            set part [group_order $here [dict get $members $best] $column_width $dbu]
+            lappend order {*}$part
+            set here [lindex $part end]
+            dict unset members $best
+        }
+
         set net [receive_port $block "scan_in\[$chain\]" [lindex $order 0 0]]
+        set crossings 0
+        set previous ""
         foreach flop $order {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $net
             set net [output_net $block [$inst findITerm QN] "[$inst getName]_qn"]
+            if {$previous ne "" && [lindex $flop 3] ne $previous} { incr crossings }
+            set previous [lindex $flop 3]
         }
         drive_port $block "scan_out\[$chain\]" $net [lindex $flop 0]
-        lappend lengths [llength $members]
+        set length [expr {[path_length [lindex $order 0] $order] / double($dbu)}]
+        lappend lengths [llength $order]
+        lappend report [format "chain %s: %d flops, %d group changes, %.0f um between flops" \
+                            $chain [llength $order] $crossings $length]
     }
+    foreach line $report { puts "scan_stitch: $line" }
     return $lengths
 }
 

@@ -25,7 +25,9 @@ foreach vt {RVT LVT SLVT} {
         $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set wire_rc     $platform/setRC.tcl
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG*}
+# Repair in release 1.4 took a clock inverter (CKINVDCx20) onto a scan
+# path. The clock trees use buffers alone, so clock inverters stay out.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG* CKINVDC*}
 set slvt_cells  {*_ASAP7_75t_SL}
 set slvt_cap    [expr {[info exists ::env(CHECK_SLVT_CAP)] ? $::env(CHECK_SLVT_CAP) : 0.28}]
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# scan_stitch.tcl: two scan chains ordered by placed location
+# scan_stitch.tcl: two scan chains ordered by clock gate
 # ----------------------------------------------------------------------
 
 source flow/ffe_lane/settings.tcl
@@ -9,7 +9,7 @@ source flow/common/scan.tcl
 
 open_stage 5_global_place
 
-set lengths [stitch_scan_chains $scan_chains $scan_column_width]
+set lengths [stitch_by_gate $scan_chains $scan_column_width]
 puts "scan_stitch: chain lengths $lengths"
 
 report_stage 5_scan_stitch

@@ -25,7 +25,9 @@ foreach vt {RVT LVT SLVT} {
         $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set wire_rc     $platform/setRC.tcl
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG*}
+# Repair in release 1.4 took a clock inverter (CKINVDCx20) onto a scan
+# path. The clock trees use buffers alone, so clock inverters stay out.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICG* CKINVDC*}
 
 # SLVT is held back until setup repair, which may take it up to the cap.
 set slvt_cells  {*_ASAP7_75t_SL}
@@ -50,7 +52,7 @@ set tap_spacing 20
 # Plain flops map to the scan flop of the same drive and threshold.
 set scan_swap   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable scan_en
-set scan_chains 2
+set scan_chains {0 1}
 set scan_column_width 6.0
 
 # ----------------------------------------------------------------------
