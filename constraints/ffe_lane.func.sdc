@@ -37,14 +37,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Samples
-set_input_delay {*}$outside -max 400 [get_ports {adc_data[*] adc_valid}]
-set_input_delay {*}$outside -min   0 [get_ports {adc_data[*] adc_valid}]
+# Each group of inputs holds from the earliest arrival that the routed top
+# of run 032 gives it over all lanes, both modes and both corners, less
+# 10 ps (specification, section 6). The top keeps scan_en constant in both
+# modes, so it keeps 0.
+
+# Samples. The maximum covers the latest arrival of the routed top.
+set_input_delay {*}$outside -max 410 [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -min -30 [get_ports {adc_data[*] adc_valid}]
 
 # Register access, adaptation and reset
-set control_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*] adapt_enable adapt_load adapt_shift[*] rst_n}]
+set register_inputs   [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*]}]
+set adaptation_inputs [get_ports {adapt_enable adapt_load adapt_shift[*]}]
+set control_inputs    [concat $register_inputs $adaptation_inputs [get_ports rst_n]]
 set_input_delay {*}$outside -max 450 $control_inputs
-set_input_delay {*}$outside -min   0 $control_inputs
+set_input_delay {*}$outside -min  17 $register_inputs
+set_input_delay {*}$outside -min  35 $adaptation_inputs
+set_input_delay {*}$outside -min  38 [get_ports rst_n]
 
 # Decisions, error summary and read data
 set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid}]
@@ -59,6 +68,7 @@ set_output_delay {*}$outside -min   0 $read_data
 
 # Scan
 set_input_delay  {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min   0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min   0 [get_ports scan_en]
+set_input_delay  {*}$outside -min -25 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]

@@ -37,19 +37,26 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
+# Minimum input delays as in functional mode, from the routed top (run 032)
+
 # Scan chains
 set_input_delay  {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min   0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min   0 [get_ports scan_en]
+set_input_delay  {*}$outside -min -25 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
 
 # Functional ports keep their spine budgets against the shift clock.
-set_input_delay {*}$outside -max 400 [get_ports {adc_data[*] adc_valid}]
-set_input_delay {*}$outside -min   0 [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -max 410 [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -min -30 [get_ports {adc_data[*] adc_valid}]
 
-set control_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*] adapt_enable adapt_load adapt_shift[*] rst_n}]
+set register_inputs   [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*]}]
+set adaptation_inputs [get_ports {adapt_enable adapt_load adapt_shift[*]}]
+set control_inputs    [concat $register_inputs $adaptation_inputs [get_ports rst_n]]
 set_input_delay {*}$outside -max 450 $control_inputs
-set_input_delay {*}$outside -min   0 $control_inputs
+set_input_delay {*}$outside -min  17 $register_inputs
+set_input_delay {*}$outside -min  35 $adaptation_inputs
+set_input_delay {*}$outside -min  38 [get_ports rst_n]
 
 set results [get_ports {dec_data[*] dec_valid err_abs[*] err_over[*] err_valid}]
 set_output_delay {*}$outside -max 450 $results

@@ -19,8 +19,22 @@ vars = { CORE_PERIOD_PS = "$core_period_ps" }
 # Samples first, since a later entry can only tighten an earlier one.
 [[timing.port]]
 name     = "adc_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.410]
 driver   = "BUFx4_ASAP7_75t_R"
+
+# Control inputs hold from the earliest arrival that the routed top gives
+# them less 10 ps (specification, section 6).
+[[timing.port]]
+name     = "csr_*"
+input_ns = [0.017, 0.450]
+
+[[timing.port]]
+name     = "adapt_*"
+input_ns = [0.035, 0.450]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.038, 0.450]
 
 [[timing.port]]
 name      = "*"
