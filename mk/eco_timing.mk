@@ -8,9 +8,9 @@ ECO_TIMING_LEFS_ffe_lane  :=
 ECO_TIMING_LEFS_ffe_array  = $(BUILD)/ffe_array/tile/ffe_lane.lef
 ECO_TIMING_VIEWS           = $(BUILD)/ffe_lane/views
 
-# Every ECO is judged on a fresh extraction by hold at FF in both modes
-# and setup at SS in functional mode.
-ECO_TIMING_CHECKS := func:ss func:ff shift:ff
+# Every ECO is judged on a fresh extraction by hold at FF and SS in both
+# modes and setup at SS in functional mode.
+ECO_TIMING_CHECKS := func:ss func:ff shift:ff func:ss:hold shift:ss:hold
 
 # Hold buffers keep off the pins of the paths at SS in this mode whose
 # slack lies less than the guard in ps above the setup margin.
@@ -27,7 +27,8 @@ define eco_timing
 	@rm -rf $(basename $(3)).eco && mkdir -p $(basename $(3)).eco
 	@work=$(basename $(3)).eco; input=$(2); lists=""; step=0; \
 	for session in $(4); do \
-	    mode=$${session%:*}; corner=$${session#*:}; step=$$((step + 1)); name=$$step.$$mode.$$corner; \
+	    mode=$${session%%:*}; corner=$${session#*:}; check=$${corner#*:}; corner=$${corner%%:*}; \
+	    [ "$$check" != "$$corner" ] || check=""; step=$$((step + 1)); name=$$step.$$mode.$$corner$${check:+.$$check}; \
 	    ECO_IN=$$input ECO_DEF=$$work/$$step.in.def ECO_LOG=eco_export \
 	        $(PNR) -exit -no_splash flow/eco/timing_export.tcl > $$work/$$step.export.log 2>&1 \
 	        || { tail -20 $$work/$$step.export.log; exit 1; }; \
@@ -38,7 +39,7 @@ define eco_timing
 	        ECO_SPEF=$$work/$$step.in.spef ECO_GUARD=$$work/$$step.guard ECO_LOG=eco_guard \
 	        TILE_VIEWS=$(ECO_TIMING_VIEWS) $(PNR) -exit -no_splash -threads $(THREADS) flow/eco/timing_guard.tcl \
 	        > $$work/$$step.guard.log 2>&1 || { tail -20 $$work/$$step.guard.log; exit 1; }; \
-	    ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_KIND=$(7) ECO_HOLD_MARGIN=$(5) \
+	    ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$check ECO_KIND=$(7) ECO_HOLD_MARGIN=$(5) \
 	        ECO_SETUP_GUARD=$(ECO_TIMING_SETUP_GUARD) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_$(1)) \
 	        ECO_SETUP_MARGIN=$(6) ECO_ENDPOINTS="$(8)" ECO_IN=$$input ECO_OUT=$$work/$$name.odb \
 	        ECO_GUARD=$$work/$$step.guard \
@@ -55,14 +56,15 @@ define eco_timing
 	    || { tail -20 $$work/out.extract.log; exit 1; }; \
 	failed=0; \
 	for check in $(ECO_TIMING_CHECKS); do \
-	    mode=$${check%:*}; corner=$${check#*:}; \
-	    ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(6) \
+	    mode=$${check%%:*}; corner=$${check#*:}; kind=$${corner#*:}; corner=$${corner%%:*}; \
+	    [ "$$kind" != "$$corner" ] || kind=""; tag=$$mode.$$corner$${kind:+.$$kind}; \
+	    ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_CHECK=$$kind ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(6) \
 	        ECO_ENDPOINTS_FILES="$$lists" ECO_IN=$(3) ECO_SPEF=$$work/out.spef \
-	        ECO_RESULT=$$work/check.$$mode.$$corner.rpt ECO_LOG=eco_check_$${mode}_$$corner \
+	        ECO_RESULT=$$work/check.$$tag.rpt ECO_LOG=eco_check_$${mode}_$$corner \
 	        TILE_VIEWS=$(ECO_TIMING_VIEWS) $(PNR) -exit -no_splash -threads $(THREADS) flow/eco/timing_check.tcl \
-	        > $$work/check.$$mode.$$corner.log 2>&1 || failed=1; \
-	    grep -h "^eco_check_" $$work/check.$$mode.$$corner.log \
-	        || { echo "eco_check_$${mode}_$$corner: FAIL no verdict, see $$work/check.$$mode.$$corner.log"; failed=1; }; \
+	        > $$work/check.$$tag.log 2>&1 || failed=1; \
+	    grep -h "^eco_check_" $$work/check.$$tag.log \
+	        || { echo "eco_check_$$tag: FAIL no verdict, see $$work/check.$$tag.log"; failed=1; }; \
 	done; \
 	cat $$work/check.*.rpt > $(basename $(3)).timing; \
 	exit $$failed
@@ -119,7 +121,10 @@ endef
 
 # The tile: 30 hold buffers at shift FF lifted its sign-off hold from
 # about 8 ps, and the setup margin of 20 ps leaves its 25 ps at SS alone.
-$(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff,14,20,35))
+# Its input ports carry hold budgets from the routed top, so their paths
+# are read at SS as well, where the tile's skew is about 1.9 times that
+# at FF while the budget stays.
+$(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff shift:ss:hold func:ss:hold,14,20,35))
 
 # The top: since the receive buffer lands its words straight from the
 # pins, no cfg_ input path has gates for a hold buffer to slow, and a guard
@@ -136,8 +141,10 @@ $(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff shift:f
 # Flat timing reads the top's input-port paths up to 5.1 ps under the
 # top's own hold (run 022: 14.02 against 8.9 ps at shift FF), because its
 # port budgets count from the mean over the tiles' registers too. Those
-# paths are taken to 19 ps where their setup allows.
-ECO_PORT_HOLD_ffe_array := 19
+# paths are taken to 17 ps where their setup allows. In run 032 a step
+# from 10 to 19 ps on the receive buffer's landing paths cost 3.5 times its
+# hold gain in setup at SS, which took them to the margin.
+ECO_PORT_HOLD_ffe_array := 17
 
 ARRAY_FINAL_INPUT := $(ffe_array_FINAL_INPUT)
 LANE_FINAL_INPUT  := $(ffe_lane_FINAL_INPUT)

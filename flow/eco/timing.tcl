@@ -23,6 +23,13 @@ if {$kind ni {base metal}} {
 
 # Hold is repaired at a fast or typical corner, setup at the slow one.
 set delay [expr {$corner eq "ss" ? "max" : "min"}]
+
+# A session or check may name hold at SS, where the tile's input-port
+# paths lose the most to the larger skew. Its rows are kept apart.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) ne ""} {
+    set delay [expr {$::env(ECO_CHECK) eq "setup" ? "max" : "min"}]
+}
+set view [expr {$delay eq "min" && $corner eq "ss" ? "ss_hold" : $corner}]
 set target [expr {$delay eq "max" ? $setup_target : $hold_target}]
 
 if {[info exists ::env(ECO_GUARD)] && [file exists $::env(ECO_GUARD)]} {
@@ -80,7 +87,7 @@ set held [dict filter $state value held]
 set guarded_ends [dict filter $state value guarded]
 set file [open $stem.endpoints w]
 dict for {name slack} $before {
-    puts $file [format "%s\t%s\t%s\t%.2f\t%s" $mode $corner $name $slack \
+    puts $file [format "%s\t%s\t%s\t%.2f\t%s" $mode $view $name $slack \
         [expr {[dict exists $state $name] ? [dict get $state $name] : "repaired"}]]
 }
 close $file
@@ -550,6 +557,13 @@ foreach inst $changed {
         if {[$term getNet] ne "NULL"} { lappend touched [[$term getNet] getName] }
     }
 }
+
+# A step that was tried and taken back can leave its nets without their
+# detailed wires, though their pins are as before.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend touched [$net getName] }
+}
 set touched [lsort -unique $touched]
 
 foreach name $touched {
@@ -599,7 +613,7 @@ write_verilog -remove_cells $physical $stem.v
 
 set file [open $stem.changes w]
 puts $file [format "%-10s %s" level $level]
-puts $file [format "%-10s %s at %s" session $mode [string toupper $corner]]
+puts $file [format "%-10s %s at %s" session $mode [string toupper $view]]
 puts $file [format "%-10s %s" kind $kind]
 puts $file [format "%-10s hold %s ps, setup %s ps" margins $hold_target $setup_target]
 puts $file [format "%-10s %s" endpoints [expr {[llength $named] ? "named" : "under the margin"}]]

@@ -14,6 +14,13 @@ open_extracted $level $::env(ECO_IN) $::env(ECO_SPEF) $mode $corner
 
 # Setup is judged at the slow corner and hold at the others.
 set delay  [expr {$corner eq "ss" ? "max" : "min"}]
+
+# A session or check may name hold at SS, where the tile's input-port
+# paths lose the most to the larger skew. Its rows are kept apart.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) ne ""} {
+    set delay [expr {$::env(ECO_CHECK) eq "setup" ? "max" : "min"}]
+}
+set view [expr {$delay eq "min" && $corner eq "ss" ? "ss_hold" : $corner}]
 set check  [expr {$delay eq "max" ? "setup" : "hold"}]
 set margin [expr {$delay eq "max" ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 set worst  [worst_slack -$delay]
@@ -32,11 +39,11 @@ foreach file $::env(ECO_ENDPOINTS_FILES) {
     set channel [open $file]
     foreach line [split [string trimright [read $channel] \n] \n] {
         lassign [split $line \t] row_mode row_corner name before action
-        if {$row_mode ne $mode || $row_corner ne $corner} continue
+        if {$row_mode ne $mode || $row_corner ne $view} continue
         dict set listed $name [list $before $action]
         set after [endpoint_slack $delay $name]
         if {$after ne ""} { set after [format %.2f $after] } else { set after untimed }
-        lappend rows [format "%-6s %-3s %-60s %8.2f %8s  %s" $mode $corner $name $before $after $action]
+        lappend rows [format "%-6s %-3s %-60s %8.2f %8s  %s" $mode $view $name $before $after $action]
     }
     close $channel
 }
@@ -63,7 +70,7 @@ report_checks -path_delay $delay -group_path_count 3 -digits 2 >> $::env(ECO_RES
 close $channel
 
 set summary [format "%s %s at %s worst %.2f ps, margin %s ps, %d held under it" $check $mode \
-    [string toupper $corner] $worst $margin [llength $left]]
+    [string toupper $view] $worst $margin [llength $left]]
 if {[llength $misses]} {
     puts "$log: FAIL $summary, [llength $misses] misses, first [lindex $misses 0]"
     exit 1
