@@ -82,7 +82,13 @@ def buffer_delay(points, names):
     return total * PS
 
 
-def describe(check, names):
+# A tile instance at the top launches and captures at its own pins, on
+# the tile's clock, so it stands for its own branch.
+def at_tile(point, tile):
+    return tile is not None and point["cell"] == tile and point["instance"] != ""
+
+
+def describe(check, names, tile=None):
     endpoint = check["endpoint"]
     data_path = check["source_path"]
     launch_clock = check.get("source_clock_path")
@@ -95,26 +101,28 @@ def describe(check, names):
     capture = capture_clock[-1]["arrival"] * PS
     launch_gate = clock_gate(launch_clock) if launch_clock else None
     capture_gate = clock_gate(capture_clock)
+    source = "tile" if at_tile(data_path[0], tile) else branch(launch_gate)
+    target = "tile" if at_tile(data_path[-1], tile) else branch(capture_gate)
 
     pin = endpoint.rsplit("/", 1)[1] if "/" in endpoint else None
     end_cell = data_path[-1]["cell"]
     if pin is None:
-        origin = branch(launch_gate) if launch_clock else "port"
+        origin = source if launch_clock else "port"
         group = f"{origin} to output port"
     elif end_cell.startswith("ICG"):
         group = "scan enable" if pin == "SE" else "clock gate enable"
-    elif pin == "SE":
+    elif pin == "SE" or (target == "tile" and pin == "scan_en"):
         group = "scan enable"
     elif not launch_clock:
-        kind = "scan input port" if pin == "SI" else "input port"
-        group = f"{kind} to {branch(capture_gate)}"
-    elif pin == "SI":
+        kind = "scan input port" if pin == "SI" or (target == "tile" and pin.startswith("scan_in")) else "input port"
+        group = f"{kind} to {target}"
+    elif pin == "SI" or (target == "tile" and pin.startswith("scan_in")):
         if launch_gate and capture_gate:
             group = "scan link, within one gate" if launch_gate == capture_gate else "scan link, gate to other gate"
         else:
-            group = f"scan link, {branch(launch_gate)} to {branch(capture_gate)}"
+            group = f"scan link, {source} to {target}"
     else:
-        group = f"data, {branch(launch_gate)} to {branch(capture_gate)}"
+        group = f"data, {source} to {target}"
 
     slack = check["slack"] * PS
     delay = buffer_delay(data_path, names)
@@ -152,6 +160,8 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--tile", help="master of the tile instances at this level")
     parser.add_argument("--names", required=True)
     parser.add_argument("--session", action="append", required=True, help="MODE=PREFIX")
     parser.add_argument("--signoff", nargs="+", required=True, help="modes that sign-off times")
@@ -189,7 +199,7 @@ def main():
         if not timed:
             raise HoldError(f"no hold path through a buffer reaches {endpoint} in any mode")
         mode = min(timed, key=lambda name: paths[name][endpoint]["slack"])
-        records[endpoint] = describe(paths[mode][endpoint], names) | {"modes": timed}
+        records[endpoint] = describe(paths[mode][endpoint], names, args.tile) | {"modes": timed}
 
     groups = {}
     for endpoint, record in records.items():
@@ -202,7 +212,7 @@ def main():
         groups.setdefault(group, {"endpoints": [], "buffers": 0, "modes": set()})
         groups[group]["buffers"] += 1
 
-    # Every scan link of the tile, buffered or not
+    # Every scan link of the level, buffered or not
     links = {}
     links_mode, links_file = args.links.split("=", 1)
     nominal = session_paths(args.nominal_links)
@@ -211,11 +221,11 @@ def main():
             continue
         if endpoint not in nominal:
             raise HoldError(f"{endpoint} has no path in {args.nominal_links}")
-        record = describe(check, names)
+        record = describe(check, names, args.tile)
         entry = links.setdefault(record["group"], {"links": 0, "buffered": 0, "skew": [], "nominal": [], "plain": []})
         entry["links"] += 1
         entry["skew"].append(record["skew"])
-        entry["nominal"].append(describe(nominal[endpoint], names)["skew"])
+        entry["nominal"].append(describe(nominal[endpoint], names, args.tile)["skew"])
         if endpoint in records:
             entry["buffered"] += 1
         else:
@@ -254,7 +264,7 @@ def main():
 
     eco = sum(1 for name in layout if name.startswith("eco_"))
     lines = [
-        f"Hold buffers of the lane tile at {args.corner.upper()}",
+        f"Hold buffers of {args.level} at {args.corner.upper()}",
         "",
         f"{len(layout)} cells match {args.names} in the netlist and in {args.layout}"
         f" ({len(layout) - eco} from hold repair, {eco} from the timing ECO).",
@@ -265,10 +275,14 @@ def main():
         "worst hold slack of the paths through the buffers, and without is the median",
         "of each path's slack less the cell delays of the hold buffers on it. The mode",
         "flow is the layout's own constraints, which time scan_en as data.",
+        *([f"A tile instance ({args.tile}) is timed by its Liberty view at its own pins and",
+           "counts as a branch of its own (tile). Its clock arrival is taken at its clk pin,",
+           "so the tree inside the tile, which the view's arcs hold, is left out of its skew."]
+          if args.tile else []),
         "",
         *table(header, rows),
         "",
-        f"Every scan link of the tile in {links_mode} mode, with its median skew with and without",
+        f"Every scan link of {args.level} in {links_mode} mode, with its median skew with and without",
         "the derates, and the median slack of the links that have no buffer:",
         "",
         *table(link_header, link_rows),

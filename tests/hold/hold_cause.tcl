@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------
-# hold_cause.tcl: hold buffers of the tile and their paths
+# hold_cause.tcl: hold buffers of one level and their paths
 # ----------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set level    $::env(HOLD_LEVEL)
 set mode     $::env(HOLD_MODE)
 set corner   $::env(HOLD_CORNER)
 set netlist  $::env(HOLD_NETLIST)
 set spef     $::env(HOLD_SPEF)
+set liberty  $::env(HOLD_LIBERTY)
 set names    $::env(HOLD_NAMES)
 set out      $::env(HOLD_OUT)
-set sdc      constraints/ffe_lane.$mode.sdc
-set title    "hold_cause: $mode [string toupper $corner]"
+set sdc      $::env(HOLD_CONSTRAINTS)/$level.$mode.sdc
+set title    "hold_cause: $level $mode [string toupper $corner]"
 
 set failures {}
 proc fail {text} {
@@ -25,7 +27,7 @@ proc stop_on_failures {} {
     }
 }
 
-foreach file [list $sdc $netlist $spef] {
+foreach file [list $sdc $netlist $spef {*}$liberty] {
     if {![file exists $file] || [file size $file] == 0} { fail "missing input $file" }
 }
 stop_on_failures
@@ -36,8 +38,9 @@ stop_on_failures
 
 source tests/flat/liberty.tcl
 foreach file [corner_libraries $platform [string toupper $corner]] { read_liberty $file }
+foreach file $liberty { read_liberty $file }
 read_verilog $netlist
-link_design ffe_lane
+link_design $level
 
 # ----------------------------------------------------------------------
 # Hold buffers
@@ -186,7 +189,7 @@ close $file
 set summary [format "%s, %d hold buffers, %d endpoints, %d timed, worst hold %.2f ps" $title \
     [llength $buffers] [dict size $endpoints] $timed [worst_slack -min]]
 
-# Every scan link of the tile, with or without a buffer, for the share
+# Every scan link of the level, with or without a buffer, for the share
 # of links that needed one
 if {$mode eq "shift"} {
     set links [get_pins -of_objects [all_registers -cells] -filter "name == SI"]
