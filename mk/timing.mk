@@ -5,7 +5,7 @@
 .PHONY: timing-breakdown test-timing-breakdown
 
 # Run that the tables name, and the stage with a built tree at each level
-TIMING_RUN     ?= 030
+TIMING_RUN     ?= 033
 TIMING_OUT     ?= doc/tables
 TIMING_DIR     := $(BUILD)/timing_breakdown
 TIMING_SCRIPT  := flow/reports/timing_breakdown.py
@@ -54,8 +54,13 @@ test-timing-breakdown: $(TIMING_DIR)/ffe_lane.paths.tsv
 
 .PHONY: tile-budgets test-tile-budgets
 
-BUDGET_SCRIPT := flow/reports/tile_budgets.py
-comma         := ,
+BUDGET_SCRIPT  := flow/reports/tile_budgets.py
+BUDGET_CASES   := func.ss func.ff shift.ss shift.ff
+BUDGET_EARLY   := $(BUDGET_CASES:%=$(TIMING_DIR)/tile_early.%.tsv)
+BUDGET_MINIMUM := $(BUDGET_CASES:%=$(TIMING_DIR)/tile_minimum.%.tsv)
+BUDGET_LANE    := $(BUILD)/ffe_lane
+BUDGET_BAD     := $(TIMING_DIR)/budgets_bad
+comma          := ,
 
 $(TIMING_DIR)/tile_budgets.tsv: flow/reports/tile_budgets.tcl $(ARRAY_TCL) $(ARRAY)/10_final.odb \
                                 $(ARRAY)/final.spef $(ARRAY_TILE_LIBS) $(ARRAY_TILE_CLOCKS)
@@ -66,24 +71,82 @@ $(TIMING_DIR)/tile_budgets.tsv: flow/reports/tile_budgets.tcl $(ARRAY_TCL) $(ARR
 	    > $(@D)/tile_budgets.log 2>&1 || { tail -20 $(@D)/tile_budgets.log; exit 1; }
 	@tail -1 $(@D)/tile_budgets.log
 
-$(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst: $(BUDGET_SCRIPT) $(TIMING_DIR)/tile_budgets.tsv
-	python3 $(BUDGET_SCRIPT) --times $(TIMING_DIR)/tile_budgets.tsv --run $(TIMING_RUN) --out $@
+# The tile's minimum budgets as its constraints give them at one mode and
+# corner, read on the routed tile
+# $(call tile_minimum,MODE,CORNER,SDC,OUT)
+define tile_minimum
+	BUDGET_MODE=$(1) BUDGET_CORNER=$(2) BUDGET_SPEF=$(BUDGET_LANE)/views/ffe_lane.$(2).spef BUDGET_TILE_SDC=$(3) \
+	    BUDGET_TILE_OUT=$(4) BUDGET_THREADS=1 FLOW_BUILD=$(BUDGET_LANE) \
+	    $(PNR) -exit -no_splash -threads 1 flow/reports/tile_min_budgets.tcl \
+	    > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+	@tail -1 $(basename $(4)).log
+endef
+
+# Earliest arrivals at the tile inputs, and the tile's minimum budgets, at
+# one mode and corner. Each session takes one thread, so that the four of
+# each run side by side.
+# $(call budget_minimum_rules,MODE,CORNER)
+define budget_minimum_rules
+$(TIMING_DIR)/tile_early.$(1).$(2).tsv: flow/reports/tile_budgets.tcl $(ARRAY_TCL) $(ARRAY)/10_final.odb \
+        $(ARRAY)/views/ffe_array.$(2).spef $(ARRAY_TILE_VIEWS)/ffe_lane.$(2).lib constraints/ffe_array.$(1).sdc
+	@mkdir -p $$(@D)
+	BUDGET_STAGE=10_final BUDGET_SPEF=$(ARRAY)/views/ffe_array.$(2).spef BUDGET_MODE=$(1) BUDGET_CORNER=$(2) \
+	    BUDGET_EARLY_OUT=$$@ BUDGET_THREADS=1 FLOW_BUILD=$(ARRAY) TILE_VIEWS=$(ARRAY_TILE_VIEWS) \
+	    TILE_CLOCKS=$(ARRAY_TILE_CLOCK_DIR) $(PNR) -exit -no_splash -threads 1 flow/reports/tile_budgets.tcl \
+	    > $$(@D)/tile_early.$(1).$(2).log 2>&1 || { tail -20 $$(@D)/tile_early.$(1).$(2).log; exit 1; }
+	@tail -1 $$(@D)/tile_early.$(1).$(2).log
+
+$(TIMING_DIR)/tile_minimum.$(1).$(2).tsv: flow/reports/tile_min_budgets.tcl flow/ffe_lane/settings.tcl \
+        flow/ffe_lane/corners.tcl $(BUDGET_LANE)/final.odb $(BUDGET_LANE)/views/ffe_lane.$(2).spef \
+        constraints/ffe_lane.$(1).sdc constraints/core_clock.sdc
+	@mkdir -p $$(@D)
+	$$(call tile_minimum,$(1),$(2),constraints/ffe_lane.$(1).sdc,$$@)
+endef
+$(foreach case,$(BUDGET_CASES),$(eval $(call budget_minimum_rules,$(basename $(case)),$(subst .,,$(suffix $(case))))))
+
+$(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst: $(BUDGET_SCRIPT) $(TIMING_DIR)/tile_budgets.tsv \
+                                              $(BUDGET_EARLY) $(BUDGET_MINIMUM)
+	python3 $(BUDGET_SCRIPT) --times $(TIMING_DIR)/tile_budgets.tsv --early $(BUDGET_EARLY) \
+	    --minimum $(BUDGET_MINIMUM) --run $(TIMING_RUN) --out $@
 
 tile-budgets: $(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst
 
-# A sample pin that arrives after its budget, and a line that does not
-# parse, must both fail.
-# $(call budget_fails,NAME,SED,MESSAGE)
+# Every case below must fail: a sample pin that arrives after its budget,
+# a line that does not parse, a sample budget above the earliest arrival,
+# sample ports with no minimum budget, and a mode and corner left out.
+# $(call budget_fails,NAME,TIMES,EARLY,MINIMUM,MESSAGE)
 define budget_fails
-	sed '$(2)' $(TIMING_DIR)/tile_budgets.tsv > $(TIMING_DIR)/bad/$(1).tsv
-	if python3 $(BUDGET_SCRIPT) --times $(TIMING_DIR)/bad/$(1).tsv --run bad \
-	    --out $(TIMING_DIR)/bad/$(1).rst > $(TIMING_DIR)/bad/$(1).out; then \
+	if python3 $(BUDGET_SCRIPT) --times $(2) --early $(3) --minimum $(4) --run bad \
+	    --out $(BUDGET_BAD)/$(1).rst > $(BUDGET_BAD)/$(1).out; then \
 	    echo "$(1): the budgets were passed from a bad input"; exit 1; fi
-	grep -q '$(3)' $(TIMING_DIR)/bad/$(1).out || { cat $(TIMING_DIR)/bad/$(1).out; exit 1; }
+	grep -q '$(strip $(5))' $(BUDGET_BAD)/$(1).out || { cat $(BUDGET_BAD)/$(1).out; exit 1; }
 	@echo "$(1): refused as it should be"
 endef
 
-test-tile-budgets: $(TIMING_DIR)/tile_budgets.tsv
-	@mkdir -p $(TIMING_DIR)/bad
-	$(call budget_fails,late_sample,0$(comma)/\tadc_data/s/\tinput\t[0-9.]*$$/\tinput\t420.0/,FAIL adc_data.*undercut)
-	$(call budget_fails,unparsed,3s/\t[^\t]*$$/\tsoon/,FAIL .*:3: cannot read)
+# Sample budget lines of a tile SDC
+samples_minimum := \(-min  *\)[^ ]*\( *\[get_ports {adc_data\[\*\] adc_valid}\]\)
+
+test-tile-budgets: $(TIMING_DIR)/tile_budgets.tsv $(BUDGET_EARLY) $(BUDGET_MINIMUM)
+	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)
+	sed '0,/\tadc_data/s/\tinput\t[0-9.]*$$/\tinput\t420.0/' $(TIMING_DIR)/tile_budgets.tsv > $(BUDGET_BAD)/late_sample.tsv
+	$(call budget_fails,late_sample,$(BUDGET_BAD)/late_sample.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM),FAIL adc_data.*undercut)
+	sed '3s/\t[^\t]*$$/\tsoon/' $(TIMING_DIR)/tile_budgets.tsv > $(BUDGET_BAD)/unparsed.tsv
+	$(call budget_fails,unparsed,$(BUDGET_BAD)/unparsed.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM),FAIL .*:3: cannot read)
+	cp constraints/core_clock.sdc $(BUDGET_BAD)/
+	sed 's/$(samples_minimum)/\160\2/' constraints/ffe_lane.func.sdc > $(BUDGET_BAD)/ffe_lane.func.sdc
+	grep -q -- '-min 60 \[get_ports {adc_data' $(BUDGET_BAD)/ffe_lane.func.sdc
+	$(call tile_minimum,func,ff,$(BUDGET_BAD)/ffe_lane.func.sdc,$(BUDGET_BAD)/high_minimum.func.ff.tsv)
+	$(call budget_fails,high_minimum,$(TIMING_DIR)/tile_budgets.tsv,$(BUDGET_EARLY), \
+	    $(subst $(TIMING_DIR)/tile_minimum.func.ff.tsv,$(BUDGET_BAD)/high_minimum.func.ff.tsv,$(BUDGET_MINIMUM)), \
+	    FAIL adc_data$(comma) adc_valid: u_lane.* ahead of its minimum budget of 60 ps)
+	sed '/$(samples_minimum)/d' constraints/ffe_lane.shift.sdc > $(BUDGET_BAD)/ffe_lane.shift.sdc
+	$(call tile_minimum,shift,ss,$(BUDGET_BAD)/ffe_lane.shift.sdc,$(BUDGET_BAD)/no_minimum.shift.ss.tsv)
+	$(call budget_fails,no_minimum,$(TIMING_DIR)/tile_budgets.tsv,$(BUDGET_EARLY), \
+	    $(subst $(TIMING_DIR)/tile_minimum.shift.ss.tsv,$(BUDGET_BAD)/no_minimum.shift.ss.tsv,$(BUDGET_MINIMUM)), \
+	    FAIL adc_data$(comma) adc_valid: u_lane.* has no minimum input budget)
+	sed '4s/\t[^\t]*$$/\tsoon/' $(TIMING_DIR)/tile_early.func.ss.tsv > $(BUDGET_BAD)/unparsed_early.tsv
+	$(call budget_fails,unparsed_early,$(TIMING_DIR)/tile_budgets.tsv, \
+	    $(subst $(TIMING_DIR)/tile_early.func.ss.tsv,$(BUDGET_BAD)/unparsed_early.tsv,$(BUDGET_EARLY)), \
+	    $(BUDGET_MINIMUM),FAIL .*:4: cannot read)
+	$(call budget_fails,no_shift_ff,$(TIMING_DIR)/tile_budgets.tsv,$(filter-out %shift.ff.tsv,$(BUDGET_EARLY)), \
+	    $(BUDGET_MINIMUM),FAIL no earliest arrivals at shift FF)
