@@ -5,7 +5,7 @@
 .PHONY: power-changes power-breakdown test-power-breakdown
 
 # Run whose sign-off the breakdown is read from, named in its tables
-BREAKDOWN_RUN    ?= 030
+BREAKDOWN_RUN    ?= 033
 BREAKDOWN_OUT    ?= doc/tables
 BREAKDOWN_SCRIPT := flow/common/power_breakdown.py
 BREAKDOWN_NAMES  := ffe_lane ffe_array ffe_lane_4g25 ffe_array_4g25
@@ -51,11 +51,10 @@ power-changes: $(CHANGES)
 # Breakdown tables
 # ----------------------------------------------------------------------
 
-# Workload power of the top's own cells at TT at 0.800 ns: release 1.2's
-# 4.923 mW per cycle times 1.25 / 1.0625, plus 10%. At 0.941 ns the
-# 4.25 GBd grade's goal is 6.21 mW.
-BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.37
-BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 6.21
+# Workload power of the top's own cells at TT no higher than release
+# 1.4's (run 030): 6.003 mW at 0.800 ns and 5.101 mW at 0.941 ns.
+BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.003
+BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 5.101
 
 # Sign-off names of a grade: the level and the grade's suffix
 breakdown_level  = $(patsubst %_4g25,%,$(1))

@@ -21,7 +21,8 @@ core_period_ps = "941"
 # Energy goal of the grade
 # ----------------------------------------------------------------------
 
-# Release 1.2's goal at 0.941 ns
+# Workload power at TT no higher than release 1.4's 60.496 mW at 0.941 ns
+# (run 030).
 [[goal]]
 figure = "power_mw"
-max    = 65.20
+max    = 60.496

@@ -15,12 +15,11 @@ grade_design   = "designs/ffe_lane.json"
 core_period_ps = "800"
 
 # ----------------------------------------------------------------------
-# Release 1.3 energy target
+# Release 1.5 energy target
 # ----------------------------------------------------------------------
 
-# Workload energy per cycle at most 10% above release 1.2's: its 6.600 mW
-# at TT (run 018) times 1.25 / 1.0625 for the clock, times 1.10. A target
-# of this release, not a limit of the specification.
+# Workload power at TT no higher than release 1.4's 8.148 mW (run 030).
+# A target of this release, not a limit of the specification.
 [[goal]]
 figure = "power_mw"
-max    = 8.54
+max    = 8.148

@@ -19,8 +19,8 @@ core_period_ps = "941"
 # Energy goal of the grade
 # ----------------------------------------------------------------------
 
-# Release 1.2's goal at 0.941 ns, so that the grade draws no more than
-# it did before the faster grade came.
+# Workload power at TT no higher than release 1.4's 6.924 mW at 0.941 ns
+# (run 030).
 [[goal]]
 figure = "power_mw"
-max    = 7.37
+max    = 6.924
