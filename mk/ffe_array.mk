@@ -12,7 +12,7 @@ ARRAY_RTL  := rtl/ffe_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.s
 ARRAY_SDC  := constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc \
               constraints/ffe_array.flow.sdc constraints/core_clock.sdc
 ARRAY_TCL  := flow/ffe_array/settings.tcl flow/ffe_array/geometry.tcl \
-              flow/ffe_array/corners.tcl \
+              flow/ffe_array/corners.tcl flow/ffe_array/east_pins.tsv \
               $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS) $(ARRAY_SDC)
 
 .PHONY: synth-ffe_array tile-abstract-ffe_array bumps-ffe_array place-ffe_array \

@@ -158,9 +158,28 @@ place_pin -pin_name clk -layer $clock_layer \
 # East edge
 # ----------------------------------------------------------------------
 
-set east_ports [get_ports {pcs_data[*] pcs_valid[*] cfg_* rst_n scan_clk test_mode scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $east_ports -region right:[expr {$spine_low + 1}]-[expr {$spine_high - 1}]
-place_pins -hor_layers $east_layers -ver_layers $clock_layer -min_distance 2 -min_distance_in_tracks
+# The east pins stand where the pin placer put them in release 1.4, from
+# a table of that layout. The placer's result follows the netlist, and a
+# base-layer release keeps every pin.
+set east_ports [lmap port [get_ports {pcs_data[*] pcs_valid[*] cfg_* rst_n scan_clk test_mode scan_en scan_in[*] scan_out[*]}] {
+    get_full_name $port
+}]
+set channel [open $east_pin_table]
+set placed {}
+foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line] || [string match port\t* $line]} continue
+    lassign [split $line \t] port layer x0 y0 x1 y1
+    if {$port ni $east_ports} { error "pins: $east_pin_table names $port, which is no east port" }
+    set bterm [$block findBTerm $port]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    lappend placed $port
+}
+close $channel
+foreach port $east_ports {
+    if {$port ni $placed} { error "pins: $east_pin_table has no row for $port" }
+}
 
 save_stage 4_pins {def}
 puts "4_pins: [llength [$block getBTerms]] ports placed"

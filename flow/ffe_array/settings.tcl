@@ -103,7 +103,7 @@ set m8_m9_cut_pitch 0.114
 # Pins
 # ----------------------------------------------------------------------
 
-set east_layers {M4 M6}
+set east_pin_table flow/ffe_array/east_pins.tsv
 set clock_layer M5
 set pin_length  0.5
 
