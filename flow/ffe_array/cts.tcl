@@ -320,15 +320,12 @@ estimate_parasitics -placement
 # of the band.
 set_dont_touch [get_nets {adc_data_* adc_valid_*}]
 
-# Hold is repaired once, on the global routes. Repaired on this stage's
-# estimate as well, the receive buffer's input paths kept up to 38.5 ps
-# of hold at shift FF after routing, 24 ps over their margin, and +19.9 ps
-# of setup at SS (run 032).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
