@@ -232,7 +232,7 @@ $(foreach level,$(ECO_LEVELS),eco-shift-$(level)): eco-shift-%: eco-chains-% $(S
 # A list that moves a scan input must fail the chain checks. It names the
 # pin, so the script lets it through:
 #   FAIL ffe_lane chains differ from the base layout's
-#   scan_shift_tb: FAIL chain 1, 256 of 256 bits wrong
+#   scan_shift_tb: FAIL chain 0, 256 of 256 bits wrong
 ECO_BAD_SI   := $(ECO)/bad_si.ffe_lane.eco
 ECO_BAD_MOVE := $(ECO)/bad_move.ffe_lane.eco
 ECO_BAD      := $(BUILD)/eco/$(ECO_NAME)-bad
