@@ -239,3 +239,40 @@ below in the same form.
          into the files stops matching once the period has one
          source.
    ====  =====================================================  ========  ====================================================  ======================================
+
+6 Release 1.5
+=============
+
+The findings on the plan for release 1.5, a base-layer release that orders
+the scan chains by clock gate and gives the tile's inputs hold budgets from
+the routed top, are listed below in the same form.
+
+.. table:: Review findings of release 1.5
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   H1    One SDC minimum serves both corners. A tile control    high      Each group's minimum is the earliest arrival that     ``make tile-budgets`` (minimum side at
+         input that the routed top reaches 50 ps after the                the routed top gives it over every instance, both     SS and FF in both modes) and ``make
+         mean clock at FF gets a 40 ps budget and has 14 ps of            modes and both corners, less 10 ps (specification,    test-tile-budgets`` (a sample budget
+         hold slack at FF, so repair adds nothing, but the                section 6). The layout's hold repair has both         of 60 ps fails); tile sign-off hold at
+         tile's skew grows about 1.9 times to SS and the same             corners loaded, and the tile's timing ECO reads       SS; ``make flat-timing`` and ``make
+         path has -2.2 ps there, since the tile's repair after            hold at SS in both modes as well as at FF.            flat-timing-941`` at SS and FF; runs
+         routing and its timing ECO read hold at FF only.                                                                       032 and 033
+   H2    ``METAL_REV`` is set by the ``VALUE`` parameters of    low       The ``VALUE`` parameters give 0x0400, the bench's     Bench register run on the RTL and both
+         the ``metal_rev_bit`` instances. A release that                  define and the four-state reset run follow, and the   netlists (sign-off ``bench``,
+         changes no RTL keeps reading 0x0300 on a new base                commit gives the reason.                              ``equiv``); ``make reset-x-netlist``;
+         layer, and a bench given 0x0400 fails its register                                                                     run 033
+         run.
+   H3    ``make signoff`` requires the final DEF and netlist    low       The release run compares the build with a build of    ``make kept-layout`` in the release
+         to be byte-equal to release 1.3's, so the release run            release 1.4 (``841e64a``) at the same thread count    run, and ``make kept-layout-bad``
+         of a new base layer can't be clean, and nothing                  on die and core outline, pins, grid straps and        (a moved pin, spare and strap fail);
+         checks that pins, outline, grid and spares are kept.             vias, and spare cells (specification, section         run 033
+                                                                          13.6). ``make same-layout`` stays as the proof of
+                                                                          release 1.4.
+   H4    The plan gave 729 cross-gate links per tile chain,     low       729 is the tile's total. Every link of each chain is  ``make hold-cause`` and ``make
+         which exceeds the tile's 2,053 links, and left 141               classed as within one gate, between two gates, or     hold-cause-ffe_array`` (classes must
+         links in neither class. It gave 125 ps of unshared               touching an ungated or spare flop, summing to the     sum to the link count, a broken chain
+         tree as the skew's cause, which the FF tree (109 to              level's link count, and the skew is stated as         fails), before on release 1.4's
+         121 ps) can't give.                                              measured (6.5 ps nominal, the rest derate).           layout and after; runs 032 and 033
+   ====  =====================================================  ========  ====================================================  ======================================

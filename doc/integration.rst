@@ -225,6 +225,14 @@ and neither inverts (release 1.2: 1,446 not inverting and 1,447
 inverting). A test program for release 1.2 needs the new lengths and
 polarity of chains 16 and 17.
 
+Release 1.5 orders every chain by clock gate: the flops of one gate follow
+one another, and a chain passes from one gate's group to the next 21 times
+in the whole tile and 40 times at the top (specification, section 13.1).
+Every chain keeps its length and inversion, but the order of the flops
+along each chain is new, so a test program for release 1.4 or earlier
+needs the new flop order of every chain, taken from the stitched
+netlists.
+
 5.2 Capture
 -----------
 
@@ -287,6 +295,16 @@ gate whose test enable is constant 1, and leaves the gate's registers
 untimed. In release 1.1 it then read the array's worst shift-mode hold at
 SS, on a gated statistics register, as 31.1 ps instead of 27.5 ps.
 
+The tile's inputs carry minimum delays since release 1.5, from the earliest
+arrival that the routed top gives each group, less 10 ps: -30 ps on the
+samples, 17 ps on ``csr_valid``, ``csr_write``, ``csr_addr`` and
+``csr_wdata``, 35 ps on ``adapt_*``, 38 ps on ``rst_n`` and -25 ps on
+``scan_in``, with ``scan_en`` at 0 (specification, section 6). The tile's
+hold is closed against these, so a top that drives a tile input earlier
+than its minimum must add the difference itself. ``make tile-budgets``
+checks it on the routed top at SS and FF in both modes. The samples'
+maximum is 410 ps.
+
 The files of the two grades differ only in the period of ``core_clk`` and,
 at the array, the ``rst_n`` bound that follows it (section 3.1). Each file was read by
 OpenSTA with the level's netlist, its hand-off SPEF and the kit's Liberty
@@ -347,9 +365,10 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0300 at releases 1.3
-and 1.4, which share their base layers, as base-layer revision 0x03 and
-metal revision 0x00. Release 1.2 read 0x0200 and release 1.1 0x0100. Each
+``METAL_REV`` (top address 0x05, read-only) reads 0x0400 at release 1.5,
+as base-layer revision 0x04 and metal revision 0x00. Releases 1.3 and 1.4,
+which share their base layers, read 0x0300, release 1.2 0x0200 and release
+1.1 0x0100. Each
 bit comes from a pair of tie cells
 (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
 side, one of them driving the bit. Software reads it to tell two metal

@@ -232,17 +232,21 @@ synthesized top therefore holds 32 tie cells under ``u_metal_rev_bit_*``.
 
 A release with new base layers raises the base-layer revision and sets the
 metal revision to 0x00, and a metal-only change raises the metal revision.
-Release 1.3 therefore reads 0x0300, where release 1.2 read 0x0200 and
-release 1.1 0x0100. Release 1.4 keeps the base layers of release 1.3, so
-it reads 0x0300 as well. The values at release 1.3 are given below.
+Release 1.3 read 0x0300, release 1.2 0x0200 and release 1.1 0x0100.
+Release 1.4 kept the base layers of release 1.3 and read 0x0300 as well.
+Release 1.5 has new base layers (section 13), so it reads 0x0400. The
+``VALUE`` parameters of the 16 instances are the release's one RTL change,
+and the bench's ``METAL_REV_VALUE`` define and the four-state reset run
+follow it. The values at release 1.5 are given below.
 
-.. table:: ``METAL_REV`` at release 1.3
+.. table:: ``METAL_REV`` at release 1.5
 
    ===========  =======================  =======  ================================
    Bits         Field                    Value    Tie cells carrying the loads
    ===========  =======================  =======  ================================
-   [15:8]       base-layer revision      0x03     ``u_tiehi`` of bits 8 and 9,
-                                                  ``u_tielo`` of bits 10 to 15
+   [15:8]       base-layer revision      0x04     ``u_tiehi`` of bit 10,
+                                                  ``u_tielo`` of bits 8, 9 and 11
+                                                  to 15
    [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
    ===========  =======================  =======  ================================
 
@@ -268,19 +272,22 @@ domain.
 
 Scan is full. Scan flops (SDFH, with QN only, so chains invert) replace every
 flop but the two of ``reset_sync`` after the floorplan, and the chains are
-stitched by location after global placement. Each tile has two chains and
-the top has two of its own. The spare flops of section 7.3 are on the chains
-too. Every clock gate takes ``scan_en`` on its test enable, so every gated
-register shifts.
+stitched after global placement. Each tile has two chains and the top has
+two of its own. Since release 1.5 a chain takes the flops of one clock gate
+one after the other, and passes from one gate's group to the next only a
+few tens of times (section 13.1). The spare flops of section 7.3 are on the
+chains too, in the group of the free clock. Every clock gate takes
+``scan_en`` on its test enable, so every gated register shifts.
 
 The chain walk of the stitched netlists (``make scan-shift-ffe_lane
 scan-shift-ffe_array``) gives the lengths and inversions below, and the
 shift simulation runs with them. Release 1.3 changed the receive buffer
 and the decoder (section 11.4), which gave the top 19 flops more, and the
 top's chains were stitched again: each now holds 1,456 flops and neither
-inverts. The tile's chains are those of release 1.2.
+inverts. Release 1.5 orders every chain anew by clock gate but keeps each
+chain's length, so the inversions are unchanged.
 
-.. table:: Scan chains at release 1.3
+.. table:: Scan chains at release 1.5
 
    ======  ========  ======  ==============
    Level   Chain     Flops   Inverting
@@ -374,14 +381,16 @@ The top's budgets are the specification's: 330 ps of input delay on
 minimum delay of 0. The test ports carry the same 470 ps in shift mode.
 
 The tile's ports are all registered inside it. Its budgets leave the top a
-spine register and up to 60 um of buffered wire on every tile path.
+spine register and up to 60 um of buffered wire on every tile path. The
+maximum delays are given first. Every output has a minimum delay of 0.
 
-.. table:: Tile port budgets
+.. table:: Tile port budgets, maximum
 
    ==================================  ========  ==========  ===============================================
    Ports                               Input     Output      Reason
    ==================================  ========  ==========  ===============================================
-   ``adc_*``                           0.400 ns  --          top's 330 ps plus the short drop to the tile pin
+   ``adc_*``                           0.410 ns  --          top's 330 ps, its band buffer and the drop to
+                                                             the tile pin (section 13.3)
    ``csr_*``, ``adapt_*``, ``rst_n``   0.450 ns  --          spine register clock-to-output and wire
    ``dec_*``, ``err_*``                --        0.450 ns    wire and setup of the spine register
    ``csr_r*``                          --        0.550 ns    the routed tops of run 022 needed the read data
@@ -390,10 +399,47 @@ spine register and up to 60 um of buffered wire on every tile path.
    ``scan_*``                          0.450 ns  0.450 ns    as the other spine paths, in shift mode
    ==================================  ========  ==========  ===============================================
 
-``make tile-budgets`` times every tile pin in the routed top at SS and
-checks each budget against what the top leaves it. On release 1.3's
-layout, which release 1.4 keeps, the least margin is +8.2 ps, on the sample
-inputs (run 030):
+Until release 1.4 every input had a minimum delay of 0, although the top
+drives each of them through a register or a band buffer that the routed
+top times, and 113 of the tile's hold buffers served input ports. Since
+release 1.5 each group of inputs holds from the earliest arrival that the
+routed top gives it over all eight instances, both modes and both corners,
+less 10 ps. The arrival is counted as the top's own hold check counts it:
+from the late clock at the tile's ``clk`` pin, less the clock reconvergence
+credit of the path, and less the early arrival of the tile's reference
+register inside the tile (97.0 ps at FF and 182.7 ps at SS), so that it
+compares with the tile's ``-min`` delay. A path from a top input port (the
+samples and ``scan_in``) gets no reconvergence credit. ``scan_en`` is
+constant in both modes at the top and keeps 0. The figures come from the
+routed top of run 032, which was built with the tile's budgets of
+release 1.4's top (run 030) and carried the release 1.5 scan order.
+
+.. table:: Tile port budgets, minimum
+
+   ==================================  ============================  ========  ========
+   Ports                               Earliest arrival (run 032)    Where     Minimum
+   ==================================  ============================  ========  ========
+   ``adc_*``                           -19.3 ps                      shift SS  -30 ps
+   ``csr_valid``, ``csr_write``,       27.8 ps                       func FF   17 ps
+   ``csr_addr``, ``csr_wdata``
+   ``adapt_*``                         45.9 ps                       func FF   35 ps
+   ``rst_n``                           48.1 ps                       shift FF  38 ps
+   ``scan_in``                         -15.0 ps                      shift SS  -25 ps
+   ``scan_en``                         none, constant                --        0
+   ==================================  ============================  ========  ========
+
+One SDC value serves both corners, while the tile's clock skew at its input
+registers grows about 1.9 times from FF to SS. The layout's hold repair
+therefore works with the slow and the fast corner loaded, and the tile's
+timing ECO reads hold at SS in both modes as well as at FF.
+
+``make tile-budgets`` times every tile pin in the routed top and checks
+each budget against what the top leaves it: the maximum at SS in
+functional mode, and the minimum at SS and FF in both modes, where the
+top's earliest arrival at every tile input of every instance must be no
+earlier than the tile's minimum. The check fails on a sample budget of
+60 ps, above the measured arrival. The tables below are those of the
+release run:
 
 .. include:: tables/tile_budgets_030.rst
 
@@ -776,13 +822,12 @@ and 028, with the lists renewed again, to release 1.3's (commits
 The workload is the array bench's sustained run: all eight lanes adapting
 on random full-scale samples, with ``adc_valid`` high on 64.4% of the
 cycles. Sign-off's ``power`` check gives the figure at TT from that run's
-activity and its own extraction. Release 1.3's goals are on energy per
-cycle, at most 10% above release 1.2's at 0.800 ns: 8.54 mW or less for
-the tile and 74.70 mW or less for the array in each level's sign-off
-configuration, and 6.37 mW or less for the top cells from the breakdown
-below (section 11.6). The 4.25 GBd grade's goals are release 1.2's, 7.37,
-65.20 and 6.21 mW at 0.941 ns, judged on that grade's own bench run
-(section 12.3). The table gives the power of both grades at each corner,
+activity and its own extraction. Release 1.5's goals are release 1.4's
+figures (run 030): 8.148 mW or less for the tile and 71.185 mW or less for
+the array in each level's sign-off configuration, and 6.003 mW or less for
+the top cells from the breakdown below, at 0.800 ns, and 6.924, 60.496 and
+5.101 mW at 0.941 ns, judged on that grade's own bench run (section 12.3).
+Release 1.3's goals were 10% above release 1.2's energy per cycle. The table gives the power of both grades at each corner,
 from the layout tool's power report on the activity of each grade's
 sign-off run and on sign-off's extraction of that corner.
 
@@ -1178,3 +1223,183 @@ and the GDS files differed only in their dates.
 If any input of the layout has to change, the release is a new base-layer
 release, ``METAL_REV`` reads 0x0400, and both grades are signed off on the
 new layout.
+
+13 Release 1.5: scan order and hold budgets
+===========================================
+
+Release 1.4 measured why the tile held 703 hold buffers and the top 848
+(run 030, on release 1.3's layout). Most served scan links between
+registers of two different clock gates, because the chains were stitched
+by location alone, and 113 of the tile's served input ports whose minimum
+delay was 0. Release 1.5 removes them at their cause. It is a base-layer
+release, so ``METAL_REV`` reads 0x0400 (section 3.3), and it keeps the
+testbenches, models, locked limits, outline, grid, pins and spare
+clusters of release 1.4.
+
+13.1 Scan order
+---------------
+
+The chains are still stitched after global placement, ahead of detailed
+placement and the clock tree. Each scan flop is taken to a group: the
+clock gate behind its clock pin, traced back through buffers, or the free
+clock for an ungated or spare flop. Groups go to chains west to east by
+their centre, and the group at the boundary between two chains is split
+by x, so that each chain keeps its length of release 1.4 (1,027 and 1,028
+flops in the tile, 1,456 and 1,456 at the top) and with it its inversion.
+Each chain then takes its groups nearest first from its ``scan_in`` pin,
+and each group in the shorter of two orders: columns 6 um wide, down and up
+alternately, or nearest neighbour from the last flop.
+
+The stitch stays ahead of the clock tree, although the tree's leaf clusters
+are unknown there, for these reasons:
+
+* The netlist that detailed placement, the tree builder and every repair
+  see is the final one, so the hold repair after the tree works on the
+  links as they stay.
+* Links within one gate gave 0.4 ps of median skew and took a hold buffer
+  in 2% of cases in release 1.4 (run 030). Ordering them by leaf cluster
+  could gain a few buffers at most, and a stitch after the tree would undo
+  the placement of the hold repair on every changed link.
+* The tree builder clusters a gate's sinks by location, and the order
+  within a group follows location too.
+
+Every link of each chain is classed once, as within one gate, between two
+gates, or touching an ungated or spare flop, so that the classes sum to the
+level's links (``make hold-cause``, ``make hold-cause-ffe_array``). Scan
+wire is the routed length of the nets from each flop's QN to the next SI,
+taken whole, with the share that the scan pins add to nets that also feed
+logic given as "scan branches". The tables below give both levels before
+(release 1.4, run 030's layout) and after (run 033).
+
+.. table:: Scan links of the tile's chains
+
+   =====  =======  ============  ===========  ===================  ===========  ===================
+   Chain  Release  Within one    Between two  Ungated or spare     Scan wire    Hold buffers on
+                   gate          gates        (spare)              routed, um   scan links
+   =====  =======  ============  ===========  ===================  ===========  ===================
+   0      1.4      584           369          73 (43)              9,488.7      299
+   0      1.5      921           13           92 (63)              10,971.4     41
+   1      1.4      599           360          68 (48)              9,577.4      280
+   1      1.5      1,019         8            0 (0)                8,699.4      38
+   =====  =======  ============  ===========  ===================  ===========  ===================
+
+.. table:: Scan links of the top's chains
+
+   =====  =======  ============  ===========  ===================  ===========  ===================
+   Chain  Release  Within one    Between two  Ungated or spare     Scan wire    Hold buffers on
+                   gate          gates        (spare)              routed, um   scan links
+   =====  =======  ============  ===========  ===================  ===========  ===================
+   16     1.4      613           526          316 (21)             11,145.4     475
+   16     1.5      1,421         34           0 (0)                8,412.8      12
+   17     1.4      143           187          1,125 (20)           9,896.5      246
+   17     1.5      179           6            1,270 (35)           11,203.6     32
+   =====  =======  ============  ===========  ===================  ===========  ===================
+
+The hold buffers counted are those on links between flops. Port links held
+6 in the tile and 5 at the top in release 1.4, and 8 and 12 in release 1.5.
+The tile's cross-gate links fell from 729 to 21, and those at the top from
+713 to 40. The tile's scan wire grew by 3.2% (19,066 to 19,671 um), and
+its scan branches from 3,542 to 4,172 um, because a gate's registers are
+spread wider than a column. The top's fell by 6.8% (21,042 to 19,616 um).
+
+13.2 Hold buffers by cause
+--------------------------
+
+``make hold-cause`` and ``make hold-cause-ffe_array`` class every hold
+buffer by the path that it serves, at FF, in the sign-off modes and in the
+layout's own constraints, which time ``scan_en`` as data. The tables give
+release 1.4's layout (run 030) and release 1.5's (run 033). A class with
+no buffer in either release is left out.
+
+.. table:: Hold buffers of the tile by cause
+
+   ==============================  ===========  ===========
+   Cause                           Release 1.4  Release 1.5
+   ==============================  ===========  ===========
+   scan link, gate to other gate   474          11
+   scan link, gated to free        38           0
+   scan link, free to gated        34           0
+   scan link, within one gate      29           54
+   scan link, free to free         4            14
+   input port to gated             95           114
+   input port to free              18           4
+   scan input port                 6            8
+   scan enable tree                5            14
+   data, gated to gated            0            5
+   all                             703          224
+   ==============================  ===========  ===========
+
+.. table:: Hold buffers of the top by cause
+
+   ==============================  ===========  ===========
+   Cause                           Release 1.4  Release 1.5
+   ==============================  ===========  ===========
+   scan link, gate to other gate   322          14
+   scan link, free to gated        179          2
+   scan link, gated to free        169          0
+   scan link, free to free         45           28
+   input port to free              78           100
+   scan input port                 5            12
+   data, tile to free or gated     24           4
+   data, between top registers     18           56
+   on several kinds of path        8            3
+   all                             848          219
+   ==============================  ===========  ===========
+
+The scan links that cross between gates account for nearly all of the
+fall. The tile's input ports take more buffers than before (118 against
+113), because the samples reach the tile up to 19 ps before the mean clock
+arrival once the top's clock spread is counted without reconvergence
+credit, and their budget is now -30 ps rather than 0 (section 6).
+
+13.3 Tile input hold budgets
+----------------------------
+
+Section 6 gives the budgets and how they were measured. Two figures of
+the tile moved with the new layout. The tile's clock tree is 14 ps faster
+at SS (mean insertion 202.8 against 217.0 ps), so the samples reach the
+tile later against its own mean arrival, and the sample inputs' maximum
+delay grows from 400 to 410 ps. The tile's reference register for the
+minimum delays arrives at 103.2 ps at FF and 193.7 ps at SS.
+
+13.4 Repair and pins
+--------------------
+
+Clock inverters (``CKINVDC*``) are kept from repair at both levels. The
+clock trees use buffers alone, and release 1.4's repair had put a
+``CKINVDCx20`` on a scan link of chain 17 (``rebuffer1002``, from
+``u_decoder.request_wdata[7]`` to ``u_supervisor.gen_lane[6]``). Release
+1.5 has none off the clock network. The trees' buffer masters (BUFx3 to
+BUFx16f, and BUFx2 at the top, where they buffer ``scan_clk`` ahead of
+the clock mux) also serve as ordinary buffers, so the hold-cause record
+counts their cells off the clock network by where they sit: 112 in the
+tile, of which 84 are hold buffers, and 2,474 at the top, of which 200 are
+hold buffers, none of them a clock inverter.
+
+The top's east pins are placed from a table of release 1.4's layout
+(flow/ffe_array/east_pins.tsv, written by flow/common/pin_table.py from
+the pin stage of commit ``841e64a``). The pin placer's result follows the
+netlist, and the new ``METAL_REV`` alone moved 83 of the 120 east pins.
+
+The timing ECO reads the input-port paths' hold at SS in both modes as
+well as at FF at the tile, and at both levels a session that is given a
+check by name (``func:ss:hold``) writes its rows apart from the setup
+session of the same corner. Every ECO is judged on hold at SS as well as
+at FF. A step that the ECO tries and takes back can leave its nets
+without their detailed wires, so every unrouted net with two pins or more
+is routed again before the check.
+
+13.5 What stays
+---------------
+
+The same-layout step of ``make signoff`` compared the layout with release
+1.3's and can't pass on a new base layer. In its place, ``make kept-layout``
+builds release 1.4 (commit ``841e64a``) in a clone at the same thread count
+and compares each level's final DEF with this build's: die area, rows and
+core outline, every pin's layer, shapes and side, the power grid's wires
+and vias, and every spare cell's name, master, location and orientation.
+Every category must be equal and none may be empty. ``make kept-layout-bad``
+shows that a moved pin, a moved spare and a moved strap at each level all
+fail, as does a DEF without spares or a missing one. ``make same-layout``
+remains the proof of release 1.4. Equivalence of each final netlist to the
+RTL is sign-off's.
