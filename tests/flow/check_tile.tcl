@@ -143,7 +143,7 @@ if {$kind eq "placed"} {
     if {$plain_flops} { fail "$plain_flops flops have no scan twin" }
 
     set lengths {}
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach chain $scan_chains {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         set length 0
