@@ -276,3 +276,9 @@ the routed top, are listed below in the same form.
          tree as the skew's cause, which the FF tree (109 to              level's link count, and the skew is stated as         fails), before on release 1.4's
          121 ps) can't give.                                              measured (6.5 ps nominal, the rest derate).           layout and after; runs 032 and 033
    ====  =====================================================  ========  ====================================================  ======================================
+
+H1's check failed in the release run on one group: the routed top reaches
+``u_lane2/rst_n`` 1.1 ps before the tile's minimum budget of 38 ps, since
+the budgets were taken from a top of run 032 whose east pins had moved.
+The top's own hold there and flat hold at FF are met, and signoff/pending
+lists the miss (run 033).

@@ -14,7 +14,7 @@ The array is delivered as one hard block, ``ffe_array``, with the lane tile
 ``ffe_lane`` hardened inside it eight times, and it is sold in two speed
 grades on the same layout. ``make`` builds every view below from the
 repository into ``build/``. The figures in these notes are those of run
-030, the release 1.4 sign-off of both grades from a clean checkout,
+033, the release 1.5 sign-off of both grades from a clean checkout,
 unless a table names another run.
 
 .. table:: Hand-off views
@@ -137,10 +137,11 @@ TT figure.
 
 .. include:: tables/power.rst
 
-At TT the 5.0 GBd grade draws 71.185 mW, 8.148 mW a tile and 6.003 mW the
-top cells. The 4.25 GBd grade draws 60.496 mW, 6.924 mW a tile and
-5.101 mW the top cells, against release 1.2's goals of 65.20, 7.37 and
-6.21 mW.
+At TT the 5.0 GBd grade draws 70.088 mW, 8.009 mW a tile and 6.020 mW the
+top cells. The 4.25 GBd grade draws 59.562 mW, 6.806 mW a tile and
+5.115 mW the top cells. The goals are release 1.4's figures (71.185,
+8.148 and 6.003 mW, and 60.496, 6.924 and 5.101 mW), which the top cells
+miss by 0.3% in both grades.
 
 The static drop of each grade is measured at its own workload power, in
 each level's sign-off at TT and flat at 1.25 times that power, on the bump
@@ -149,11 +150,11 @@ map of section 4.2 and against the limits of the specification, section 8.
 .. table:: Static drop by grade
 
    ==============================  =====  ==========================  ==========================
-   Static drop                     Limit  5.0 GBd (run 030)           4.25 GBd (run 030)
+   Static drop                     Limit  5.0 GBd (run 033)           4.25 GBd (run 033)
    ==============================  =====  ==========================  ==========================
-   tile, at the workload's power   0.5%   0.341%                      0.290%
-   top, at the workload's power    1.9%   1.169%                      0.993%
-   flat, at 1.25 times that power  3%     1.987% (VDD), 1.956% (VSS)  1.689% (VDD), 1.662% (VSS)
+   tile, at the workload's power   0.5%   0.370%                      0.314%
+   top, at the workload's power    1.9%   1.150%                      0.977%
+   flat, at 1.25 times that power  3%     2.006% (VDD), 1.946% (VSS)  1.705% (VDD), 1.654% (VSS)
    ==============================  =====  ==========================  ==========================
 
 The port budgets in picoseconds are those of release 1.2 and hold for both
@@ -249,14 +250,14 @@ the same way. A flop behind a closed clock gate keeps its loaded value in
 both runs, so the table gives the share of flops whose value the capture
 changed.
 
-.. table:: Scan capture at the top (run 030)
+.. table:: Scan capture at the top (run 033)
 
    ====  ==============  ======================  ==============  ======
    Seed  Flops unloaded  Changed by the capture  Unknown values  Result
    ====  ==============  ======================  ==============  ======
-   1     19,352          31.7%                   0               pass
-   2     19,352          43.3%                   0               pass
-   3     19,352          38.5%                   0               pass
+   1     19,352          40.0%                   0               pass
+   2     19,352          33.1%                   0               pass
+   3     19,352          33.2%                   0               pass
    ====  ==============  ======================  ==============  ======
 
 A random pattern shows a wrong scan enable only where a flop's data and

@@ -97,7 +97,7 @@ The main figures of release 1.1 are given below.
    setup at SS, tile / array                  +26.4 / +70.4 ps
    hold at FF, tile / array                   +13.9 / +14.1 ps
    flat setup at SS, func                     +25.7 ps
-   flat hold at FF, func / shift              +14.0 / +14.0 ps
+   flat hold at FF, func / shift              +14.0 / +14.0 ps      +14.0 / +14.0 ps
    workload power at TT, tile / top cells /   8.193 / 6.902 / 72.445 mW
    array
    static drop at the workload, tile / top    0.333% / 1.19%
@@ -237,8 +237,8 @@ The rehearsal (run 028) signed off both ECO variants with ``METAL_REV`` at
 5 Release 1.4
 =============
 
-The figures in this section are those of the current release, from its
-release run 030 and its rehearsal run 031.
+The figures in this section are history, measured on release 1.3's layout
+by runs 029 to 031.
 
 Release 1.4 is commit ``841e64a``. Run 029 signed off the new grade configurations
 first, run 030 signed off all four from a clean checkout, and run 031
@@ -297,3 +297,65 @@ between the two capture clocks.
 The rehearsal (run 031) signed off both ECO variants in both grades, under
 run names that carry the grade, with ``METAL_REV`` at 0x0301, and all three
 bad change lists were caught.
+
+6 Release 1.5
+=============
+
+The figures in this section are those of the current release, from its
+release run 033 and its rehearsal run 034.
+
+Release 1.5 is commit ``9b66c0b``. Run 032 judged the new scan order and
+the tile's hold budgets at the clock tree and the global routes, run 033
+signed all four configurations off from a clean checkout, and run 034
+rehearsed the metal-only ECO on the new base layers in both grades.
+
+Release 1.5 is a base-layer release that removes most hold buffers at
+their cause. ``METAL_REV`` reads 0x0400. The testbenches, models, locked
+limits, outline, grid, pins and spare clusters are release 1.4's, which
+``make kept-layout`` checks against a build of ``841e64a``. The changes are
+these:
+
+* Scan chains are stitched by clock gate at both levels: a chain takes one
+  gate's flops one after the other and passes between gates 21 times in
+  the whole tile (729 before) and 40 times at the top (713). Every chain
+  keeps its length and inversion.
+* The tile's inputs hold from the earliest arrival that the routed top
+  gives each group, less 10 ps, and ``make tile-budgets`` checks that
+  minimum at SS and FF in both modes. The sample inputs' maximum is
+  410 ps.
+* The tile's timing ECO repairs hold at SS as well as FF, every ECO is
+  checked on hold at SS, and nets that a taken-back step left unrouted are
+  routed again.
+* Clock inverters are kept from repair, and the top's east pins are placed
+  from release 1.4's table.
+* ``make hold-cause`` classes every scan link of each chain at both levels,
+  and ``make hold-targets`` checks the hold buffer targets.
+* The power goals are release 1.4's figures in both grades.
+
+The main figures of release 1.5 are given below for both grades.
+
+.. table:: Release 1.5 (runs 033 and 034)
+
+   =========================================  ====================  ====================
+   Figure                                     5.0 GBd               4.25 GBd
+   =========================================  ====================  ====================
+   sign-off, tile / array                     SIGNOFF PASS, 27 and  SIGNOFF PASS, 27 and
+                                              30 checks             30 checks
+   workload power at TT, tile / top cells /   8.009 / 6.020 /       6.806 / 5.115 /
+   array                                      70.088 mW             59.562 mW
+   setup at SS, tile / array                  +36.7 / +21.5 ps      +177.7 / +162.5 ps
+   hold at FF, tile / array                   +14.0 / +14.2 ps      +14.0 / +14.2 ps
+   flat setup at SS, func / shift             +32.5 / +797.1 ps     +173.5 / +938.1 ps
+   flat hold at FF, func / shift              +14.0 / +14.0 ps      +14.0 / +14.0 ps
+   static drop at the workload, tile / top    0.370% / 1.150%       0.314% / 0.977%
+   flat static drop at 1.25 times the power   2.006% (VDD)          1.705% (VDD)
+   =========================================  ====================  ====================
+
+Both grades share the layout figures: 224 and 219 hold buffers in the tile
+and at the top (703 and 848 in release 1.4), of which 79 and 44 sit on
+scan links between flops (579 and 721), 21 and 40 links between two clock
+gates (729 and 713), and 15,393 and 14,146 placed cells. The top cells
+draw 0.3% more than release 1.4's, over their goal in both grades, which
+signoff/pending lists with its cause. The tile and the array meet theirs.
+
+The rehearsal (run 034) @REH

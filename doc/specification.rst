@@ -438,10 +438,29 @@ each budget against what the top leaves it: the maximum at SS in
 functional mode, and the minimum at SS and FF in both modes, where the
 top's earliest arrival at every tile input of every instance must be no
 earlier than the tile's minimum. The check fails on a sample budget of
-60 ps, above the measured arrival. The tables below are those of the
-release run:
+60 ps, above the measured arrival. On the release's routed top (run 033)
+it failed on ``rst_n``, as the table below shows. The budgets were taken
+from a routed top of run 032 that had moved the top's east pins, and the
+release's top, with release 1.4's pins, reaches ``rst_n`` 11 ps earlier.
+The top's own hold at the tile pins and flat hold at FF are met, and
+signoff/pending lists the miss.
 
-.. include:: tables/tile_budgets_030.rst
+.. table:: Tile input budgets against the release's routed top (run 033)
+
+   ==================================  ========  ================  =================  =======
+   Ports                               Minimum   Earliest arrival  Where              Margin
+   ==================================  ========  ================  =================  =======
+   ``adc_*``                           -30 ps    -14.0 ps          lane 0, shift SS   +16.0
+   ``csr_valid``, ``csr_write``,       17 ps     31.2 ps           lane 5, shift FF   +14.2
+   ``csr_addr``, ``csr_wdata``
+   ``adapt_*``                         35 ps     43.9 ps           lane 1, func FF    +8.9
+   ``rst_n``                           38 ps     36.9 ps           lane 2, func FF    -1.1
+   ``scan_in``                         -25 ps    -9.1 ps           lane 3, shift SS   +15.9
+   ==================================  ========  ================  =================  =======
+
+The maximum side passed, with its least margin of +6.6 ps on the samples
+(``u_lane2/adc_data[15]`` at 393.4 ps). It still checks the samples
+against 400 ps, 10 ps under the constraints' 410 ps.
 
 The drivers and loads below model the neighbours of each port.
 
@@ -1220,9 +1239,9 @@ each file fails the comparison. In the release run (run 030) the final
 DEF and netlist of both levels were byte-equal to those of ``ccb6fe4``,
 and the GDS files differed only in their dates.
 
-If any input of the layout has to change, the release is a new base-layer
-release, ``METAL_REV`` reads 0x0400, and both grades are signed off on the
-new layout.
+Release 1.5 changes the layout, so ``make signoff`` compares it with
+release 1.4's on what a base-layer release keeps instead (section 13.5),
+and ``make same-layout`` stays as the proof of release 1.4.
 
 13 Release 1.5: scan order and hold budgets
 ===========================================
@@ -1403,3 +1422,30 @@ shows that a moved pin, a moved spare and a moved strap at each level all
 fail, as does a DEF without spares or a missing one. ``make same-layout``
 remains the proof of release 1.4. Equivalence of each final netlist to the
 RTL is sign-off's.
+
+13.6 Targets and results
+------------------------
+
+The release's targets are measured on its layout in run 033 and given
+below. The margins of every release and the limits of sections 7 and 8
+are met as before, and the README gives every target.
+
+.. table:: Targets of release 1.5 (run 033)
+
+   ======================================  =====================  =============================
+   Target                                  Limit or goal          Result
+   ======================================  =====================  =============================
+   tile hold buffers                       250 or fewer           224
+   hold buffers on scan links, tile / top  144 / 180 (a quarter   79 / 44
+                                           of release 1.4's)
+   cross-gate links, tile / top            stated per chain       13 and 8 / 34 and 6
+   power at TT, tile, 0.800 / 0.941 ns     8.148 / 6.924 mW       8.009 / 6.806 mW
+   power at TT, array, 0.800 / 0.941 ns    71.185 / 60.496 mW     70.088 / 59.562 mW
+   power at TT, top cells                  6.003 / 5.101 mW       6.020 / 5.115 mW, missed
+   setup at SS, tile / array, 0.800 ns     +20 ps                 +36.7 / +21.5 ps
+   hold at SS and FF, tile / array         10 ps                  +14.0 / +14.2 ps
+   flat setup / hold, 0.800 ns             +20 / 10 ps            +32.5 / +14.0 ps
+   tile minimum budgets against the top    no arrival earlier     ``rst_n`` 1.1 ps earlier,
+                                                                  missed
+   outline, pins, grid, spares             release 1.4's          equal
+   ======================================  =====================  =============================

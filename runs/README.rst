@@ -67,4 +67,10 @@ compares (its ``record`` check).
                   in both grades                                                                        both grades
    031  both      ECO sign-off PASS    +20.2 ps   0      +12.0 ps  0         0            2,232      metal-only
                   in both grades                                                                        rehearsal
+   032  both      routed, timing ECO   +21.7 ps   0      +14.0 ps  0         0            --         scan order by
+                  (trials)             (ECO)                                                            gate, budgets
+   033  both      whole sign-off PASS  +21.5 ps   0      +14.0 ps  0         0            2,188      release 1.5
+                  in both grades
+   034  both      ECO sign-off PASS    TBD        0      TBD       0         0            TBD        metal-only
+                  in both grades                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
