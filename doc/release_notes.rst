@@ -358,4 +358,6 @@ gates (729 and 713), and 15,393 and 14,146 placed cells. The top cells
 draw 0.3% more than release 1.4's, over their goal in both grades, which
 signoff/pending lists with its cause. The tile and the array meet theirs.
 
-The rehearsal (run 034) @REH
+The rehearsal (run 034) signed off both ECO variants in both grades with
+``METAL_REV`` at 0x0401, all 14 of its steps passed, and all three bad
+change lists were caught.

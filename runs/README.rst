@@ -71,6 +71,6 @@ compares (its ``record`` check).
                   (trials)             (ECO)                                                            gate, budgets
    033  both      whole sign-off PASS  +21.5 ps   0      +14.0 ps  0         0            2,188      release 1.5
                   in both grades
-   034  both      ECO sign-off PASS    TBD        0      TBD       0         0            TBD        metal-only
+   034  both      ECO sign-off PASS    +21.5 ps   0      +14.0 ps  0         0            2,188      metal-only
                   in both grades                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

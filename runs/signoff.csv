@@ -42,19 +42,19 @@ ffe_array_4g25,synth_cells,9786
 ffe_array_4g25,timed_endpoints,12736
 ffe_array_4g25,wire_length_um,136290
 ffe_array_4g25-eco,bench_decisions_per_cycle,32
-ffe_array_4g25-eco,cell_area_um2,2232.42
+ffe_array_4g25-eco,cell_area_um2,2187.64
 ffe_array_4g25-eco,core_area_um2,59178.1
 ffe_array_4g25-eco,die_area_um2,59346.4
 ffe_array_4g25-eco,excepted_endpoints,44
 ffe_array_4g25-eco,exceptions,12
-ffe_array_4g25-eco,hold_slack_ns,0.014027
+ffe_array_4g25-eco,hold_slack_ns,0.014223
 ffe_array_4g25-eco,max_delays_ns,0.941
 ffe_array_4g25-eco,period_ns,0.941
-ffe_array_4g25-eco,power_mw,60.4969
-ffe_array_4g25-eco,setup_slack_ns,0.161189
-ffe_array_4g25-eco,synth_cells,9787
+ffe_array_4g25-eco,power_mw,59.5631
+ffe_array_4g25-eco,setup_slack_ns,0.16253
+ffe_array_4g25-eco,synth_cells,9820
 ffe_array_4g25-eco,timed_endpoints,12736
-ffe_array_4g25-eco,wire_length_um,135098
+ffe_array_4g25-eco,wire_length_um,136291
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2219.94
 ffe_lane,core_area_um2,4022.48
