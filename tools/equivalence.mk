@@ -8,6 +8,11 @@
 # because the checker refuses an x on a cell pin.
 EQUIV_LOWER := proc; flatten; memory; opt_expr -mux_undef; opt_clean; techmap; opt_clean
 
+# A clock gate wrapper holds the kit's ICG. The lowering keeps it as a cell
+# of the sequential Liberty, and the checker reads its latch from the same
+# file, so that a gated register is compared with its gate in place.
+EQUIV_RTL_LIBERTY := $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
 # The checker keeps about twice as many threads busy as its threads key
 # asks for (3.5 cores at 2), so it gets half of THREADS.
 EQUIV_RTL_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -19,11 +24,11 @@ define equivalence_rtl_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(2) --findings $(1)/in/golden.findings -o $(1)/in/golden.v $(3) \
 	    > $(1)/golden.log 2>&1 || { tail -20 $(1)/golden.log; exit 1; }
-	yosys -q -l $(1)/candidate.log -p 'read_slang --top $(4) $(5); hierarchy -top $(4); $(EQUIV_LOWER); write_verilog -noattr -noexpr $(1)/in/candidate.v' \
+	yosys -q -l $(1)/candidate.log -p 'read_liberty -lib $(EQUIV_RTL_LIBERTY); read_slang --top $(4) $(5); hierarchy -top $(4); $(EQUIV_LOWER); write_verilog -noattr -noexpr $(1)/in/candidate.v' \
 	    > /dev/null 2>&1 || { tail -20 $(1)/candidate.log; exit 1; }
 	sed -e 's|@GOLDEN_TOP@|$(2)|' -e 's|@CANDIDATE_TOP@|$(4)|' -e 's|@RESET@|$(6)|' -e 's|@RESET_CYCLES@|$(7)|' \
 	    -e 's|@THREADS@|$(EQUIV_RTL_THREADS)|' -e "s|@CLOCKS@|$(call yaml_list,$(8))|" \
-	    tools/eqcheck/rtl.yaml.in > $(1)/job.yaml
+	    -e "s|@LIBERTY@|$(call yaml_list,$(EQUIV_RTL_LIBERTY))|" tools/eqcheck/rtl.yaml.in > $(1)/job.yaml
 	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit; }
 	@grep -h "Verdict" $(1)/run.log || { tail -20 $(1)/run.log; exit 1; }
 endef
