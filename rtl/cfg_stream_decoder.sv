@@ -5,6 +5,7 @@
 module cfg_stream_decoder (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic [15:0] cfg_rx_data,
   input  logic        cfg_rx_first,
@@ -276,14 +277,11 @@ module cfg_stream_decoder (
     end
   end
 
-  // Header, status code and data words
+  // Header and status code
   always_ff @(posedge clk) begin
     if (reset) begin
       header <= '0;
       code   <= CODE_DONE;
-      for (int slot = 0; slot < 8; slot++) begin
-        buffer[slot] <= '0;
-      end
     end else begin
       case (state)
 
@@ -301,11 +299,8 @@ module cfg_stream_decoder (
           if (head_valid) begin
             if (head_first || head_last != final_word)
               code <= CODE_FRAMING;
-            else begin
-              buffer[index] <= head_data;
-              if (final_word && header_unknown)
-                code <= CODE_TARGET;
-            end
+            else if (final_word && header_unknown)
+              code <= CODE_TARGET;
           end
         end
 
@@ -315,11 +310,52 @@ module cfg_stream_decoder (
         end
 
         WAIT: begin
-          if (read_valid) begin
+          if (read_valid && final_word)
+            code <= CODE_DONE;
+        end
+
+        default: begin
+        end
+
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Gated packet buffer
+  // ----------------------------------------------------------------------
+
+  logic buffer_enable;
+  logic buffer_clk;
+
+  // The gate opens in the two states that write the buffer. read_valid
+  // stays out of the enable and selects at the D side, because it comes
+  // from the spine too late for the gate's enable.
+  assign buffer_enable = reset || state == COLLECT || state == WAIT;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (reset) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        buffer[slot] <= '0;
+      end
+    end else begin
+      case (state)
+
+        COLLECT: begin
+          if (head_valid && !head_first && head_last == final_word)
+            buffer[index] <= head_data;
+        end
+
+        WAIT: begin
+          if (read_valid)
             buffer[index] <= read_data;
-            if (final_word)
-              code <= CODE_DONE;
-          end
         end
 
         default: begin

@@ -128,6 +128,7 @@ module ffe_array (
   cfg_stream_decoder u_decoder (
     .clk              (core_clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .cfg_rx_data      (cfg_rx_data),
     .cfg_rx_first     (cfg_rx_first),
     .cfg_rx_last      (cfg_rx_last),
