@@ -77,30 +77,48 @@ $(CHANGES_DIR)/signoff_%.stamp: FORCE
 	@{ sha256sum $(call breakdown_inputs,$*); echo 'run $(BREAKDOWN_RUN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp
-	$(call breakdown,$*,--out $@)
+BREAKDOWN_VERDICTS := $(BREAKDOWN_NAMES:%=$(CHANGES_DIR)/breakdown_%.out)
+
+# A missed goal still leaves the table written, so the table's rule passes
+# on it and power-breakdown fails once every table is made. Any other
+# failure writes no table and stops the rule with the old table in place.
+$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst: $(BREAKDOWN_SCRIPT) $(CHANGES) $(CHANGES_DIR)/signoff_%.stamp mk/power.mk
+	@rm -f $@.new
+	@$(call breakdown,$*,--out $@.new) > $(CHANGES_DIR)/breakdown_$*.out; status=$$?; \
+	  sed -i 's|$@.new|$@|' $(CHANGES_DIR)/breakdown_$*.out; cat $(CHANGES_DIR)/breakdown_$*.out; \
+	  test -s $@.new && mv $@.new $@ && \
+	  { test $$status = 0 || grep -q '^FAIL .* over the goal of ' $(CHANGES_DIR)/breakdown_$*.out; }
 
 power-breakdown: $(BREAKDOWN_NAMES:%=$(BREAKDOWN_OUT)/power_breakdown_$(BREAKDOWN_RUN)_%.rst)
+	@grep -h '^FAIL' $(BREAKDOWN_VERDICTS); test $$? = 1
+	@echo "PASS power breakdown of $(BREAKDOWN_NAMES), run $(BREAKDOWN_RUN)"
 
 # $(call breakdown_fail,NAME,LEVEL,OPTIONS,MESSAGE)
 define breakdown_fail
+	rm -f $(CHANGES_DIR)/bad/$(1).rst
 	if $(call breakdown,$(2),--out $(CHANGES_DIR)/bad/$(1).rst $(3)) > $(CHANGES_DIR)/bad/$(1).out; then \
-	    echo "$(1): the breakdown was written from a bad input"; exit 1; fi
+	    echo "$(1): the breakdown passed a bad input"; exit 1; fi
 	@grep '^FAIL $(4)' $(CHANGES_DIR)/bad/$(1).out
 endef
 
-# Both copies of the tile's list must fail and the list itself must pass,
-# and the top's cells must fail a goal of 1 mW:
+# Both copies of the tile's list must fail without a table and the list
+# itself must pass, and the top's cells must fail a goal of 1 mW after
+# writing all three of their tables:
 #   FAIL .../truncated.tsv:20000: cannot read 'FILLER_157_36  FILLERxp5_ASAP7_75t_R  0.0  0.0'
 #   FAIL no unit for instance stray_logic.product[0]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R)
+#   FAIL the top cells draw 6.020 mW, over the goal of 1.000 mW
 test-power-breakdown: $(CHANGES)
 	@mkdir -p $(CHANGES_DIR)/bad
 	head -n 20000 $(BUILD)/signoff/ffe_lane/power/instances.tsv | sed '$$s/\t[^\t]*\t[^\t]*$$//' \
 	    > $(CHANGES_DIR)/bad/truncated.tsv
 	$(call breakdown_fail,truncated,ffe_lane,--instances $(CHANGES_DIR)/bad/truncated.tsv,.*truncated.tsv:20000: cannot read)
+	test ! -e $(CHANGES_DIR)/bad/truncated.rst
 	sed '0,/^u_products\.product\[/s//stray_logic.product[/' $(BUILD)/signoff/ffe_lane/power/instances.tsv \
 	    > $(CHANGES_DIR)/bad/stray.tsv
 	! cmp -s $(BUILD)/signoff/ffe_lane/power/instances.tsv $(CHANGES_DIR)/bad/stray.tsv
 	$(call breakdown_fail,stray,ffe_lane,--instances $(CHANGES_DIR)/bad/stray.tsv,no unit for instance stray_logic)
+	test ! -e $(CHANGES_DIR)/bad/stray.rst
 	$(call breakdown,ffe_lane,--out $(CHANGES_DIR)/bad/good.rst)
-	$(call breakdown_fail,goal,ffe_array,--goal-mw 1.0,the top cells draw .* over the goal of 1.00 mW)
+	$(call breakdown_fail,goal,ffe_array,--goal-mw 1.0,the top cells draw .* over the goal of 1.000 mW)
+	test "$$(grep -c '^\.\. table:: ' $(CHANGES_DIR)/bad/goal.rst)" = 3
+	grep -q '^   u_decoder\.buffer ' $(CHANGES_DIR)/bad/goal.rst

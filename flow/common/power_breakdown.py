@@ -295,11 +295,9 @@ def main():
         if abs(whole[3] - signoff_mw) > TOLERANCE_MW:
             raise BreakdownError(f"total {whole[3]:.4f} mW of {instances_path} differs from sign-off's "
                                  f"{signoff_mw:.4f} mW for the {level_name}")
-        if arguments.goal_mw is not None and whole[3] > arguments.goal_mw:
-            raise BreakdownError(f"the {level_name} draw {whole[3]:.3f} mW, over the goal of "
-                                 f"{arguments.goal_mw:.2f} mW")
         changes = read_changes(arguments.changes, arguments.level)
         rows = register_rows(registers, read_netlist(netlist_path), changes, arguments.level)
+        taps = coefficient_rows(changes) if arguments.level == TILE else None
     except (BreakdownError, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -325,15 +323,23 @@ def main():
                  "A group folded over lanes, phases or taps gives the mean share of its instances.\n")
     parts.append(table(f"Register groups of the {level_name} by workload power, run {run}",
                        ["Register group", "Bits", "Gated", "Power (mW)", "Cycles changed (%)"], rows))
-    if arguments.level == TILE:
+    if taps:
         parts.append(table(f"Coefficient changes per tap in the workload, run {run}",
-                           ["Tap", "Cycles changed (%)"], coefficient_rows(changes)))
+                           ["Tap", "Cycles changed (%)"], taps))
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(parts))
-    goal = f", goal {arguments.goal_mw:.2f} mW met" if arguments.goal_mw is not None else ""
-    print(f"power_breakdown: {out}, {arguments.level} {whole[3]:.3f} mW against sign-off's {signoff_mw:.3f} mW{goal}")
+    print(f"power_breakdown: {out}, {arguments.level} {whole[3]:.3f} mW against sign-off's {signoff_mw:.3f} mW")
+
+    # A missed goal fails only after the tables are written, so that they
+    # show where the power went.
+    if arguments.goal_mw is None:
+        return 0
+    if whole[3] > arguments.goal_mw:
+        print(f"FAIL the {level_name} draw {whole[3]:.3f} mW, over the goal of {arguments.goal_mw:.3f} mW")
+        return 1
+    print(f"PASS the {level_name} draw {whole[3]:.3f} mW, within the goal of {arguments.goal_mw:.3f} mW")
     return 0
 
 

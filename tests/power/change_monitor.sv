@@ -8,10 +8,23 @@
 timeunit 1ns;
 timeprecision 1ps;
 
-// Counts the cycles out of reset on which any bit of a value changes. The
-// owner printed is the module the counter is bound into, so every counter
-// instance name starts with power_.
-module change_count #(
+// Every counter's instance name starts with power_, so that the owner
+// printed is the module that the counter is bound into.
+package power_names;
+
+  function automatic string owner(string path);
+    for (int i = 0; i + 7 <= path.len(); i++)
+      if (path.substr(i, i + 6) == ".power_")
+        return path.substr(0, i - 1);
+    return path;
+  endfunction
+
+endpackage
+
+// Counts the cycles out of reset on which any bit of a value changes.
+module change_count
+  import power_names::*;
+#(
   parameter string GROUP = "",
   parameter int    BITS  = 1,
   parameter string SCOPE = "",
@@ -34,13 +47,6 @@ module change_count #(
     end
   end
 
-  function automatic string owner(string path);
-    for (int i = 0; i + 7 <= path.len(); i++)
-      if (path.substr(i, i + 6) == ".power_")
-        return path.substr(0, i - 1);
-    return path;
-  endfunction
-
   function automatic string name();
     if (INDEX < 0)
       return GROUP;
@@ -50,6 +56,30 @@ module change_count #(
   endfunction
 
   final $display("CHANGE %s %s %0d %0d %0d", owner($sformatf("%m")), name(), BITS, changed, cycles);
+
+endmodule
+
+// Counts the clock edges on which a clock gate's enable is high, against
+// every edge of the run with reset included. Its line starts with ENABLE,
+// so the change counts leave it out.
+module enable_count
+  import power_names::*;
+#(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic enable
+);
+
+  longint high   = 0;
+  longint cycles = 0;
+
+  always_ff @(posedge clk) begin
+    cycles <= cycles + 1;
+    high   <= high + longint'(enable);
+  end
+
+  final $display("ENABLE %s %s %0d %0d", owner($sformatf("%m")), NAME, high, cycles);
 
 endmodule
 
@@ -260,6 +290,15 @@ bind cfg_stream_decoder change_count #("request_top", 1) power_request_top (.clk
 bind cfg_stream_decoder change_count #("request_write", 1) power_request_write (.clk, .reset, .value(request_write));
 bind cfg_stream_decoder change_count #("request_addr", 6) power_request_addr (.clk, .reset, .value(request_addr));
 bind cfg_stream_decoder change_count #("request_wdata", 16) power_request_wdata (.clk, .reset, .value(request_wdata));
+
+// Packet buffer gate, whole and by term
+bind cfg_stream_decoder enable_count #("buffer_gate") power_buffer_gate
+  (.clk, .enable(reset || state == COLLECT || state == WAIT));
+bind cfg_stream_decoder enable_count #("buffer_gate.reset") power_buffer_gate_reset (.clk, .enable(reset));
+bind cfg_stream_decoder enable_count #("buffer_gate.collect") power_buffer_gate_collect
+  (.clk, .enable(!reset && state == COLLECT));
+bind cfg_stream_decoder enable_count #("buffer_gate.wait") power_buffer_gate_wait
+  (.clk, .enable(!reset && state == WAIT));
 
 bind cfg_rx_buffer change_count #("land_entry", 18) power_land_entry (.clk, .reset, .value(land_entry));
 bind cfg_rx_buffer change_count #("land_valid", 1) power_land_valid (.clk, .reset, .value(land_valid));
