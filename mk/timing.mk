@@ -71,7 +71,7 @@ $(TIMING_DIR)/tile_budgets.tsv: flow/reports/tile_budgets.tcl $(ARRAY_TCL) $(ARR
 	    > $(@D)/tile_budgets.log 2>&1 || { tail -20 $(@D)/tile_budgets.log; exit 1; }
 	@tail -1 $(@D)/tile_budgets.log
 
-# The tile's minimum budgets as its constraints give them at one mode and
+# The tile's port budgets as its constraints give them at one mode and
 # corner, read on the routed tile
 # $(call tile_minimum,MODE,CORNER,SDC,OUT)
 define tile_minimum
@@ -82,7 +82,7 @@ define tile_minimum
 	@tail -1 $(basename $(4)).log
 endef
 
-# Earliest arrivals at the tile inputs, and the tile's minimum budgets, at
+# Earliest arrivals at the tile inputs, and the tile's port budgets, at
 # one mode and corner. Each session takes one thread, so that the four of
 # each run side by side.
 # $(call budget_minimum_rules,MODE,CORNER)
@@ -104,49 +104,60 @@ $(TIMING_DIR)/tile_minimum.$(1).$(2).tsv: flow/reports/tile_min_budgets.tcl flow
 endef
 $(foreach case,$(BUDGET_CASES),$(eval $(call budget_minimum_rules,$(basename $(case)),$(subst .,,$(suffix $(case))))))
 
-$(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst: $(BUDGET_SCRIPT) $(TIMING_DIR)/tile_budgets.tsv \
-                                              $(BUDGET_EARLY) $(BUDGET_MINIMUM)
+# The table is written before the check fails, and make deletes a target
+# whose recipe fails, so the table is no target of its own.
+tile-budgets: $(BUDGET_SCRIPT) $(TIMING_DIR)/tile_budgets.tsv $(BUDGET_EARLY) $(BUDGET_MINIMUM)
+	@mkdir -p $(TIMING_OUT)
 	python3 $(BUDGET_SCRIPT) --times $(TIMING_DIR)/tile_budgets.tsv --early $(BUDGET_EARLY) \
-	    --minimum $(BUDGET_MINIMUM) --run $(TIMING_RUN) --out $@
-
-tile-budgets: $(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst
+	    --minimum $(BUDGET_MINIMUM) --run $(TIMING_RUN) --out $(TIMING_OUT)/tile_budgets_$(TIMING_RUN).rst
 
 # Every case below must fail: a sample pin that arrives after its budget,
 # a line that does not parse, a sample budget above the earliest arrival,
-# sample ports with no minimum budget, and a mode and corner left out.
-# $(call budget_fails,NAME,TIMES,EARLY,MINIMUM,MESSAGE)
+# sample ports with no minimum budget, a mode and corner left out, and a
+# sample maximum in the tile's constraints below the top's arrival. Each
+# must still write the table that TABLE matches.
+# $(call budget_fails,NAME,TIMES,EARLY,MINIMUM,MESSAGE,TABLE)
 define budget_fails
 	if python3 $(BUDGET_SCRIPT) --times $(2) --early $(3) --minimum $(4) --run bad \
 	    --out $(BUDGET_BAD)/$(1).rst > $(BUDGET_BAD)/$(1).out; then \
 	    echo "$(1): the budgets were passed from a bad input"; exit 1; fi
 	grep -q '$(strip $(5))' $(BUDGET_BAD)/$(1).out || { cat $(BUDGET_BAD)/$(1).out; exit 1; }
+	grep -q '$(strip $(6))' $(BUDGET_BAD)/$(1).rst || { echo "$(1): no table of '$(strip $(6))'"; exit 1; }
 	@echo "$(1): refused as it should be"
 endef
 
-# Sample budget lines of a tile SDC
-samples_minimum := \(-min  *\)[^ ]*\( *\[get_ports {adc_data\[\*\] adc_valid}\]\)
+# Sample budget lines of a tile SDC, -min or -max
+samples_delay = \(-$(1)  *\)[^ ]*\( *\[get_ports {adc_data\[\*\] adc_valid}\]\)
 
 test-tile-budgets: $(TIMING_DIR)/tile_budgets.tsv $(BUDGET_EARLY) $(BUDGET_MINIMUM)
 	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)
 	sed '0,/\tadc_data/s/\tinput\t[0-9.]*$$/\tinput\t420.0/' $(TIMING_DIR)/tile_budgets.tsv > $(BUDGET_BAD)/late_sample.tsv
-	$(call budget_fails,late_sample,$(BUDGET_BAD)/late_sample.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM),FAIL adc_data.*undercut)
+	$(call budget_fails,late_sample,$(BUDGET_BAD)/late_sample.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM), \
+	    FAIL adc_data.*undercut,arrives 420.0)
 	sed '3s/\t[^\t]*$$/\tsoon/' $(TIMING_DIR)/tile_budgets.tsv > $(BUDGET_BAD)/unparsed.tsv
-	$(call budget_fails,unparsed,$(BUDGET_BAD)/unparsed.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM),FAIL .*:3: cannot read)
+	$(call budget_fails,unparsed,$(BUDGET_BAD)/unparsed.tsv,$(BUDGET_EARLY),$(BUDGET_MINIMUM), \
+	    FAIL .*:3: cannot read,scan_in *-25)
 	cp constraints/core_clock.sdc $(BUDGET_BAD)/
-	sed 's/$(samples_minimum)/\160\2/' constraints/ffe_lane.func.sdc > $(BUDGET_BAD)/ffe_lane.func.sdc
+	sed 's/$(call samples_delay,min)/\160\2/' constraints/ffe_lane.func.sdc > $(BUDGET_BAD)/ffe_lane.func.sdc
 	grep -q -- '-min 60 \[get_ports {adc_data' $(BUDGET_BAD)/ffe_lane.func.sdc
 	$(call tile_minimum,func,ff,$(BUDGET_BAD)/ffe_lane.func.sdc,$(BUDGET_BAD)/high_minimum.func.ff.tsv)
 	$(call budget_fails,high_minimum,$(TIMING_DIR)/tile_budgets.tsv,$(BUDGET_EARLY), \
 	    $(subst $(TIMING_DIR)/tile_minimum.func.ff.tsv,$(BUDGET_BAD)/high_minimum.func.ff.tsv,$(BUDGET_MINIMUM)), \
-	    FAIL adc_data$(comma) adc_valid: u_lane.* ahead of its minimum budget of 60 ps)
-	sed '/$(samples_minimum)/d' constraints/ffe_lane.shift.sdc > $(BUDGET_BAD)/ffe_lane.shift.sdc
+	    FAIL adc_data$(comma) adc_valid: u_lane.* ahead of its minimum budget of 60 ps,adc_data$(comma) adc_valid *-30 / 60)
+	sed '/$(call samples_delay,min)/d' constraints/ffe_lane.shift.sdc > $(BUDGET_BAD)/ffe_lane.shift.sdc
 	$(call tile_minimum,shift,ss,$(BUDGET_BAD)/ffe_lane.shift.sdc,$(BUDGET_BAD)/no_minimum.shift.ss.tsv)
 	$(call budget_fails,no_minimum,$(TIMING_DIR)/tile_budgets.tsv,$(BUDGET_EARLY), \
 	    $(subst $(TIMING_DIR)/tile_minimum.shift.ss.tsv,$(BUDGET_BAD)/no_minimum.shift.ss.tsv,$(BUDGET_MINIMUM)), \
-	    FAIL adc_data$(comma) adc_valid: u_lane.* has no minimum input budget)
+	    FAIL adc_data$(comma) adc_valid: u_lane.* has no minimum input budget,adc_data$(comma) adc_valid .* no budget)
 	sed '4s/\t[^\t]*$$/\tsoon/' $(TIMING_DIR)/tile_early.func.ss.tsv > $(BUDGET_BAD)/unparsed_early.tsv
 	$(call budget_fails,unparsed_early,$(TIMING_DIR)/tile_budgets.tsv, \
 	    $(subst $(TIMING_DIR)/tile_early.func.ss.tsv,$(BUDGET_BAD)/unparsed_early.tsv,$(BUDGET_EARLY)), \
-	    $(BUDGET_MINIMUM),FAIL .*:4: cannot read)
+	    $(BUDGET_MINIMUM),FAIL .*:4: cannot read,rst_n *38 *not read)
 	$(call budget_fails,no_shift_ff,$(TIMING_DIR)/tile_budgets.tsv,$(filter-out %shift.ff.tsv,$(BUDGET_EARLY)), \
-	    $(BUDGET_MINIMUM),FAIL no earliest arrivals at shift FF)
+	    $(BUDGET_MINIMUM),FAIL no earliest arrivals at shift FF,rst_n .* not read)
+	sed 's/$(call samples_delay,max)/\1300\2/' constraints/ffe_lane.func.sdc > $(BUDGET_BAD)/low_maximum.func.sdc
+	grep -q -- '-max 300 \[get_ports {adc_data' $(BUDGET_BAD)/low_maximum.func.sdc
+	$(call tile_minimum,func,ss,$(BUDGET_BAD)/low_maximum.func.sdc,$(BUDGET_BAD)/low_maximum.func.ss.tsv)
+	$(call budget_fails,low_maximum,$(TIMING_DIR)/tile_budgets.tsv,$(BUDGET_EARLY), \
+	    $(subst $(TIMING_DIR)/tile_minimum.func.ss.tsv,$(BUDGET_BAD)/low_maximum.func.ss.tsv,$(BUDGET_MINIMUM)), \
+	    FAIL adc_data$(comma) adc_valid: budget 300 ps undercut,adc_data$(comma) adc_valid *input *300)
