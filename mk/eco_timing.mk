@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------
 
 # Blocks that each level's extraction reads beside the kit, and the tile
-# views that time the top
+# views that time the top, which hold each tile pin to its budget
 ECO_TIMING_LEFS_ffe_lane  :=
 ECO_TIMING_LEFS_ffe_array  = $(BUILD)/ffe_array/tile/ffe_lane.lef
-ECO_TIMING_VIEWS           = $(BUILD)/ffe_lane/views
+ECO_TIMING_VIEWS           = $(BUILD)/ffe_array/budget_views
 
 # Every ECO is judged on a fresh extraction by hold at FF and SS in both
 # modes and setup at SS in functional mode.
@@ -126,17 +126,18 @@ endef
 # at FF while the budget stays.
 $(eval $(call base_timing_eco,ffe_lane,8_route,shift:ff func:ff shift:ss:hold func:ss:hold,14,20,35))
 
-# The top: since the receive buffer lands its words straight from the
-# pins, no cfg_ input path has gates for a hold buffer to slow, and a guard
-# of one buffer's cost at SS (BUFx2 hold buffers took 28.7 to 30.7 ps in
-# run 022) lets the entries' hold at FF be repaired.
+# The top: the guard covers two BUFx2 hold buffers at SS, since an
+# endpoint's repair may chain two before one pin (57.7 ps at SS on the
+# cfg_tx_ready trunk in a trial of release 1.6, which took 19 endpoints
+# 5 ps under the setup margin with a guard of one buffer's cost).
 # Setup is repaired first, at SS, then hold at both FF modes. A setup
 # margin of 21.5 ps left the cfg_ paths no room for their hold at shift FF
 # (run 022), so the margin is the flow's 20 ps. A last shift session reads
 # the setup guard again after the hold buffers of the first two, so that
 # the input-port pass below spends the setup that they left, not the
-# estimate of it.
-$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff shift:ff,14,20,30))
+# estimate of it. Hold at SS is repaired before it, since the tile pins'
+# budgets bind at SS for the samples and scan_in in shift mode.
+$(eval $(call base_timing_eco,ffe_array,9_route,func:ss shift:ff func:ff shift:ss:hold func:ss:hold shift:ff,14,20,60))
 
 # Flat timing reads the top's input-port paths up to 5.1 ps under the
 # top's own hold (run 022: 14.02 against 8.9 ps at shift FF), because its

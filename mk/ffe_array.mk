@@ -89,6 +89,46 @@ ARRAY_ROUTED     := $(ARRAY)/8_cts $(ARRAY)/9_route $(ARRAY)/10_final
 $(ARRAY_ROUTED:%=%.stamp): $(ARRAY_TILE_LIBS)
 $(ARRAY_ROUTED:%=%.odb): export TILE_VIEWS := $(ARRAY_TILE_VIEWS)
 
+# The stages that repair hold time the tiles by views whose input hold
+# checks hold each tile pin to the tile's minimum budget, at SS and FF in
+# both modes, so that the repair's own hold margin is kept above the
+# budget (specification, section 14.1). Reports and sign-off read the
+# tile's own views.
+ARRAY_BUDGET_VIEWS := $(ARRAY)/budget_views
+ARRAY_BUDGET_LIBS  := $(foreach corner,ss ff,$(ARRAY_BUDGET_VIEWS)/ffe_lane.$(corner).lib)
+ARRAY_REPAIRED     := $(ARRAY)/8_cts $(ARRAY)/9_route
+
+$(ARRAY_REPAIRED:%=%.stamp): $(ARRAY_BUDGET_LIBS)
+$(ARRAY_REPAIRED:%=%.odb): export TILE_VIEWS := $(ARRAY_BUDGET_VIEWS)
+
+$(ARRAY_BUDGET_VIEWS)/ffe_lane.%.lib: flow/common/budget_views.py $(ARRAY_TILE_VIEWS)/ffe_lane.%.lib \
+        $(BUILD)/timing_breakdown/tile_minimum.func.%.tsv $(BUILD)/timing_breakdown/tile_minimum.shift.%.tsv \
+        constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc
+	@mkdir -p $(@D)
+	python3 flow/common/budget_views.py --view $(ARRAY_TILE_VIEWS)/ffe_lane.$*.lib \
+	    --minimum $(BUILD)/timing_breakdown/tile_minimum.func.$*.tsv $(BUILD)/timing_breakdown/tile_minimum.shift.$*.tsv \
+	    --sdc constraints/ffe_array.func.sdc constraints/ffe_array.shift.sdc --out $@
+
+.PHONY: budget-views test-budget-views
+budget-views: $(ARRAY_BUDGET_LIBS)
+
+# A table that lacks a budgeted input, and a view that lacks its hold
+# check, must both be refused.
+test-budget-views: $(ARRAY_BUDGET_LIBS)
+	@rm -rf $(ARRAY_BUDGET_VIEWS)/bad && mkdir -p $(ARRAY_BUDGET_VIEWS)/bad
+	grep -v '^rst_n\b' $(BUILD)/timing_breakdown/tile_minimum.func.ff.tsv > $(ARRAY_BUDGET_VIEWS)/bad/func.ff.tsv
+	! python3 flow/common/budget_views.py --view $(ARRAY_TILE_VIEWS)/ffe_lane.ff.lib \
+	    --minimum $(ARRAY_BUDGET_VIEWS)/bad/func.ff.tsv --sdc constraints/ffe_array.func.sdc \
+	    --out $(ARRAY_BUDGET_VIEWS)/bad/no_budget.lib > $(ARRAY_BUDGET_VIEWS)/bad/no_budget.out
+	grep 'FAIL .*input rst_n has a hold check and no budget' $(ARRAY_BUDGET_VIEWS)/bad/no_budget.out
+	sed '/pin("rst_n")/,/timing_type : hold_rising/s/hold_rising/removal_rising/' $(ARRAY_TILE_VIEWS)/ffe_lane.ff.lib \
+	    > $(ARRAY_BUDGET_VIEWS)/bad/no_hold.lib
+	! python3 flow/common/budget_views.py --view $(ARRAY_BUDGET_VIEWS)/bad/no_hold.lib \
+	    --minimum $(BUILD)/timing_breakdown/tile_minimum.func.ff.tsv --sdc constraints/ffe_array.func.sdc \
+	    --out $(ARRAY_BUDGET_VIEWS)/bad/no_hold_view.lib > $(ARRAY_BUDGET_VIEWS)/bad/no_hold.out
+	grep 'FAIL .*no hold check for 1 budgeted inputs, first rst_n' $(ARRAY_BUDGET_VIEWS)/bad/no_hold.out
+	@echo "test-budget-views: both bad inputs refused"
+
 # The tree sets the tiles' branches by the tile's own insertion delay.
 ARRAY_TILE_CLOCK_DIR := $(BUILD)/ffe_lane/reports
 ARRAY_TILE_CLOCKS    := $(foreach corner,ss tt ff,$(ARRAY_TILE_CLOCK_DIR)/final.clock_func.$(corner).rpt)
@@ -194,6 +234,7 @@ check-array-ffe_array: $(ARRAY)/4_pins.odb $(ARRAY)/$(ARRAY_CHECKED).odb
 # The final check with the SLVT cap set to 1% of cells must fail.
 test-check-array-slvt-ffe_array: $(ARRAY)/10_final.odb
 	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_slvt_cap,CHECK_DEF=$(ARRAY)/final.def CHECK_SLVT_CAP=0.01)
+	grep -h "^FAIL SLVT share .* is over 0.01$$" $(ARRAY)/checks/array_slvt_cap.log
 
 # The same check on a copy with u_lane5 turned from MX to R0 must fail,
 # and on a copy with the buffer of adc_valid_6 moved out of the north band

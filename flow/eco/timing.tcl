@@ -185,7 +185,21 @@ set chain_limit  6
 # checks after the ECO read both again.
 set setup_per_hold        2.5
 set setup_per_hold_driver 4.5
+
+# A level may allow more than one fast buffer before a guarded pin, and
+# price these buffers from its own measurements.
+set fast_buffers [expr {[info exists ::eco_fast_buffers] ? $::eco_fast_buffers : 1}]
+set setup_per_hold_fast [expr {[info exists ::eco_fast_price] ? $::eco_fast_price : $setup_per_hold}]
 set guard_limit [expr {$setup_target + $::env(ECO_SETUP_GUARD)}]
+
+# Setup at SS left for the next step: the hold gained before this
+# endpoint's steps at the usual price, and since at the fast buffers' price
+proc step_budget {setup start entry now} {
+    if {$::setup_per_hold_fast == $::setup_per_hold} {
+        return [expr {$setup - $::setup_per_hold * ($now - $start)}]
+    }
+    expr {$setup - $::setup_per_hold * ($entry - $start) - $::setup_per_hold_fast * ($now - $entry)}
+}
 
 proc slower_masters {master} {
     set found {}
@@ -214,6 +228,7 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
     set setup [expr {[dict exists $::guarded $name] ? [dict get $::guarded $name] : $::guard_limit}]
     # Hold gained since the session began costs setup too.
     set start [expr {$origin ne "" ? $origin : [endpoint_slack min $name]}]
+    set entry [endpoint_slack min $name]
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     set cell [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
@@ -222,37 +237,40 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
                    && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 1}]
     set steps {}
 
-    # One fast buffer before the pin
-    set now [endpoint_slack min $name]
-    set term [sta::sta_to_db_pin $pin]
-    set before [expr {$term ne "NULL" ? [$term getNet] : "NULL"}]
-    if {$now < $target && $before ne "NULL" && ![$before isDoNotTouch]} {
+    # Fast buffers before the pin, one a round
+    for {set round 0} {$round < $::fast_buffers} {incr round} {
+        set now [endpoint_slack min $name]
+        set term [sta::sta_to_db_pin $pin]
+        set before [expr {$term ne "NULL" ? [$term getNet] : "NULL"}]
+        if {$now >= $target || $before eq "NULL" || [$before isDoNotTouch]} break
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold_net]
         set buffer_cell [get_cells [get_full_name $buffer]]
         set placed ""
         foreach candidate {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L} {
             replace_cell $buffer_cell $candidate
-            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}]]} {
+            if {[hold_step_fits $name $now [step_budget $setup $start $entry $now] \
+                     $::setup_per_hold_fast]} {
                 set placed $candidate
             }
         }
-        if {$placed ne ""} {
-            # the faster one that reaches the margin, else the slower that fits
-            replace_cell $buffer_cell BUFx2_ASAP7_75t_SL
-            if {[endpoint_slack min $name] < $target} { replace_cell $buffer_cell $placed }
-            set kind [[[[ord::get_db_block] findInst [get_full_name $buffer_cell]] getMaster] getName]
-            dict set ::purpose [get_full_name $buffer_cell] "before $name, fast for its setup"
-            lappend steps "buffer $kind"
-        } else {
+        if {$placed eq ""} {
             set added [[ord::get_db_block] findInst [get_full_name $buffer_cell]]
             set inner [$term getNet]
             $term disconnect
             $term connect $before
             odb::dbInst_destroy $added
             odb::dbNet_destroy $inner
+            break
         }
+        # the faster one that reaches the margin, else the slower that fits
+        replace_cell $buffer_cell BUFx2_ASAP7_75t_SL
+        if {[endpoint_slack min $name] < $target} { replace_cell $buffer_cell $placed }
+        set kind [[[[ord::get_db_block] findInst [get_full_name $buffer_cell]] getMaster] getName]
+        dict set ::purpose [get_full_name $buffer_cell] "before $name, fast for its setup"
+        lappend steps "buffer $kind"
     }
+
     # The driver at a higher Vt or a smaller size
     set now [endpoint_slack min $name]
     if {$own && $now < $target} {
@@ -260,7 +278,7 @@ proc slow_endpoint_driver {name {target ""} {origin ""}} {
         foreach candidate [slower_masters $kept] {
             if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
             replace_cell $cell $candidate
-            if {[hold_step_fits $name $now [expr {$setup - $::setup_per_hold * ($now - $start)}] \
+            if {[hold_step_fits $name $now [step_budget $setup $start $entry $now] \
                      $::setup_per_hold_driver]} {
                 set kept $candidate
                 if {[endpoint_slack min $name] >= $target} break

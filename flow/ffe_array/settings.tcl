@@ -212,6 +212,14 @@ set balance_rounds    6
 
 set hold_margin       10
 
+# The timing ECO may put two fast buffers before a guarded pin. The cfg_
+# paths' hold at shift FF needs up to 15 ps within their setup at SS, and
+# one buffer and its driver gave 11.7 ps in a trial of release 1.6. On
+# five of these endpoints a BUFx2 cost 1.85 to 2.00 (SLVT) and 1.99 to
+# 2.17 (LVT) times its hold gain at FF in setup at SS (run 036).
+set eco_fast_buffers  2
+set eco_fast_price    2.2
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
