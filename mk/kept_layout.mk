@@ -2,7 +2,7 @@
 # kept_layout.mk: kept floorplan against a reference commit's layout
 # ----------------------------------------------------------------------
 
-KEPT_REF_COMMIT ?= 841e64a
+KEPT_REF_COMMIT ?= 9b66c0b
 
 # An existing build of the reference commit at THREADS can be given as
 # KEPT_REF_BUILD, so that none is made here.
@@ -20,6 +20,14 @@ KEPT_STAMPS := ffe_lane/final.stamp ffe_array/10_final.stamp
 
 # Rows take their site sizes from the cell libraries
 KEPT_LEFS = $(LANE_LEFS)
+
+# The tile keeps the reference's layout and netlist byte for byte.
+KEPT_SAME_FILES := ffe_lane/final.def ffe_lane/final.v
+
+# $(call kept_same,REFERENCE,CURRENT) compares one file; a missing file fails.
+kept_same = { [ -f $(1) ] && [ -f $(2) ] && cmp -s $(1) $(2) \
+    && echo "kept-layout: $(2) equals $(1) ($$(sha256sum < $(2) | cut -c1-12))"; } \
+    || { echo "FAIL kept-layout: $(2) differs from $(1) or is missing"; false; }
 
 # A pin away from the north edge of each level, which move_pin.py moves there
 KEPT_BAD_PINS := ffe_lane:adc_data[0] ffe_array:adc_data_0[0]
@@ -114,10 +122,13 @@ kept-layout: kept-layout-ref
 	        -- $(KEPT_REFERENCE)/$$level/final.def $(BUILD)/$$level/final.def | tee $(KEPT_OUT)/$$level.rpt; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
 	done; \
+	for file in $(KEPT_SAME_FILES); do \
+	    $(call kept_same,$(KEPT_REFERENCE)/$$file,$(BUILD)/$$file) || failed=$$((failed + 1)); \
+	done; \
 	if [ $$failed -eq 0 ]; then \
-	    echo "kept-layout: both levels keep the outline, pins, grid and spares of $(KEPT_REF_COMMIT)"; \
+	    echo "kept-layout: both levels keep the outline, pins, grid and spares of $(KEPT_REF_COMMIT), and the tile its layout and netlist"; \
 	else \
-	    echo "FAIL kept-layout: $$failed of 2 levels differ from $(KEPT_REF_COMMIT)"; exit 1; \
+	    echo "FAIL kept-layout: $$failed of $(words $(KEPT_LEVELS) $(KEPT_SAME_FILES)) comparisons differ from $(KEPT_REF_COMMIT)"; exit 1; \
 	fi
 
 # Changed copies of this build's final DEFs, each compared with the
@@ -149,6 +160,14 @@ kept-layout-bad:
 	            failed=$$((failed + 1)); \
 	        fi; \
 	    done; \
+	done; \
+	for file in $(KEPT_SAME_FILES); do \
+	    bad=$(KEPT_BAD)/same/$$file; mkdir -p $$(dirname $$bad); cases=$$((cases + 2)); \
+	    sed '$$s/.$$/&#/' $(BUILD)/$$file > $$bad; \
+	    echo "== $$file changed in its last line"; \
+	    $(call kept_same,$(BUILD)/$$file,$$bad) || failed=$$((failed + 1)); \
+	    echo "== $$file missing"; \
+	    $(call kept_same,$(BUILD)/$$file,$$bad.missing) || failed=$$((failed + 1)); \
 	done; \
 	echo "kept-layout-bad: $$failed of $$cases changed inputs fail"; \
 	[ $$failed -eq $$cases ] || { echo "FAIL kept-layout-bad: $$((cases - failed)) changed inputs passed"; exit 1; }
