@@ -75,13 +75,14 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array signoff-ffe_lane_4g25 signoff-ffe_array_4g25 kept-layout kept-layout-bad \
                  power-breakdown test-power-breakdown \
-                 timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets flat-timing-941 test-flat-timing \
+                 timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets test-budget-views flat-timing-941 test-flat-timing \
                  check-handoff-sdc test-check-handoff-sdc \
                  load-proof load-proof-bad cfg-proof cfg-proof-bad flat-timing flat-ir-map test-flat-ir-map \
                  flat-ir-941 scan-shift-ffe_lane scan-shift-ffe_array scan-capture scan-capture-bad \
                  scan-enable-ffe_lane scan-enable-ffe_array scan-enable-bad hold-cause hold-cause-bad \
                  hold-cause-ffe_array hold-cause-bad-ffe_array hold-targets hold-targets-bad reset-x-netlist \
-                 check-final-ffe_array clocks-ffe_lane clocks-ffe_array \
+                 check-final-ffe_array test-check-array-slvt-ffe_array check-final-ffe_lane \
+                 test-check-tile-slvt-ffe_lane test-pins-table clocks-ffe_lane clocks-ffe_array \
                  handoff-tables test-handoff-tables spare-map test-spare-map move-cost pictures
 
 signoff:

@@ -103,7 +103,7 @@ set m8_m9_cut_pitch 0.114
 # Pins
 # ----------------------------------------------------------------------
 
-set east_pin_table flow/ffe_array/east_pins.tsv
+set east_pin_table [expr {[info exists ::env(EAST_PIN_TABLE)] ? $::env(EAST_PIN_TABLE) : "flow/ffe_array/east_pins.tsv"}]
 set clock_layer M5
 set pin_length  0.5
 

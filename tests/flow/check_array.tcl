@@ -494,7 +494,7 @@ foreach inst [$block getInsts] {
 }
 set slvt_share [expr {$cells ? double($slvt) / $cells : 0.0}]
 if {$slvt_share > $slvt_cap} { fail [format "SLVT share %.3f of the top's cells is over %.2f" $slvt_share $slvt_cap] }
-puts [format "check_array: SLVT %.3f of %d cells" $slvt_share $cells]
+puts [format "check_array: SLVT %d of %d cells, share %.3f" $slvt $cells $slvt_share]
 
 # ----------------------------------------------------------------------
 # Result

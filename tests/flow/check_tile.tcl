@@ -3,14 +3,15 @@
 # ----------------------------------------------------------------------
 
 # Run on the DEF at placement start (CHECK_KIND start) and on a placed
-# DEF (CHECK_KIND placed). A copy of 4_pins.def with adc_data[0] moved to
-# the north edge fails with:
+# or final DEF (CHECK_KIND placed). A copy of 4_pins.def with adc_data[0]
+# moved to the north edge fails with:
 #   FAIL pin adc_data[0] is not on the south edge
 
 source flow/ffe_lane/settings.tcl
 
 set kind $::env(CHECK_KIND)
 set def  $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_SLVT_CAP)]} { set slvt_cap $::env(CHECK_SLVT_CAP) }
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -63,6 +64,7 @@ if {$kind eq "start" && abs($utilization - $utilization_target) > 0.01} {
 }
 set slvt_share [expr {$cells ? double($slvt) / $cells : 0.0}]
 if {$slvt_share > $slvt_cap} { fail [format "SLVT share %.3f is over %.2f" $slvt_share $slvt_cap] }
+puts [format "check_tile: SLVT %d of %d cells, share %.3f" $slvt $cells $slvt_share]
 
 # ----------------------------------------------------------------------
 # Pins
