@@ -17,9 +17,9 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
 
 .. table:: Review findings
 
-   ====  =====================================================  ========  ====================================================  ======================================
+   ====  =====================================================  ========  ====================================================  =======================================
    Id    Failing case                                           Severity  Fix                                                   Covered by
-   ====  =====================================================  ========  ====================================================  ======================================
+   ====  =====================================================  ========  ====================================================  =======================================
    R1    A frozen lane's gated registers keep old values        high      Every clock gate's enable includes the reset, and     bench ``test=reset_traffic``
          through a synchronous reset, and a preset on a                   the accumulator gate's enable includes                (reset in mid-traffic with lane 3
          frozen lane never loads.                                         ``adapt_load``.                                       frozen, defaults read back); the
@@ -61,7 +61,7 @@ Bench runs are named by their plusargs (``test=NAME``) of ``ffe_array_tb``.
                                                                           and requests outstanding at reset get none.
    S4    Four errors of -128 with negative samples give a       medium    The error saturates symmetrically to -127 .. +127,    bench ``test=saturation``
          gradient of +512, which wraps in 10 bits.                        so the gradient stays within -508 .. +508.
-   ====  =====================================================  ========  ====================================================  ======================================
+   ====  =====================================================  ========  ====================================================  =======================================
 
 2 Release 1.1
 =============

@@ -28,9 +28,9 @@ The case folder holds the files in the table below.
 
 .. table:: Files of an ECO case
 
-   ==========================  ============================================================
+   ==========================  ==============================================================
    File                        Content
-   ==========================  ============================================================
+   ==========================  ==============================================================
    ``ffe_lane.eco``            Change list of the tile
    ``ffe_array.eco``           Change list of the top
    ``*.patch``                 RTL changes, applied with ``patch -p1`` to a copy of rtl/
@@ -39,7 +39,7 @@ The case folder holds the files in the table below.
                                model's first, since the tile's own bench takes that one alone
    ``bad_si.ffe_lane.eco``     A list that moves a scan input
    ``bad_move.ffe_lane.eco``   A list that moves a cell
-   ==========================  ============================================================
+   ==========================  ==============================================================
 
 The variant's sign-off runs the level's configuration with ``-D
 variant=eco -D eco=NAME``, which includes ``signoff/LEVEL.eco.toml`` in
@@ -56,9 +56,9 @@ The commands are listed in the table below.
 
 .. table:: Change list commands
 
-   =====================================  ==========================================================
+   =====================================  ==============================================================
    Command                                Action
-   =====================================  ==========================================================
+   =====================================  ==============================================================
    ``net NAME``                           Creates an empty net, whose name must be new to nets and cells
    ``connect INSTANCE/PIN NET``           Cuts the pin from its net and joins it to NET
    ``disconnect INSTANCE/PIN``            Cuts the pin from its net
@@ -66,7 +66,7 @@ The commands are listed in the table below.
                                           nearest cluster for any other cell
    ``retie INSTANCE high|low``            Moves a ``metal_rev_bit`` wrapper's bit to its other tie cell
    ``scan INSTANCE/PIN``                  Names a scan input, scan enable or clock pin that may move
-   =====================================  ==========================================================
+   =====================================  ==============================================================
 
 Only a spare cell (``spare_<region>_<n>_<cell>``) may have its output
 joined to a net, since any other output already drives its own function.
@@ -80,16 +80,16 @@ below.
 
 .. table:: Failures of the change list script
 
-   ======================================================  ==========================================
+   ======================================================  ===========================================
    Case                                                    Reason
-   ======================================================  ==========================================
+   ======================================================  ===========================================
    A cell moved, resized, added or removed                 Base layers change
    A scan input, scan enable or clock pin on another net,  The chains or the clock tree change without
    or its net with another driver, and the list doesn't    the author having said so
    name the pin with ``scan``
    A router violation after the re-route                   The layout is not clean
    A touched net with pins but no wire                     The net is open
-   ======================================================  ==========================================
+   ======================================================  ===========================================
 
 ``ECO_ALLOW_BASE=1`` adds the commands ``move INSTANCE DX DY`` (in um) and
 ``resize INSTANCE MASTER`` and lets base-layer changes and router

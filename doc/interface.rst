@@ -24,9 +24,9 @@ The top-level ports are listed below. ``L`` is the lane number (0 to 7).
 
 .. table:: Top-level ports
 
-   =====================  =====  =====  ==================================================
+   =====================  =====  =====  ===================================================================
    Port                   Dir    Bits   Function
-   =====================  =====  =====  ==================================================
+   =====================  =====  =====  ===================================================================
    ``clk``                in     1      core clock from the PLL, 1.25 GHz (1.0625 GHz for 4.25 GBd)
    ``rst_n``              in     1      reset, asserted asynchronously, active low
    ``adc_data_L``         in     24     four samples of lane L, sample 0 oldest in [5:0]
@@ -48,7 +48,7 @@ The top-level ports are listed below. ``L`` is the lane number (0 to 7).
    ``scan_en``            in     1      1 shifts the scan chains
    ``scan_in``            in     18     chain inputs, chain 2L+C is lane L chain C, 16 and 17 are the top's
    ``scan_out``           out    18     chain outputs, numbered as ``scan_in``
-   =====================  =====  =====  ==================================================
+   =====================  =====  =====  ===================================================================
 
 ``cfg_rx_ready`` and every ``cfg_tx_*`` and ``pcs_*`` output is a flop output.
 The samples are two's complement, from -32 to +31. A decision bit is 1 for
@@ -66,15 +66,15 @@ request is the header alone, with both markers set.
 
 .. table:: Request header
 
-   ========  ==========  ==========================================================
+   ========  ==========  =============================================================
    Bits      Field       Meaning
-   ========  ==========  ==========================================================
+   ========  ==========  =============================================================
    [15]      ``WRITE``   1 for a write, 0 for a read
    [14:11]   ``TARGET``  0 to 7 lane L's tile registers, 8 top registers, 9 statistics
    [10:5]    ``ADDR``    first register address
    [4:3]     reserved    sent as 0, ignored
    [2:0]     ``COUNT``   number of registers minus 1 (1 to 8 registers)
-   ========  ==========  ==========================================================
+   ========  ==========  =============================================================
 
 A write request carries ``COUNT + 1`` data words for the addresses ``ADDR``,
 ``ADDR + 1`` and so on, modulo 64. A read request reads the same addresses.
@@ -144,9 +144,9 @@ The top registers are listed below. Each field is reset to the value shown.
 
 .. table:: Top registers
 
-   =======  ================  ======  =======  ============================================
+   =======  ================  ======  =======  =======================================================
    Addr     Name              Access  Reset    Function
-   =======  ================  ======  =======  ============================================
+   =======  ================  ======  =======  =======================================================
    0x00     ``ID``            RO      0xFFE0   bits [3:0] hold ``TAPS``
                                       + TAPS
    0x01     ``STATS_ENABLE``  RW      0x00FF   bit L: lane L's statistics count
@@ -157,7 +157,7 @@ The top registers are listed below. Each field is reset to the value shown.
    0x06     ``ALIGN_LO``      RW      0        [4L+2:4L] output delay of lane L, lanes 0 to 3
    0x07     ``ALIGN_HI``      RW      0        [4(L-4)+2:4(L-4)] output delay of lane L, lanes 4 to 7
    0x08+L   ``ADAPT_L``       RW      0        write [1:0] command, read [1:0] state of lane L
-   =======  ================  ======  =======  ============================================
+   =======  ================  ======  =======  =======================================================
 
 Other addresses read 0 and ignore writes.
 
@@ -222,16 +222,16 @@ The address selects lane ``ADDR[5:3]`` and field ``ADDR[2:0]``.
 
 .. table:: Statistics fields
 
-   =======  ===============  ======  ================================================================
+   =======  ===============  ======  =================================================================
    Field    Name             Access  Function
-   =======  ===============  ======  ================================================================
+   =======  ===============  ======  =================================================================
    0        ``WORDS_LO``     RC      a read takes a snapshot of the lane's counters and returns [15:0]
                                      of the snapshot's word count; a write clears the live counters
    1        ``WORDS_HI``     RO      snapshot word count [31:16]
    2        ``ERRSUM_LO``    RO      snapshot error sum [15:0]
    3        ``ERRSUM_HI``    RO      snapshot error sum [31:16]
    4        ``OVER``         RO      snapshot threshold-crossing count [15:0]
-   =======  ===============  ======  ================================================================
+   =======  ===============  ======  =================================================================
 
 The live counters count error words of the lane while its ``STATS_ENABLE``
 bit is 1. The word count adds 1 for each error word and the error sum adds
@@ -248,9 +248,9 @@ output.
 
 .. table:: Lane tile ports
 
-   ===================  =====  =====  ==================================================
+   ===================  =====  =====  =======================================================
    Port                 Dir    Bits   Function
-   ===================  =====  =====  ==================================================
+   ===================  =====  =====  =======================================================
    ``clk``              in     1      core clock (``scan_clk`` in shift mode)
    ``rst_n``            in     1      synchronous reset, active low
    ``adc_data``         in     24     four samples, sample 0 oldest in [5:0]
@@ -272,7 +272,7 @@ output.
    ``scan_en``          in     1      scan shift enable
    ``scan_in``          in     2      chain inputs
    ``scan_out``         out    2      chain outputs
-   ===================  =====  =====  ==================================================
+   ===================  =====  =====  =======================================================
 
 7 Lane tile registers (``TARGET`` L)
 ====================================

@@ -917,9 +917,9 @@ reads them.
 
 .. table:: Power candidates not taken
 
-   ================================  ==============================================================
+   ================================  ===============================================================
    Candidate                         Figures and reason
-   ================================  ==============================================================
+   ================================  ===============================================================
    one copy for two phases           the gated copies, their gates and comparators draw 0.347 mW a
                                      tile; halving the copies saves at most about 0.1 mW (192 clock
                                      pins on 40% of cycles) and doubles the load on the products'
@@ -941,7 +941,7 @@ reads them.
    top repeaters                     the repair cells and sample band buffers of the top draw
                                      0.437 mW together, and removing them would need a new top
                                      floorplan, which release 1.2 keeps
-   ================================  ==============================================================
+   ================================  ===============================================================
 
 11 Release 1.3: the 5.0 GBd grade
 =================================
@@ -1209,9 +1209,9 @@ its hold slacks, and give its flat timing at 0.941 ns.
 
 .. table:: Goals and results of the 4.25 GBd grade
 
-   =================================  =============  ====================  =================
+   =================================  =============  ====================  ==================
    Figure                             Goal or limit  Expected              Measured (run 030)
-   =================================  =============  ====================  =================
+   =================================  =============  ====================  ==================
    ``power_mw``, ``ffe_lane_4g25``    7.37 mW        about 6.93 mW         6.924 mW
    ``power_mw``, ``ffe_array_4g25``   65.20 mW       about 60.6 mW         60.496 mW
    top cells, from the breakdown      6.21 mW        about 5.1 mW          5.101 mW
@@ -1223,7 +1223,7 @@ its hold slacks, and give its flat timing at 0.941 ns.
    flat setup at SS, func / shift     +20 ps         +171.6 / +928.0 ps    +171.6 / +928.0 ps
    flat hold at FF, func / shift      10 ps          +12.0 / +11.8 ps      +12.0 / +11.8 ps
    hand-off SDC against sign-off      within 3 ps    --                    12 of 12 cases
-   =================================  =============  ====================  =================
+   =================================  =============  ====================  ==================
 
 12.4 Same layout
 ----------------
