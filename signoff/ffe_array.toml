@@ -16,11 +16,17 @@ grade_design   = "design.json"
 core_period_ps = "800"
 
 # ----------------------------------------------------------------------
-# Release 1.5 energy target
+# Energy goals
 # ----------------------------------------------------------------------
 
-# Workload power at TT no higher than release 1.4's 71.185 mW (run 030).
-# A target of this release, not a limit of the specification.
+# Workload power at TT no higher than release 1.5's array (run 033) and
+# than release 1.4's top cells (run 030). Targets of release 1.6, not
+# limits of the specification.
 [[goal]]
 figure = "power_mw"
-max    = 71.185
+max    = 70.088
+
+[[goal]]
+figure = "top_cells_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.003

@@ -18,11 +18,17 @@ grade_design   = "build/designs/ffe_array_4g25.json"
 core_period_ps = "941"
 
 # ----------------------------------------------------------------------
-# Energy goal of the grade
+# Energy goals
 # ----------------------------------------------------------------------
 
-# Workload power at TT no higher than release 1.4's 60.496 mW at 0.941 ns
-# (run 030).
+# Workload power at TT no higher than release 1.5's array (run 033) and
+# than release 1.4's top cells (run 030). Targets of release 1.6, not
+# limits of the specification.
 [[goal]]
 figure = "power_mw"
-max    = 60.496
+max    = 59.562
+
+[[goal]]
+figure = "top_cells_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.101

@@ -15,7 +15,7 @@ grade_design   = "designs/ffe_lane.json"
 core_period_ps = "800"
 
 # ----------------------------------------------------------------------
-# Release 1.5 energy target
+# Energy goal
 # ----------------------------------------------------------------------
 
 # Workload power at TT no higher than release 1.4's 8.148 mW (run 030).
