@@ -220,16 +220,20 @@ $(ARRAY)/reports/timing_%.rpt: $(ARRAY)/7_detail_place.odb flow/ffe_array/timing
 # Checks
 # ----------------------------------------------------------------------
 
-# CI holds the top through global placement and the chains.
+# CI holds the top through detailed placement and the chains.
 ARRAY_CHECKED := 6_scan_stitch
 
 check-constraints-ffe_array: $(ARRAY)/$(ARRAY_CHECKED).odb
 	$(call layout_check,$(ARRAY),flow/ffe_array/check_constraints.tcl,constraints_func,CHECK_STAGE=$(ARRAY_CHECKED) CHECK_SDC=constraints/ffe_array.func.sdc)
 	$(call layout_check,$(ARRAY),flow/ffe_array/check_constraints.tcl,constraints_shift,CHECK_STAGE=$(ARRAY_CHECKED) CHECK_SDC=constraints/ffe_array.shift.sdc)
 
-check-array-ffe_array: $(ARRAY)/4_pins.odb $(ARRAY)/$(ARRAY_CHECKED).odb
+# The placed top is checked once it is legal. A buffer that timing-driven
+# global placement inserts late may stand in an edge band until then, and
+# legalisation keeps it out of the bands' fence (rebuffer203 at 4.8 um in
+# run 037's build).
+check-array-ffe_array: $(ARRAY)/4_pins.odb $(ARRAY)/7_detail_place.odb
 	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_pins,CHECK_DEF=$(ARRAY)/4_pins.def)
-	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_placed,CHECK_DEF=$(ARRAY)/$(ARRAY_CHECKED).def CHECK_CHAINS=1)
+	$(call layout_check,$(ARRAY),tests/flow/check_array.tcl,array_placed,CHECK_DEF=$(ARRAY)/7_detail_place.def CHECK_CHAINS=1)
 
 # The final check with the SLVT cap set to 1% of cells must fail.
 test-check-array-slvt-ffe_array: $(ARRAY)/10_final.odb
@@ -249,12 +253,19 @@ test-check-array-ffe_array: $(ARRAY)/4_pins.odb
 	! cmp -s $(ARRAY)/4_pins.def $(ARRAY)/checks/valid6_buffer.def
 	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_valid6_buffer,CHECK_DEF=$(ARRAY)/checks/valid6_buffer.def)
 
-# A copy of the stitched DEF with lane 1's chain outputs crossed must fail.
-test-check-chains-ffe_array: $(ARRAY)/$(ARRAY_CHECKED).odb
+# A copy of the stitched DEF with lane 1's chain outputs crossed must fail,
+# and a copy of the legal placement with one repair buffer moved into the
+# south band.
+test-check-chains-ffe_array: $(ARRAY)/$(ARRAY_CHECKED).odb $(ARRAY)/7_detail_place.odb
 	@mkdir -p $(ARRAY)/checks
 	sed 's/( u_lane1 scan_out\[1\] )/( u_lane1 scan_out[0] )/' \
 	    $(ARRAY)/$(ARRAY_CHECKED).def > $(ARRAY)/checks/lane1_crossed.def
 	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_lane1_crossed,CHECK_DEF=$(ARRAY)/checks/lane1_crossed.def CHECK_CHAINS=1)
+	sed '0,/^\( *- rebuffer[0-9]* [^ ]* + SOURCE TIMING + PLACED ( [0-9]*\) [0-9]* )/s//\1 4810 )/' \
+	    $(ARRAY)/7_detail_place.def > $(ARRAY)/checks/band_buffer.def
+	! cmp -s $(ARRAY)/7_detail_place.def $(ARRAY)/checks/band_buffer.def
+	$(call layout_check_fails,$(ARRAY),tests/flow/check_array.tcl,array_band_buffer,CHECK_DEF=$(ARRAY)/checks/band_buffer.def)
+	grep -h "^FAIL rebuffer[0-9]* ([^)]*) lies in an edge band$$" $(ARRAY)/checks/array_band_buffer.log
 
 # The same targets on the routed top, with the routing layers
 check-final-ffe_array: $(ARRAY)/final.def
