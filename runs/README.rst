@@ -73,4 +73,12 @@ compares (its ``record`` check).
                   in both grades
    034  both      ECO sign-off PASS    +21.5 ps   0      +14.0 ps  0         0            2,188      metal-only
                   in both grades                                                                        rehearsal
+   035  both      power breakdown of   --         --     --        --        --           --         release 1.5's
+                  release 1.5                                                                           tables
+   036  top       routed, timing ECO   +23.5 ps   0      +14.0 ps  0         0            --         budget views,
+                  (trials)             (ECO)                                                            gate, ECO
+   037  both      whole sign-off PASS  +23.0 ps   0      +14.0 ps  0         0            2,181      release 1.6
+                  in both grades
+   038  both      ECO sign-off PASS    +23.0 ps   0      +14.0 ps  0         0            2,181      metal-only
+                  in both grades                                                                        rehearsal
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============

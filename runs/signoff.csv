@@ -1,60 +1,64 @@
 name,figure,value
 ffe_array,bench_decisions_per_cycle,32
-ffe_array,cell_area_um2,2187.64
+ffe_array,cell_area_um2,2181.11
 ffe_array,core_area_um2,59178.1
 ffe_array,die_area_um2,59346.4
 ffe_array,excepted_endpoints,44
 ffe_array,exceptions,12
-ffe_array,hold_slack_ns,0.014223
+ffe_array,hold_slack_ns,0.014038
 ffe_array,max_delays_ns,0.8
 ffe_array,period_ns,0.8
-ffe_array,power_mw,70.088
-ffe_array,setup_slack_ns,0.021531
-ffe_array,synth_cells,9786
-ffe_array,timed_endpoints,12736
-ffe_array,wire_length_um,136290
+ffe_array,power_mw,69.8822
+ffe_array,setup_slack_ns,0.023047
+ffe_array,synth_cells,9577
+ffe_array,timed_endpoints,12738
+ffe_array,top_cells_mw,5.81415
+ffe_array,wire_length_um,132562
 ffe_array-eco,bench_decisions_per_cycle,32
-ffe_array-eco,cell_area_um2,2187.64
+ffe_array-eco,cell_area_um2,2181.11
 ffe_array-eco,core_area_um2,59178.1
 ffe_array-eco,die_area_um2,59346.4
 ffe_array-eco,excepted_endpoints,44
 ffe_array-eco,exceptions,12
-ffe_array-eco,hold_slack_ns,0.014223
+ffe_array-eco,hold_slack_ns,0.014038
 ffe_array-eco,max_delays_ns,0.8
 ffe_array-eco,period_ns,0.8
-ffe_array-eco,power_mw,70.0889
-ffe_array-eco,setup_slack_ns,0.02153
-ffe_array-eco,synth_cells,9820
-ffe_array-eco,timed_endpoints,12736
-ffe_array-eco,wire_length_um,136291
+ffe_array-eco,power_mw,69.8832
+ffe_array-eco,setup_slack_ns,0.023047
+ffe_array-eco,synth_cells,9685
+ffe_array-eco,timed_endpoints,12738
+ffe_array-eco,top_cells_mw,5.81415
+ffe_array-eco,wire_length_um,132562
 ffe_array_4g25,bench_decisions_per_cycle,32
-ffe_array_4g25,cell_area_um2,2187.64
+ffe_array_4g25,cell_area_um2,2181.11
 ffe_array_4g25,core_area_um2,59178.1
 ffe_array_4g25,die_area_um2,59346.4
 ffe_array_4g25,excepted_endpoints,44
 ffe_array_4g25,exceptions,12
-ffe_array_4g25,hold_slack_ns,0.014223
+ffe_array_4g25,hold_slack_ns,0.014038
 ffe_array_4g25,max_delays_ns,0.941
 ffe_array_4g25,period_ns,0.941
-ffe_array_4g25,power_mw,59.5622
-ffe_array_4g25,setup_slack_ns,0.162531
-ffe_array_4g25,synth_cells,9786
-ffe_array_4g25,timed_endpoints,12736
-ffe_array_4g25,wire_length_um,136290
+ffe_array_4g25,power_mw,59.3873
+ffe_array_4g25,setup_slack_ns,0.164047
+ffe_array_4g25,synth_cells,9577
+ffe_array_4g25,timed_endpoints,12738
+ffe_array_4g25,top_cells_mw,4.93977
+ffe_array_4g25,wire_length_um,132562
 ffe_array_4g25-eco,bench_decisions_per_cycle,32
-ffe_array_4g25-eco,cell_area_um2,2187.64
+ffe_array_4g25-eco,cell_area_um2,2181.11
 ffe_array_4g25-eco,core_area_um2,59178.1
 ffe_array_4g25-eco,die_area_um2,59346.4
 ffe_array_4g25-eco,excepted_endpoints,44
 ffe_array_4g25-eco,exceptions,12
-ffe_array_4g25-eco,hold_slack_ns,0.014223
+ffe_array_4g25-eco,hold_slack_ns,0.014038
 ffe_array_4g25-eco,max_delays_ns,0.941
 ffe_array_4g25-eco,period_ns,0.941
-ffe_array_4g25-eco,power_mw,59.5631
-ffe_array_4g25-eco,setup_slack_ns,0.16253
-ffe_array_4g25-eco,synth_cells,9820
-ffe_array_4g25-eco,timed_endpoints,12736
-ffe_array_4g25-eco,wire_length_um,136291
+ffe_array_4g25-eco,power_mw,59.3881
+ffe_array_4g25-eco,setup_slack_ns,0.164047
+ffe_array_4g25-eco,synth_cells,9685
+ffe_array_4g25-eco,timed_endpoints,12738
+ffe_array_4g25-eco,top_cells_mw,4.93978
+ffe_array_4g25-eco,wire_length_um,132562
 ffe_lane,bench_decisions_per_cycle,32
 ffe_lane,cell_area_um2,2219.94
 ffe_lane,core_area_um2,4022.48
