@@ -280,5 +280,38 @@ the routed top, are listed below in the same form.
 H1's check failed in the release run on one group: the routed top reaches
 ``u_lane2/rst_n`` 1.1 ps before the tile's minimum budget of 38 ps, since
 the budgets were taken from a top of run 032 whose east pins had moved.
-The top's own hold there and flat hold at FF are met, and signoff/pending
-lists the miss (run 033).
+The top's own hold there and flat hold at FF are met, and the miss was
+listed as pending (run 033). Release 1.6 closes it (section 7, J1).
+
+7 Release 1.6
+=============
+
+The findings on the plan for release 1.6, which keeps release 1.5's tile
+and builds new top base layers that meet the tile's budgets and draw less
+power in the top cells, are listed below in the same form.
+
+.. table:: Review findings of release 1.6
+
+   ====  =====================================================  ========  ====================================================  ======================================
+   Id    Failing case                                           Severity  Fix                                                   Covered by
+   ====  =====================================================  ========  ====================================================  ======================================
+   J1    Deriving every tile minimum budget again from a        high      The tile keeps release 1.5's budgets, constraints     ``make tile-budgets`` in the release
+         routed top, less 10 ps, changes the tile's                       and layout, byte-equal to a build of ``9b66c0b``.     run, every group passing with its
+         constraints, so the tile is rebuilt. A rebuild on                The top's hold repair and timing ECO time the tiles   least margin per mode and corner
+         new budgets alone moved the tile's reference register            by budget views, whose input hold checks carry each   (+14.7 ps at the least); ``make
+         by 6.2 and 11.0 ps (FF and SS, run 032), so groups at            budget, at SS and FF in both modes, so the repairs'   kept-layout`` compares the tile's
+         +14 to +16 ps would fall to 10 ps and fail again.                margins (10 and 14 ps) stand above it                 final DEF and netlist with the
+                                                                          (specification, section 14.1).                        9b66c0b build; runs 036 and 037
+   J2    A clock gate on the decoder's packet buffer whose      medium    The enable comes from the decoder's own registers     Top sign-off setup at SS at 0.800 ns
+         enable includes the read-return valids would meet the            alone: reset, or the state register at ``COLLECT``    (the gate's enable +318.3 ps, the
+         gate's earlier clock and larger setup and end near               or ``WAIT``. ``read_valid`` stays the D-side          buffer's D pins +134.4 ps); the locked
+         -60 ps at 0.800 ns.                                              select. The expected saving counts every cycle in     bench, ``make cfg-proof`` and
+                                                                          those states (0.145 mW at 0.800 ns).                  ``cfg-proof-bad``; the breakdown
+                                                                                                                                before (run 035) and after (run 037)
+   J3    The tile's goals at release 1.5's figures leave 0.5    medium    The tile is not rebuilt (J1), and its goals are       Tile sign-off power in both grades in
+         and 0.1 uW on a tile that a rebuild with new budgets             release 1.4's ceilings (8.148 and 6.924 mW).          the release run (run 037)
+         could move by its clock tree, so passing was chance.
+   J4    Run 033 wrote the tile's breakdown at 0.800 ns only    low       The breakdown writes every table before it fails on   Breakdown tables of ``9b66c0b`` (run
+         and none of the top, so the cause of the top cells'              a goal, and ran on release 1.5's sign-off of all      035, from run 033's sign-off) and of
+         rise and release 1.5's columns had no source.                    four configurations.                                  the release (run 037)
+   ====  =====================================================  ========  ====================================================  ======================================

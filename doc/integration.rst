@@ -14,7 +14,7 @@ The array is delivered as one hard block, ``ffe_array``, with the lane tile
 ``ffe_lane`` hardened inside it eight times, and it is sold in two speed
 grades on the same layout. ``make`` builds every view below from the
 repository into ``build/``. The figures in these notes are those of run
-033, the release 1.5 sign-off of both grades from a clean checkout,
+037, the release 1.6 sign-off of both grades from a clean checkout,
 unless a table names another run.
 
 .. table:: Hand-off views
@@ -137,11 +137,12 @@ TT figure.
 
 .. include:: tables/power.rst
 
-At TT the 5.0 GBd grade draws 70.088 mW, 8.009 mW a tile and 6.020 mW the
-top cells. The 4.25 GBd grade draws 59.562 mW, 6.806 mW a tile and
-5.115 mW the top cells. The goals are release 1.4's figures (71.185,
-8.148 and 6.003 mW, and 60.496, 6.924 and 5.101 mW), which the top cells
-miss by 0.3% in both grades.
+At TT the 5.0 GBd grade draws 69.882 mW, 8.009 mW a tile and 5.814 mW the
+top cells. The 4.25 GBd grade draws 59.387 mW, 6.806 mW a tile and
+4.940 mW the top cells. Every figure meets its goal: the array release
+1.5's (70.088 and 59.562 mW), the tile and the top cells release 1.4's
+(8.148 and 6.003 mW, and 6.924 and 5.101 mW). The clock gate of the
+decoder's packet buffer, new in release 1.6, saves 0.146 and 0.124 mW.
 
 The static drop of each grade is measured at its own workload power, in
 each level's sign-off at TT and flat at 1.25 times that power, on the bump
@@ -150,11 +151,11 @@ map of section 4.2 and against the limits of the specification, section 8.
 .. table:: Static drop by grade
 
    ==============================  =====  ==========================  ==========================
-   Static drop                     Limit  5.0 GBd (run 033)           4.25 GBd (run 033)
+   Static drop                     Limit  5.0 GBd (run 037)           4.25 GBd (run 037)
    ==============================  =====  ==========================  ==========================
    tile, at the workload's power   0.5%   0.370%                      0.314%
-   top, at the workload's power    1.9%   1.150%                      0.977%
-   flat, at 1.25 times that power  3%     2.006% (VDD), 1.946% (VSS)  1.705% (VDD), 1.654% (VSS)
+   top, at the workload's power    1.9%   1.147%                      0.974%
+   flat, at 1.25 times that power  3%     2.007% (VDD), 1.943% (VSS)  1.705% (VDD), 1.651% (VSS)
    ==============================  =====  ==========================  ==========================
 
 The port budgets in picoseconds are those of release 1.2 and hold for both
@@ -234,6 +235,14 @@ along each chain is new, so a test program for release 1.4 or earlier
 needs the new flop order of every chain, taken from the stitched
 netlists.
 
+Release 1.6 gives the decoder's packet buffer a clock gate of its own, so
+its 128 flops form a gate group of their own in the top's order. Chains 16
+and 17 keep their lengths (1,456 flops each) and inversions, and pass
+between gates 31 and 9 times (release 1.5: 34 and 6), but the order of
+their flops is new, and a test program for release 1.5 needs it from
+release 1.6's stitched netlist. The tiles' chains are those of release 1.5
+(run 037).
+
 5.2 Capture
 -----------
 
@@ -250,14 +259,14 @@ the same way. A flop behind a closed clock gate keeps its loaded value in
 both runs, so the table gives the share of flops whose value the capture
 changed.
 
-.. table:: Scan capture at the top (run 033)
+.. table:: Scan capture at the top (run 037)
 
    ====  ==============  ======================  ==============  ======
    Seed  Flops unloaded  Changed by the capture  Unknown values  Result
    ====  ==============  ======================  ==============  ======
-   1     19,352          40.0%                   0               pass
-   2     19,352          33.1%                   0               pass
-   3     19,352          33.2%                   0               pass
+   1     19,352          36.6%                   0               pass
+   2     19,352          36.9%                   0               pass
+   3     19,352          33.1%                   0               pass
    ====  ==============  ======================  ==============  ======
 
 A random pattern shows a wrong scan enable only where a flop's data and
@@ -266,7 +275,7 @@ goes with it (``make scan-enable-ffe_lane scan-enable-ffe_array``). Every
 scan flop's scan enable and every clock gate's test enable must be driven
 from the ``scan_en`` port's tree and from nothing else (specification,
 section 4). It found every one of them on that tree: 2,055 scan flops and
-23 clock gates in the tile, and 2,912 scan flops, 41 clock gates and the
+23 clock gates in the tile, and 2,912 scan flops, 42 clock gates and the
 eight tiles' ``scan_en`` pins at the top. Both checks fail on a copy of the array's
 netlist in which the scan enable of one ungated scan flop is tied to
 ``test_mode``, with the pattern chosen so that this flop's data and scan
@@ -302,9 +311,13 @@ samples, 17 ps on ``csr_valid``, ``csr_write``, ``csr_addr`` and
 ``csr_wdata``, 35 ps on ``adapt_*``, 38 ps on ``rst_n`` and -25 ps on
 ``scan_in``, with ``scan_en`` at 0 (specification, section 6). The tile's
 hold is closed against these, so a top that drives a tile input earlier
-than its minimum must add the difference itself. ``make tile-budgets``
-checks it on the routed top at SS and FF in both modes. The samples'
-maximum is 410 ps.
+than its minimum must add the difference itself. Since release 1.6 the
+array's own hold repair does so: it times the tiles by views whose input
+hold checks carry these budgets (specification, section 14.1).
+``make tile-budgets`` checks every tile pin of the routed top against
+them at SS and FF in both modes, and against the maximum delays, 410 ps
+on the samples and 450 ps on the other inputs, read from the tile's
+constraints.
 
 The files of the two grades differ only in the period of ``core_clk`` and,
 at the array, the ``rst_n`` bound that follows it (section 3.1). Each file was read by
@@ -366,11 +379,11 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0400 at release 1.5,
-as base-layer revision 0x04 and metal revision 0x00. Releases 1.3 and 1.4,
-which share their base layers, read 0x0300, release 1.2 0x0200 and release
-1.1 0x0100. Each
-bit comes from a pair of tie cells
+``METAL_REV`` (top address 0x05, read-only) reads 0x0500 at release 1.6,
+as base-layer revision 0x05 and metal revision 0x00. Release 1.5 read
+0x0400, releases 1.3 and 1.4, which share their base layers, 0x0300,
+release 1.2 0x0200 and release 1.1 0x0100. Each bit comes from a pair of
+tie cells
 (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
 side, one of them driving the bit. Software reads it to tell two metal
 revisions of the same base layers apart, and every metal-only change raises

@@ -153,7 +153,7 @@ The top registers are listed below. Each field is reset to the value shown.
    0x02     ``TRAIN_SHIFT``   RW      1        [3:0] step code in training
    0x03     ``TRACK_SHIFT``   RW      0        [3:0] step code in tracking
    0x04     ``TRACK_THRESH``  RW      0        [9:0] automatic change from training to tracking, 0 off
-   0x05     ``METAL_REV``     RO      0x0300   [15:8] base-layer revision, [7:0] metal revision
+   0x05     ``METAL_REV``     RO      0x0500   [15:8] base-layer revision, [7:0] metal revision
    0x06     ``ALIGN_LO``      RW      0        [4L+2:4L] output delay of lane L, lanes 0 to 3
    0x07     ``ALIGN_HI``      RW      0        [4(L-4)+2:4(L-4)] output delay of lane L, lanes 4 to 7
    0x08+L   ``ADAPT_L``       RW      0        write [1:0] command, read [1:0] state of lane L
@@ -203,9 +203,11 @@ mid training.
 
 ``METAL_REV`` lets software tell apart two builds of the array that share
 their base layers. Bits [15:8] hold the base-layer revision and bits [7:0]
-the metal revision. The value shown in the table is that of release 1.3
-(base-layer revision 0x03, metal revision 0x00). Release 1.2 read 0x0200
-and release 1.1 0x0100.
+the metal revision. The value shown in the table is that of release 1.6
+(base-layer revision 0x05, metal revision 0x00). Release 1.5 read 0x0400,
+releases 1.4 and 1.3 0x0300, release 1.2 0x0200 and release 1.1 0x0100.
+No other register and no port changed its behaviour or cycle timing in
+releases 1.5 and 1.6.
 
 Every bit is wired to one of a pair of tie cells, a tie-high and a tie-low,
 that sit beside it in the base layers. The register holds no flops, so its

@@ -301,8 +301,8 @@ bad change lists were caught.
 6 Release 1.5
 =============
 
-The figures in this section are those of the current release, from its
-release run 033 and its rehearsal run 034.
+The figures in this section are those of release 1.5, from its release
+run 033 and its rehearsal run 034.
 
 Release 1.5 is commit ``9b66c0b``. Run 032 judged the new scan order and
 the tile's hold budgets at the clock tree and the global routes, run 033
@@ -360,4 +360,67 @@ signoff/pending lists with its cause. The tile and the array meet theirs.
 
 The rehearsal (run 034) signed off both ECO variants in both grades with
 ``METAL_REV`` at 0x0401, all 14 of its steps passed, and all three bad
+change lists were caught.
+
+7 Release 1.6
+=============
+
+The figures in this section are those of the current release, from its
+release run 037 and its rehearsal run 038.
+
+Release 1.6 is commit ``134c514``. Run 035 wrote release 1.5's power
+breakdown of both levels and grades, run 036 tried the top's repair
+against the tile budgets and the gated packet buffer, run 037 signed all
+four configurations off from a clean checkout, and run 038 rehearsed the
+metal-only ECO on the new base layers in both grades.
+
+Release 1.6 keeps release 1.5's tile byte for byte (its final DEF and
+netlist equal a build of ``9b66c0b``) and builds new base layers at the
+top. ``METAL_REV`` reads 0x0500. The testbenches, models, locked limits,
+outline, grid, pins and spare clusters are release 1.5's, which ``make
+kept-layout`` checks against a build of ``9b66c0b``. The changes are
+these:
+
+* The decoder's packet buffer (128 flops) is clocked through a gate of its
+  own, open in reset and in the decoder's ``COLLECT`` and ``WAIT``
+  states. No port or register changes its behaviour or cycle timing
+  (specification, section 14.2).
+* The top's hold repair and timing ECO time the tiles by budget views, so
+  every tile input meets its minimum budget plus the repair's margin at
+  SS and FF in both modes. The budgets are release 1.5's (specification,
+  section 14.1).
+* The top's timing ECO guards two buffers' cost of setup and allows two
+  fast hold buffers, priced at 2.2 (specification, section 14.4).
+* ``make tile-budgets`` reads both sides from the tile's constraints and
+  gives each input group's least margin per mode and corner. The power
+  breakdown writes every table before it fails on a goal. The SLVT share
+  is read from the final netlists.
+
+.. table:: Release 1.6 (runs 037 and 038)
+
+   =========================================  ====================  ====================
+   Figure                                     5.0 GBd               4.25 GBd
+   =========================================  ====================  ====================
+   sign-off, tile / array                     SIGNOFF PASS, 27 and  SIGNOFF PASS, 27 and
+                                              30 checks             30 checks
+   workload power at TT, tile / top cells /   8.009 / 5.814 /       6.806 / 4.940 /
+   array                                      69.882 mW             59.387 mW
+   setup at SS, tile / array                  +36.7 / +23.0 ps      +177.7 / +164.1 ps
+   hold at FF, tile / array                   +14.0 / +14.0 ps      +14.0 / +14.0 ps
+   flat setup at SS, func / shift             +26.7 / +792.9 ps     +167.7 / +933.9 ps
+   flat hold at FF, func / shift              +14.0 / +14.0 ps      +14.0 / +14.0 ps
+   static drop at the workload, tile / top    0.370% / 1.147%       0.314% / 0.974%
+   flat static drop at 1.25 times the power   2.007% (VDD)          1.705% (VDD)
+   =========================================  ====================  ====================
+
+Both grades share the layout figures: 224 and 293 hold buffers in the tile
+and at the top (224 and 219 in release 1.5), of which 79 and 47 sit on
+scan links between flops, and 21 and 40 links between two clock gates.
+The tile inputs' least margins over their minimum budgets are +14.7 ps
+(``adapt_*``) to +24.4 ps (samples), and the samples' maximum margin is
++12.4 ps. Every goal is met, ``make signoff`` passed all 52 of its steps,
+and signoff/pending is empty.
+
+The rehearsal (run 038) signed off both ECO variants in both grades with
+``METAL_REV`` at 0x0501, all 14 of its steps passed, and all three bad
 change lists were caught.

@@ -234,18 +234,19 @@ A release with new base layers raises the base-layer revision and sets the
 metal revision to 0x00, and a metal-only change raises the metal revision.
 Release 1.3 read 0x0300, release 1.2 0x0200 and release 1.1 0x0100.
 Release 1.4 kept the base layers of release 1.3 and read 0x0300 as well.
-Release 1.5 has new base layers (section 13), so it reads 0x0400. The
-``VALUE`` parameters of the 16 instances are the release's one RTL change,
-and the bench's ``METAL_REV_VALUE`` define and the four-state reset run
-follow it. The values at release 1.5 are given below.
+Release 1.5 has new base layers (section 13), so it read 0x0400, and
+release 1.6 has new base layers at the top (section 14), so it reads
+0x0500. The ``VALUE`` parameters of the 16 instances set the value, and
+the bench's ``METAL_REV_VALUE`` define and the four-state reset run
+follow it. The values at release 1.6 are given below.
 
-.. table:: ``METAL_REV`` at release 1.5
+.. table:: ``METAL_REV`` at release 1.6
 
    ===========  =======================  =======  ================================
    Bits         Field                    Value    Tie cells carrying the loads
    ===========  =======================  =======  ================================
-   [15:8]       base-layer revision      0x04     ``u_tiehi`` of bit 10,
-                                                  ``u_tielo`` of bits 8, 9 and 11
+   [15:8]       base-layer revision      0x05     ``u_tiehi`` of bits 8 and 10,
+                                                  ``u_tielo`` of bits 9 and 11
                                                   to 15
    [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
    ===========  =======================  =======  ================================
@@ -338,6 +339,8 @@ the statistics counters' gate to cycles with an error word (section 10).
                                the register
    statistics snapshot         reset or a read of field 0
    statistics read data        reset, a read, or the cycle after a read
+   decoder packet buffer       reset, or the decoder in ``COLLECT`` or ``WAIT``
+                               (release 1.6, section 14.2)
    ==========================  ========================================================
 
 5 Reset
@@ -437,30 +440,29 @@ timing ECO reads hold at SS in both modes as well as at FF.
 each budget against what the top leaves it: the maximum at SS in
 functional mode, and the minimum at SS and FF in both modes, where the
 top's earliest arrival at every tile input of every instance must be no
-earlier than the tile's minimum. The check fails on a sample budget of
-60 ps, above the measured arrival. On the release's routed top (run 033)
-it failed on ``rst_n``, as the table below shows. The budgets were taken
-from a routed top of run 032 that had moved the top's east pins, and the
-release's top, with release 1.4's pins, reaches ``rst_n`` 11 ps earlier.
-The top's own hold at the tile pins and flat hold at FF are met, and
-signoff/pending lists the miss.
+earlier than the tile's minimum. Both sides read each group's value from
+the tile's constraints, and the table is written before the check fails.
+The check fails on a sample minimum of 60 ps and on a sample maximum of
+300 ps. On release 1.5's routed top (run 033) it failed on ``rst_n`` at
+func FF, 1.1 ps early. Since release 1.6 the top's hold repair holds
+every tile pin to these budgets (section 14.1), and on the release's
+routed top (run 037) every group passes, as the table below shows.
 
-.. table:: Tile input budgets against the release's routed top (run 033)
+.. table:: Tile input budgets against the release's routed top (run 037)
 
    ==================================  ========  ================  =================  =======
    Ports                               Minimum   Earliest arrival  Where              Margin
    ==================================  ========  ================  =================  =======
-   ``adc_*``                           -30 ps    -14.0 ps          lane 0, shift SS   +16.0
-   ``csr_valid``, ``csr_write``,       17 ps     31.2 ps           lane 5, shift FF   +14.2
+   ``adc_*``                           -30 ps    -5.6 ps           lane 3, shift SS   +24.4
+   ``csr_valid``, ``csr_write``,       17 ps     32.3 ps           lane 2, func FF    +15.3
    ``csr_addr``, ``csr_wdata``
-   ``adapt_*``                         35 ps     43.9 ps           lane 1, func FF    +8.9
-   ``rst_n``                           38 ps     36.9 ps           lane 2, func FF    -1.1
-   ``scan_in``                         -25 ps    -9.1 ps           lane 3, shift SS   +15.9
+   ``adapt_*``                         35 ps     49.7 ps           lane 4, func FF    +14.7
+   ``rst_n``                           38 ps     54.2 ps           lane 4, func FF    +16.2
+   ``scan_in``                         -25 ps    -1.3 ps           lane 3, shift SS   +23.7
    ==================================  ========  ================  =================  =======
 
-The maximum side passed, with its least margin of +6.6 ps on the samples
-(``u_lane2/adc_data[15]`` at 393.4 ps). It still checks the samples
-against 400 ps, 10 ps under the constraints' 410 ps.
+The maximum side's least margin is +12.4 ps, on the samples
+(``u_lane5/adc_data[15]`` at 397.6 ps against 410 ps).
 
 The drivers and loads below model the neighbours of each port.
 
@@ -743,10 +745,14 @@ its pin and then its own driver at a higher Vt or a smaller size, each kept
 only if its setup at SS, read in the guard session, keeps the margin after
 2.5 times the hold gained by a buffer, and 4.5 times that gained by a
 driver step, whose slower edge also raises the flop's setup time (two
-such steps cost 3.75 and 4.4 times, run 026). Only new and
-resized cells are legalized, and only the nets that were touched are routed
-again. A fresh extraction then checks hold at FF in both modes and setup at
-SS in functional mode, and the stage fails on any miss.
+such steps cost 3.75 and 4.4 times, run 026). At the top a guarded
+endpoint may take two fast buffers, each priced at 2.2 times its hold
+gain: on five ``cfg_`` endpoints a BUFx2 cost 1.85 to 2.00 times its hold
+gain at FF in setup at SS as an SLVT cell and 1.99 to 2.17 times as an
+LVT cell (run 036). Only new and resized cells are legalized, and only the
+nets that were touched are routed again. A fresh extraction then checks
+hold at FF and SS in both modes and setup at SS in functional mode, and
+the stage fails on any miss, so a wrong price fails a check.
 
 The stage runs only when it is asked for. Both base flows of release 1.1 ask
 for it after routing, with the settings below, and the final stage then
@@ -759,22 +765,28 @@ top). An empty session list leaves it out.
    Setting             Value           Reason
    ==================  ==============  ===============================================
    sessions            shift FF,       hold is the only miss at FF, and setup at SS
-                       func FF; at     is checked after; at the top, setup at SS is
-                       the top func    repaired first (release 1.3), and a last shift
-                       SS first and    FF session reads the setup guard again, so
-                       shift FF last   that the input-port pass spends the setup that
-                                       the hold buffers left (run 026)
+                       func FF, then   is checked after; hold at SS binds the tile's
+                       hold at SS in   input ports (release 1.5) and the tile pins'
+                       both modes; at  budgets at the top (release 1.6); at the top,
+                       the top func    setup at SS is repaired first (release 1.3),
+                       SS first and    and a last shift FF session reads the setup
+                       shift FF last   guard again, so that the input-port pass
+                                       spends the setup that the hold buffers left
+                                       (run 026)
    hold margin         14 ps           flat timing reads up to 2 ps less than a
                                        level alone, and the layout tool's timer up to
                                        1.2 ps less than sign-off's on port paths, so
                                        10 ps remains in both
-   input-port hold     19 ps (top)     flat timing reads the top's input-port paths
+   input-port hold     17 ps (top)     flat timing reads the top's input-port paths
                                        up to 5.1 ps under the top's own figure (run
                                        022); reached by the small steps alone
    setup margin        20 ps           the flow's margin at SS
    setup guard         35 ps (tile),   about one BUFx2 at SS (28.7 to 30.7 ps in run
-                       30 ps (top)     022); release 1.2's 100 ps at the top kept
-                                       every hold buffer off the receive buffer
+                       60 ps (top)     022); at the top two, since one endpoint's
+                                       repair may chain two BUFx2 before one pin
+                                       (57.7 ps at SS on the ``cfg_tx_ready`` trunk
+                                       in run 036); release 1.2's 100 ps at the top
+                                       kept every hold buffer off the receive buffer
    ==================  ==============  ===============================================
 
 The top cannot pad the sample ports, because one band buffer drives each
@@ -841,11 +853,14 @@ and 028, with the lists renewed again, to release 1.3's (commits
 The workload is the array bench's sustained run: all eight lanes adapting
 on random full-scale samples, with ``adc_valid`` high on 64.4% of the
 cycles. Sign-off's ``power`` check gives the figure at TT from that run's
-activity and its own extraction. Release 1.5's goals are release 1.4's
-figures (run 030): 8.148 mW or less for the tile and 71.185 mW or less for
-the array in each level's sign-off configuration, and 6.003 mW or less for
-the top cells from the breakdown below, at 0.800 ns, and 6.924, 60.496 and
-5.101 mW at 0.941 ns, judged on that grade's own bench run (section 12.3).
+activity and its own extraction. Release 1.6's goals stand in each level's
+sign-off configuration of both grades: the tile no higher than release
+1.4's 8.148 and 6.924 mW (run 030), since its layout is release 1.5's, the
+array no higher than release 1.5's 70.088 and 59.562 mW (run 033), and
+the top cells, the array's power less its eight tiles
+(``power_mw - macro_power_mw``), no higher than release 1.4's 6.003 and
+5.101 mW, at 0.800 and 0.941 ns, each grade judged on its own bench run
+(section 12.3). The breakdown below checks the top cells' goal as well.
 Release 1.3's goals were 10% above release 1.2's energy per cycle. The table gives the power of both grades at each corner,
 from the layout tool's power report on the activity of each grade's
 sign-off run and on sign-off's extraction of that corner.
@@ -863,7 +878,11 @@ The breakdowns of release 1.1 (run 016) and release 1.2 (its release run
 018) are history. Release 1.4's release run 030 writes the breakdown of
 both grades on release 1.3's layout, the 5.0 GBd one at 0.800 ns (the same
 as release 1.3's run 027) and the 4.25 GBd one from that grade's own
-sign-off at 0.941 ns.
+sign-off at 0.941 ns. Release 1.5's tables of both levels and grades come
+from its release run's sign-off (run 033), written in run 035, and
+release 1.6's from run 037, whose tile tables equal release 1.5's
+(the tile is byte-equal), so only its array tables follow. Section 14.3
+compares the three releases.
 
 .. include:: tables/power_breakdown_016_ffe_lane.rst
 
@@ -880,6 +899,18 @@ sign-off at 0.941 ns.
 .. include:: tables/power_breakdown_030_ffe_lane_4g25.rst
 
 .. include:: tables/power_breakdown_030_ffe_array_4g25.rst
+
+.. include:: tables/power_breakdown_033_ffe_lane.rst
+
+.. include:: tables/power_breakdown_033_ffe_array.rst
+
+.. include:: tables/power_breakdown_033_ffe_lane_4g25.rst
+
+.. include:: tables/power_breakdown_033_ffe_array_4g25.rst
+
+.. include:: tables/power_breakdown_037_ffe_array.rst
+
+.. include:: tables/power_breakdown_037_ffe_array_4g25.rst
 
 10.3 What is gated and why
 --------------------------
@@ -911,6 +942,12 @@ of release 1.1 in every cycle. The other gates open on valid and access
 flags that already existed, and the registers behind them differ from
 release 1.1 only in cycles in which no port, accumulator or bank register
 reads them.
+
+Release 1.6 gates the decoder's packet buffer, which release 1.5's
+breakdown named as the top's largest ungated register group (128 bits
+that change on 4.2% of the cycles, 0.186 mW). Its gate opens only in the
+states that write it, and the buffer holds exactly the values of release
+1.5 in every cycle (section 14.2).
 
 10.4 Candidates not taken
 -------------------------
@@ -1449,3 +1486,231 @@ are met as before, and the README gives every target.
                                                                   missed
    outline, pins, grid, spares             release 1.4's          equal
    ======================================  =====================  =============================
+
+14 Release 1.6: tile budgets as the contract
+============================================
+
+Release 1.5 was signed off by the sign-off command in all four
+configurations, but two of the project's own steps failed: the tile's
+minimum budget on ``rst_n`` was 1.1 ps above the top's arrival, and the
+top cells drew 0.3% more than in release 1.4. Release 1.6 closes both at
+their cause. The tile keeps release 1.5's RTL, constraints and layout, and
+its final DEF and netlist equal those of a build of commit ``9b66c0b``
+byte for byte, so its timing, power and sign-off figures are release
+1.5's. Only the top's base layers change, and ``METAL_REV`` reads 0x0500
+(section 3.3).
+
+14.1 Tile budgets as the contract
+---------------------------------
+
+The tile's minimum input budgets (section 6) stay as release 1.5 set
+them, and the top is built to meet them. Deriving them again from a routed
+top does not converge. New budgets change the tile's constraints, so the
+tile is rebuilt, and in run 032 a rebuild on new budgets alone moved the
+tile's reference register from 97.0 to 103.2 ps at FF and from 182.7 to
+193.7 ps at SS. The top built over that tile then moves the arrivals again.
+
+The top's hold repair after the tree and on the global routes, and its
+timing ECO, time the tiles by budget views
+(``build/ffe_array/budget_views``), which ``flow/common/budget_views.py``
+writes from the tile's own views. In each view, every entry of an input's
+hold table is raised to a floor: the input's minimum budget, plus the early
+clock arrival of the register that the budget counts from (read by
+``flow/reports/tile_min_budgets.tcl`` on the routed tile at the view's
+corner, the larger of both modes), less the hold uncertainty of the top's
+constraints (8 ps), which the top's hold check adds again. An input meets
+its budget exactly where the top's hold check against the budget view
+meets zero, so the repairs' own hold margins stand above every budget: 10
+ps after the tree and on the global routes, and 14 ps in the timing ECO,
+which now repairs hold at SS in both modes as well as at FF. The views
+change hold checks alone, so placement, setup repair and the tree are
+unchanged. Reports, ``make tile-budgets`` and sign-off read the tile's own
+views.
+
+.. table:: Floors of the budget views, ps from the tile's clk pin
+
+   ==================================  ======  =======  =======
+   Inputs                              Budget  SS       FF
+   ==================================  ======  =======  =======
+   ``adc_data``, ``adc_valid``         -30     155.7    65.2
+   ``scan_in``                         -25     160.7    70.2
+   ``scan_en``                         0       185.7    95.2
+   ``csr_*``                           17      202.7    112.2
+   ``adapt_*``                         35      220.7    130.2
+   ``rst_n``                           38      223.7    133.2
+   ==================================  ======  =======  =======
+
+``make tile-budgets`` compares the top's earliest arrival at every tile
+pin of every instance, at SS and FF in both modes, with each group's
+budget, and its latest arrival at SS with each group's maximum. Both
+sides read their budgets from the tile's constraints. The table is
+written before the check fails on a group.
+
+14.2 Packet buffer gate
+-----------------------
+
+The decoder's packet buffer (``u_decoder.buffer``, eight 16-bit words) is
+clocked through a gate of its own, ``u_decoder.u_buffer_gate``. The buffer
+is written in two states only: ``COLLECT``, where a write packet's data
+words land, and ``WAIT``, where read data returns. The gate's enable is
+therefore reset, or the decoder's state register at ``COLLECT`` or
+``WAIT``. The header, status code, state, index, request register and
+response registers stay on the free clock.
+
+``read_valid`` is not a term of the enable and stays the select at the
+buffer's D side. It is the OR of the top bank's valid and the sixteen
+read-return valids of the spine, which start at the west end and reached
+the buffer's D pins with +37.4 ps at SS and 0.800 ns in release 1.5 (run
+033). On the gate's enable the same path would meet the gate's earlier
+clock and its larger setup time (47.6 against 15.3 ps) and end near
+-60 ps. The enable's own path starts at the state register beside the
+gate and has +318.3 ps at SS, and the buffer's D pins keep +134.4 ps
+(run 037).
+
+The buffer is written in exactly the cycles of release 1.5, and the gate
+is open in each of them, so no port or register changes its behaviour or
+cycle timing. The gate's test enable is ``scan_en``. Its 128 flops form a
+gate group of their own in the top's scan order, so the top's links within
+one gate grow from 1,600 to 1,728 while its 40 links between two gates
+stay. The decoder proof (``make cfg-proof``) compares the decoder, gate
+included, with release 1.2's from reset for either value of ``scan_en``,
+and a mutant without ``WAIT`` in the enable is found different.
+
+14.3 Top cells' power
+---------------------
+
+Release 1.5's breakdown of both levels and grades (run 035, from the
+sign-off of run 033) places the rise from 6.003 to 6.020 mW in the top's
+registers, which draw 0.073 mW more, while the repair cells draw 0.041 mW
+and the hold buffers 0.026 mW less. No register group changes its change
+rate. Matching the 2,890 registers of both releases by name, 543 were
+sized up after the clock tree (+0.091 mW), 126 sized down (-0.013 mW) and
+the other 2,221 changed at most their threshold voltage (-0.005 mW): the
+repair after release 1.5's tree resized 2,051 cells up and inserted 21
+buffers, where release 1.4's inserted 2,095. The largest units are the lane spines (+0.041 mW), the
+supervisor (+0.023 mW) and the statistics (+0.014 mW). The functional
+wiring of the new placement, which release 1.5 gave as the cause, does
+not show: registers that kept their cell draw the same.
+
+The sizing follows the timing of the repair and no single group, so the
+fix takes the group whose clock pins draw the most on cycles on which it
+does not change: the decoder's packet buffer (0.186 mW in run 033, 128
+flops that change on 4.2% of the cycles, whose clock pins draw
+0.185 mW).
+Its gate is open on 787 of the workload's 3,727 cycles (17 in
+``COLLECT``, 760 in ``WAIT`` and 10 in reset), so the expected saving is
+the clock pins' power on the other 78.9% of the cycles less the gate's own
+(about 1 uW): 0.145 mW at 0.800 ns and 0.123 mW at 0.941 ns. The clock
+tree's buffers that drive those pins could save up to about 0.04 mW more,
+which was not counted.
+
+Run 037 measured the release's power with the gate in place. The
+buffer's registers draw 0.040 mW at 0.800 ns and 0.034 mW at 0.941 ns
+(release 1.5: 0.186 and 0.158 mW), a saving of 0.146 and 0.124 mW against
+the 0.145 and 0.123 mW expected. The top cells draw 0.206 and 0.175 mW
+less than in release 1.5, below release 1.4's goal in both grades.
+
+.. table:: Top cells' power by group at TT in mW (runs 030, 033, 037)
+
+   ===================  ==============  ==============  ==============
+   Group                Release 1.4     Release 1.5     Release 1.6
+                        0.800 / 0.941   0.800 / 0.941   0.800 / 0.941
+   ===================  ==============  ==============  ==============
+   registers            3.052 / 2.592   3.125 / 2.655   2.963 / 2.516
+   clock tree buffers   1.700 / 1.444   1.706 / 1.449   1.648 / 1.400
+   combinational        1.143 / 0.973   1.106 / 0.941   1.118 / 0.951
+   hold buffers         0.041 / 0.035   0.015 / 0.013   0.017 / 0.015
+   clock gates          0.031 / 0.026   0.031 / 0.026   0.032 / 0.027
+   spares               0.037 / 0.031   0.037 / 0.031   0.037 / 0.031
+   top cells            6.003 / 5.101   6.020 / 5.115   5.814 / 4.940
+   ===================  ==============  ==============  ==============
+
+Of the registers' fall of 0.162 mW at 0.800 ns, the packet buffer gives
+0.146 mW. The clock tree's buffers draw 0.058 mW less, of which the
+unit table puts 0.056 mW in the tree below the trunk; the part of it that
+belongs to the buffers behind the gate was not separated. The breakdown's whole tables of run 037 are in section
+10.
+
+14.4 Repair at the top
+----------------------
+
+The repair after the tree and on the global routes placed 194 hold
+buffers (release 1.5: 189), and the timing ECO 99 more (release 1.5: 30),
+so the top holds 293 (run 037). Of these, 28 hold the tile pins to their
+budgets (``rst_n`` and ``adapt_*`` at FF), and 113 serve the ``cfg_``
+input ports (100 in release 1.5). The gated packet buffer's paths to the
+response registers took 22 more.
+
+The layout's own constraints time functional mode alone, and the input
+ports' paths into the decoder hold 9 ps less at shift FF than at func FF,
+because in shift mode the decoder's registers lie further behind the mean
+clock arrival that the ports count from (45.7 against 36.5 ps at FF at
+the receive buffer's landing register). The timing ECO repairs them in a
+narrow window: the
+``cfg_tx_ready`` paths of the response registers had about 52 ps of setup
+at SS and needed up to 17 ps of hold at shift FF. Run 036 found two
+faults of the ECO at the top in that window and mended both:
+
+* With a guard of one buffer's cost (30 ps), an endpoint whose setup lay
+  just above the guard took two BUFx2 on the ``cfg_tx_ready`` trunk
+  (57.7 ps at SS), which left 26 endpoints under the setup margin (the
+  worst at -5.1 ps). The guard at the top now covers two buffers (60 ps).
+* Guarded endpoints had one fast buffer and a driver step. The landing
+  register of ``cfg_rx_valid`` started at -0.9 ps and ended at 10.8 ps,
+  with 36.6 ps of setup left, because the price of 2.5 held back a second
+  buffer. Measured on five such endpoints, a fast buffer costs 1.85 to
+  2.17 times its hold gain, so two fast buffers are allowed, priced at
+  2.2.
+
+The tile's ECO keeps one fast buffer and the price of 2.5, and its result
+equals release 1.5's.
+
+14.5 What stays
+---------------
+
+``make kept-layout`` takes release 1.5 (commit ``9b66c0b``) as its
+reference and compares outline, rows, pins, grid wires and vias, and spare
+cells at both levels as in section 13.5. It also compares the tile's final
+DEF and netlist with the reference build's byte for byte, and
+``make kept-layout-bad`` sees a changed and a missing copy of each fail.
+The scan order by clock gate (section 13.1), the hold repair at SS and FF
+and release 1.5's hold buffer targets stay.
+
+14.6 Targets and results
+------------------------
+
+The release run (run 037) met every target and goal, and ``make
+signoff`` passed all 52 of its steps.
+
+.. table:: Release 1.6's targets and results (run 037)
+
+   ======================================  =====================  ================================
+   Target                                  Limit or goal          Result
+   ======================================  =====================  ================================
+   power at TT, top cells, 0.800 / 0.941   6.003 / 5.101 mW       5.814 / 4.940 mW
+   ns                                      (release 1.4)
+   power at TT, array, 0.800 / 0.941 ns    70.088 / 59.562 mW     69.882 / 59.387 mW
+                                           (release 1.5)
+   power at TT, tile, 0.800 / 0.941 ns     8.148 / 6.924 mW       8.009 / 6.806 mW
+                                           (release 1.4)
+   tile hold buffers                       250 or fewer           224
+   hold buffers on scan links, tile / top  144 / 180 (a quarter   79 / 47
+                                           of release 1.4's)
+   setup at SS, tile / array, 0.800 ns     +20 ps                 +36.7 / +23.0 ps
+   setup at SS, tile / array, 0.941 ns     +20 ps                 +177.7 / +164.1 ps
+   hold at SS and FF, tile / array, both   10 ps                  +14.0 / +14.0 ps
+   modes and grades
+   flat setup at SS, 0.800 / 0.941 ns      +20 ps                 +26.7 / +167.7 ps
+   flat hold at SS and FF, both modes      10 ps                  +14.0 ps (FF, both grades)
+   tile minimum budgets, least margin      0 or more              +14.7 ps (``adapt_*``, func FF)
+   tile maximum budgets, least margin      0 or more              +12.4 ps (``adc_data``, SS)
+   static drop, tile / top, 0.800 ns       0.5% / 1.9%            0.370% / 1.147%
+   static drop, flat at 1.25 times the     3%                     2.007% / 1.705%
+   power, 0.800 / 0.941 ns
+   SLVT share of the final netlist, tile   stated                 24.8% / 5.6%
+   / top
+   router violations, DRC, LVS             0, clean, pass         0, clean, pass
+   scan shift, capture, scan enable        pass, bad input fails  pass, bad inputs fail
+   outline, pins, grid, spares             release 1.5's          equal
+   tile's final DEF and netlist            release 1.5's          byte-equal
+   ======================================  =====================  ================================
