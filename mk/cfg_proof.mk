@@ -49,6 +49,30 @@ endef
 # their ports.
 CFG_RESET := {reset: 1}
 
+# Since release 1.2, cfg_rx_ready is also 0 while the top reset register
+# is 1 (specification, section 5): the view of release 1.2's buffer adds
+# that term, and the buffer's proof covers it. The decoder is proved with
+# the buffer's ready line without the term, which is the only line in
+# which that copy differs from the buffer (checked below). The decoder
+# passes the buffer's ready to its port and reads it nowhere else, and the
+# buffer reads it only outside reset, where the term is 1, so the decoder
+# equals release 1.2's with cfg_rx_ready held at 0 in reset.
+CFG_UNMASKED := $(CFG_PROOF)/unmasked/cfg_rx_buffer.sv
+CFG_READY    := assign rx_ready = running \&\& !reset \&\& 
+
+# $(call cfg_unmask,BUFFER,COPY): the copy without the reset term, which
+# must differ from BUFFER in the ready line and nowhere else
+define cfg_unmask
+	@mkdir -p $(dir $(2))
+	sed "s/^  $(CFG_READY)/  assign rx_ready = running \&\& /" $(1) > $(2)
+	@diff $(1) $(2) > $(2).diff; test $$? = 1 \
+	  || { echo "$(1): no ready line with the reset term"; exit 1; }
+	@test $$(grep -c '^[<>]' $(2).diff) = 2 \
+	  || { echo "$(1): the copy without the reset term differs in more than one line"; exit 1; }
+	@test $$(grep -c '^  assign rx_ready' $(1)) = 1 \
+	  || { echo "$(1): not one ready line"; exit 1; }
+endef
+
 CFG_BUFFER_GOLDEN  := $(CFG_TESTS)/cfg_rx_buffer_r12.sv $(CFG_TESTS)/cfg_rx_view_r12.sv
 CFG_DECODER_SCAN   := $(CFG_PROOF)/cfg_stream_decoder_r12_scan.sv
 CFG_DECODER_GOLDEN := $(CFG_TESTS)/cfg_rx_buffer_r12.sv $(CFG_TESTS)/cfg_stream_decoder_r12.sv $(CFG_DECODER_SCAN)
@@ -78,7 +102,8 @@ cfg-proof: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/clock_gate.sv rtl/cfg_
 	$(call release_copy,$(CFG_TESTS)/cfg_rx_buffer_r12.sv,rtl/cfg_rx_buffer.sv,$(CFG_BUFFER_RENAME))
 	$(call release_copy,$(CFG_TESTS)/cfg_stream_decoder_r12.sv,rtl/cfg_stream_decoder.sv,$(CFG_DECODER_RENAME))
 	$(call cfg_buffer_proof,equivalence_rtl,$(CFG_PROOF)/buffer,rtl/cfg_rx_buffer.sv)
-	$(call cfg_decoder_proof,equivalence_rtl,$(CFG_PROOF)/decoder,rtl/cfg_rx_buffer.sv,rtl/cfg_stream_decoder.sv)
+	$(call cfg_unmask,rtl/cfg_rx_buffer.sv,$(CFG_UNMASKED))
+	$(call cfg_decoder_proof,equivalence_rtl,$(CFG_PROOF)/decoder,$(CFG_UNMASKED),rtl/cfg_stream_decoder.sv)
 	@echo "cfg-proof: the receive buffer and the decoder equal release 1.2 from reset"
 
 # ----------------------------------------------------------------------
@@ -86,7 +111,10 @@ cfg-proof: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/clock_gate.sv rtl/cfg_
 # ----------------------------------------------------------------------
 
 # The buffer mutant keeps rx_ready high while one word is stored and one
-# has landed, so it takes a third word and loses one. The
+# has landed, so it takes a third word and loses one. The reset mutant
+# leaves the reset term out of rx_ready, so a word is taken at an edge at
+# which the buffer is reset; the decoder's proof must refuse that buffer,
+# since it has no reset term to take out. The
 # decoder mutant loads a new response word over one that cfg_tx_ready
 # holds, so a word is lost under back-pressure. The gate mutant leaves
 # WAIT out of the packet buffer's enable, so read data never lands. A
@@ -100,15 +128,26 @@ cfg-proof-bad: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/clock_gate.sv rtl/
 	    rtl/cfg_rx_buffer.sv > $(CFG_BAD)/cfg_rx_buffer.sv
 	! cmp -s rtl/cfg_rx_buffer.sv $(CFG_BAD)/cfg_rx_buffer.sv
 	$(call cfg_buffer_proof,equivalence_rtl_differs,$(CFG_BAD)/buffer,$(CFG_BAD)/cfg_rx_buffer.sv)
+	@mkdir -p $(CFG_BAD)/reset_rtl
+	sed "s/^  $(CFG_READY)/  assign rx_ready = running \&\& /" \
+	    rtl/cfg_rx_buffer.sv > $(CFG_BAD)/reset_rtl/cfg_rx_buffer.sv
+	! cmp -s rtl/cfg_rx_buffer.sv $(CFG_BAD)/reset_rtl/cfg_rx_buffer.sv
+	$(call cfg_buffer_proof,equivalence_rtl_differs,$(CFG_BAD)/reset,$(CFG_BAD)/reset_rtl/cfg_rx_buffer.sv)
+	if $(MAKE) --no-print-directory cfg-unmask-try \
+	     UNMASK_IN=$(CFG_BAD)/reset_rtl/cfg_rx_buffer.sv UNMASK_OUT=$(CFG_BAD)/reset_rtl/unmasked.sv \
+	     > $(CFG_BAD)/reset_rtl/unmask.log 2>&1; then \
+	  echo "cfg-proof-bad: a buffer without the reset term was taken"; exit 1; fi
+	grep -q "no ready line with the reset term" $(CFG_BAD)/reset_rtl/unmask.log
 	sed "s/tx_if_stall = tx_offer \&\& !cfg_tx_valid ?/tx_if_stall = tx_offer ?/" \
 	    rtl/cfg_stream_decoder.sv > $(CFG_BAD)/cfg_stream_decoder.sv
 	! cmp -s rtl/cfg_stream_decoder.sv $(CFG_BAD)/cfg_stream_decoder.sv
-	$(call cfg_decoder_proof,equivalence_rtl_differs,$(CFG_BAD)/decoder,rtl/cfg_rx_buffer.sv,$(CFG_BAD)/cfg_stream_decoder.sv)
+	$(call cfg_unmask,rtl/cfg_rx_buffer.sv,$(CFG_UNMASKED))
+	$(call cfg_decoder_proof,equivalence_rtl_differs,$(CFG_BAD)/decoder,$(CFG_UNMASKED),$(CFG_BAD)/cfg_stream_decoder.sv)
 	@mkdir -p $(CFG_BAD)/gate_rtl
 	sed "s/buffer_enable = reset || state == COLLECT || state == WAIT;/buffer_enable = reset || state == COLLECT;/" \
 	    rtl/cfg_stream_decoder.sv > $(CFG_BAD)/gate_rtl/cfg_stream_decoder.sv
 	! cmp -s rtl/cfg_stream_decoder.sv $(CFG_BAD)/gate_rtl/cfg_stream_decoder.sv
-	$(call cfg_decoder_proof,equivalence_rtl_differs,$(CFG_BAD)/gate,rtl/cfg_rx_buffer.sv,$(CFG_BAD)/gate_rtl/cfg_stream_decoder.sv)
+	$(call cfg_decoder_proof,equivalence_rtl_differs,$(CFG_BAD)/gate,$(CFG_UNMASKED),$(CFG_BAD)/gate_rtl/cfg_stream_decoder.sv)
 	sed "s/count_next = count + 2'd1;/count_next = count + 2'd2;/" \
 	    $(CFG_TESTS)/cfg_rx_buffer_r12.sv > $(CFG_BAD)/cfg_rx_buffer_r12.sv
 	! cmp -s $(CFG_TESTS)/cfg_rx_buffer_r12.sv $(CFG_BAD)/cfg_rx_buffer_r12.sv
@@ -120,4 +159,9 @@ cfg-proof-bad: $(CFG_BUFFER_GOLDEN) $(CFG_DECODER_GOLDEN) rtl/clock_gate.sv rtl/
 	else \
 	  echo "cfg-proof-bad: no history of $(CFG_RELEASE) here, the copy check is not tried"; \
 	fi
-	@echo "cfg-proof-bad: the three mutants were found different from release 1.2"
+	@echo "cfg-proof-bad: the four mutants were found different from release 1.2, and a buffer without the reset term was refused"
+
+# The copy check alone, for the bad case above
+.PHONY: cfg-unmask-try
+cfg-unmask-try:
+	$(call cfg_unmask,$(UNMASK_IN),$(UNMASK_OUT))

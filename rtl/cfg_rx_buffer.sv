@@ -7,9 +7,11 @@
 // lies between a request pin and a register input, and the entries and
 // their count are chosen from registers. Ready is decoded from the count
 // of words held, from the first edge after reset on, as a registered ready
-// of the next count would be. The buffer holds the same words in the same
-// order, and gives the same head and ready, as a plain two-entry buffer
-// (specification, section 3.1).
+// of the next count would be, and from the top reset register: ready is 0
+// after every edge after which the top logic is in reset at the next edge,
+// so that no word is taken at an edge at which the buffer is reset
+// (specification, section 5). The one register that orders the reset also
+// closes the port, so the two can never disagree on the edge.
 
 module cfg_rx_buffer (
   input  logic        clk,
@@ -58,8 +60,8 @@ module cfg_rx_buffer (
   assign newer_load = land_valid && (head_pop ? stored == 2'd2 : stored == 2'd1);
   assign newer_next = land_entry;
 
-  // Ready while fewer than two words are held
-  assign rx_ready = running && !(stored == 2'd2 || (stored == 2'd1 && land_valid));
+  // Ready while fewer than two words are held and no reset is due
+  assign rx_ready = running && !reset && !(stored == 2'd2 || (stored == 2'd1 && land_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin

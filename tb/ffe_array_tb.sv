@@ -282,6 +282,8 @@ module ffe_array_tb;
       void'(rx_queue.pop_front());
       if (verbose)
         $display("%0d rx %b%b %04h%s", cycle, rx_word.first, rx_word.last, rx_word.data, top_reset ? " in reset" : "");
+      if (top_reset)
+        fail("request word taken at an edge at which the top logic is in reset");
       if (!top_reset) begin
         model.request_word(rx_word.data, rx_word.first, rx_word.last);
         if (rx_first_edge < 0)
@@ -520,7 +522,10 @@ module ffe_array_tb;
 
     count_decisions = 1;
     samples_on(8'hff);
-    tick(2400);
+    tick(16);
+    $display("FIGURE sustained_from_ns %0.3f", $realtime);
+    tick(2384);
+    $display("FIGURE sustained_to_ns %0.3f", $realtime);
     samples_off();
     tick(24);
     count_decisions = 0;
@@ -569,9 +574,11 @@ module ffe_array_tb;
     command_lanes(8'h08, 3);
     settle();
 
-    // reset while data flows
+    // reset while data flows and request words are offered
     samples_on(8'hff);
     tick(150 + $urandom_range(40));
+    read_regs(2, 6'h20, 8);
+    read_regs(9, 8 * 5, 5);
     assert_reset();
     tick(2);
     read_regs(8, 0, 8);

@@ -2,7 +2,10 @@
 // cfg_rx_view_r12.sv: release 1.2 receive buffer as the decoder sees it
 // ----------------------------------------------------------------------
 
-// The same view as cfg_rx_view, around release 1.2's buffer.
+// The same view as cfg_rx_view, around release 1.2's buffer. Ready is
+// release 1.2's with the top reset register added: 0 while reset is 1, so
+// that no word is taken at an edge at which the buffer is reset
+// (specification, section 5). All else is release 1.2's.
 
 module cfg_rx_view_r12 (
   input  logic        clk,
@@ -24,6 +27,7 @@ module cfg_rx_view_r12 (
   logic [15:0] data;
   logic        first;
   logic        last;
+  logic        release_ready;
 
   cfg_rx_buffer_r12 u_rx_buffer (
     .clk        (clk),
@@ -32,7 +36,7 @@ module cfg_rx_view_r12 (
     .rx_first   (rx_first),
     .rx_last    (rx_last),
     .rx_valid   (rx_valid),
-    .rx_ready   (rx_ready),
+    .rx_ready   (release_ready),
     .head_data  (data),
     .head_first (first),
     .head_last  (last),
@@ -40,6 +44,7 @@ module cfg_rx_view_r12 (
     .head_pop   (head_pop && head_valid)
   );
 
+  assign rx_ready   = release_ready && !reset;
   assign head_data  = head_valid ? data : '0;
   assign head_first = head_valid && first;
   assign head_last  = head_valid && last;

@@ -194,8 +194,8 @@ module reset_x_tb;
     return {write, 4'(target), 6'(addr), 2'b00, 3'(count - 1)};
   endfunction
 
-  // cfg_rx_ready is a flop output, so its value between edges tells
-  // whether the next edge takes the word.
+  // cfg_rx_ready is decoded from registers alone, so its value between
+  // edges tells whether the next edge takes the word.
   task automatic send_word(logic [15:0] data, bit first, bit last);
     @(negedge clk);
     cfg_rx_data  = data;
