@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "defines": [
-      "METAL_REV_VALUE=16'h0500"
+      "METAL_REV_VALUE=16'h0600"
     ],
     "data": [],
     "seconds": 40,

@@ -98,7 +98,7 @@ module cfg_top_regs (
   // ----------------------------------------------------------------------
 
   // Base-layer revision in [15:8], metal revision in [7:0]
-  localparam logic [15:0] METAL_REV_VALUE = 16'h0500;
+  localparam logic [15:0] METAL_REV_VALUE = 16'h0600;
 
   logic [15:0] metal_rev;
 

@@ -16,7 +16,7 @@ module reset_x_tb;
   localparam int  REPLY_LIMIT  = 200;
 
   // METAL_REV holds no flops and reads its release value through reset
-  localparam logic [15:0] METAL_REV = 16'h0500;
+  localparam logic [15:0] METAL_REV = 16'h0600;
 
   logic        clk;
   logic        rst_n;
