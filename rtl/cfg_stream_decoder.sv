@@ -240,9 +240,7 @@ module cfg_stream_decoder (
       STATUS, SEND: begin
       end
 
-      default: begin
-        seq_state = IDLE;
-      end
+      default: seq_state = IDLE;
 
     endcase
   end
@@ -358,8 +356,7 @@ module cfg_stream_decoder (
             buffer[index] <= read_data;
         end
 
-        default: begin
-        end
+        default: ;
 
       endcase
     end

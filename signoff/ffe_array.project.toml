@@ -80,10 +80,17 @@ reason = "rst_n is asserted asynchronously and released through the two-flop syn
 # Coverage
 # ----------------------------------------------------------------------
 
+# One entry for each unreached point, whose text matches that point's
+# line alone (each default is written on a line of its own form).
 [[coverage.exclude]]
 module = "cfg_stream_decoder"
-text   = ["default: begin"]
-reason = "the decoder's state register has six states in three bits, and no input leads from reset to codes 6 or 7"
+text   = ["default: seq_state = IDLE;"]
+reason = "the state case's default: the decoder's state register has six states in three bits, and no input leads from reset to codes 6 or 7"
+
+[[coverage.exclude]]
+module = "cfg_stream_decoder"
+text   = ["default: ;"]
+reason = "the packet buffer's case default: the buffer's clock gate opens only in reset, COLLECT and WAIT unless scan_en is 1, so the other states reach the buffer only in shift mode, which the benches never enter (scan_en stays 0)"
 
 # ----------------------------------------------------------------------
 # Bump feed points
