@@ -144,7 +144,7 @@ FLAT_ACTIVITY      ?= 0.2
 FLAT_OWN_POWER     := $(FLAT)/power/instances.tsv
 FLAT_TOP_POWER     ?= $(if $(and $(FLAT_SIGNOFF_POWER),$(FLAT_SIGNOFF_TILE)),$(FLAT_SIGNOFF_POWER),$(FLAT_OWN_POWER))
 FLAT_TILE_POWER    ?= $(if $(and $(FLAT_SIGNOFF_POWER),$(FLAT_SIGNOFF_TILE)),$(FLAT_SIGNOFF_TILE))
-FLAT_POWER_ORIGIN  ?= $(if $(FLAT_TILE_POWER),sign-off workload,provisional at $(FLAT_ACTIVITY) toggles per cycle on every net)
+FLAT_POWER_ORIGIN  ?= $(if $(FLAT_TILE_POWER),sign-off workload over the sustained window,provisional at $(FLAT_ACTIVITY) toggles per cycle on every net)
 
 $(FLAT)/power/inputs.stamp: FORCE
 	$(call flat_stamp,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
@@ -185,7 +185,7 @@ flat-ir-941: $(FLAT)/ir/ffe_array_flat.def
 	    test -s $$file || { echo "FAIL no workload power at $$file, run the 4.25 GBd sign-off first"; exit 1; }; done
 	$(call layout_check,$(FLAT),tests/flat/flat_ir.tcl,ir_941,$(flat_ir_inputs) FLAT_IR_SCALE=$(FLAT_IR_SCALE) \
 	    FLAT_TOP_POWER=$(FLAT_SLOW_POWER) FLAT_TILE_POWER=$(FLAT_SLOW_TILE) \
-	    FLAT_POWER_ORIGIN="sign-off workload of the 4.25 GBd grade" FLAT_REPORT=$(FLAT)/grade_941/flat_ir.rpt)
+	    FLAT_POWER_ORIGIN="sign-off workload of the 4.25 GBd grade over the sustained window" FLAT_REPORT=$(FLAT)/grade_941/flat_ir.rpt)
 
 # Ten times the power must fail:
 #   FAIL VDD drops 26.606% at 10.00 times the power, over 3.00%

@@ -48,11 +48,32 @@ $(CHANGES): $(CHANGES_BIN)
 power-changes: $(CHANGES)
 
 # ----------------------------------------------------------------------
+# Whole-run power and the energy goals
+# ----------------------------------------------------------------------
+
+# The power check and the goals of each configuration on the whole
+# workload run, each tile before the top of its grade, whose tiles count
+# with that run's power. Sign-off's own power takes the sustained window.
+POWER_WHOLE_NAMES := ffe_lane ffe_array ffe_lane_4g25 ffe_array_4g25
+
+.PHONY: power-whole
+power-whole: grade-designs
+	@mkdir -p $(BUILD)/signoff; failed=0; for name in $(POWER_WHOLE_NAMES); do \
+	  case $$name in ffe_array*) tile="-D tile_config=ffe_lane$${name#ffe_array}_whole";; *) tile="";; esac; \
+	  echo "== $$name, whole run"; \
+	  $(SIGNOFF) run signoff/$$name.toml --only power,goals -D window_file=signoff/$$name.whole.toml $$tile \
+	      -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${name}_whole > $(BUILD)/signoff/$${name}_whole.log 2>&1 \
+	    || failed=1; \
+	  grep -h "^SIGNOFF\|^figures:\|fail\|error" $(BUILD)/signoff/$${name}_whole.log | cut -c1-300; \
+	done; test $$failed = 0
+
+# ----------------------------------------------------------------------
 # Breakdown tables
 # ----------------------------------------------------------------------
 
-# Workload power of the top's own cells at TT no higher than release
-# 1.4's (run 030): 6.003 mW at 0.800 ns and 5.101 mW at 0.941 ns.
+# Whole-run workload power of the top's own cells at TT no higher than
+# release 1.4's (run 030): 6.003 mW at 0.800 ns and 5.101 mW at 0.941 ns,
+# as in signoff/ffe_array*.whole.toml.
 BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.003
 BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 5.101
 
@@ -64,8 +85,8 @@ breakdown_period = $(if $(filter %_4g25,$(1)),0.941,0.800)
 breakdown = python3 $(BREAKDOWN_SCRIPT) --build $(BUILD) --level $(call breakdown_level,$(1)) \
     --grade "$(call breakdown_grade,$(1))" --period-ns $(call breakdown_period,$(1)) --run $(BREAKDOWN_RUN) \
     --changes $(CHANGES) $(BREAKDOWN_GOAL_$(1)) $(2)
-breakdown_inputs = $(foreach file,power/instances.tsv report.json layout/final.v,$(BUILD)/signoff/$(1)/$(file)) \
-                   $(BUILD)/signoff/ffe_lane$(call breakdown_grade,$(1))/report.json
+breakdown_inputs = $(foreach file,power/instances.tsv report.json layout/final.v,$(BUILD)/signoff/$(1)_whole/$(file)) \
+                   $(BUILD)/signoff/ffe_lane$(call breakdown_grade,$(1))_whole/report.json
 
 # Sign-off's files must not be rebuilt from here, so a content stamp
 # hashes them instead of naming them as prerequisites.
@@ -109,13 +130,13 @@ endef
 #   FAIL the top cells draw 6.020 mW, over the goal of 1.000 mW
 test-power-breakdown: $(CHANGES)
 	@mkdir -p $(CHANGES_DIR)/bad
-	head -n 20000 $(BUILD)/signoff/ffe_lane/power/instances.tsv | sed '$$s/\t[^\t]*\t[^\t]*$$//' \
+	head -n 20000 $(BUILD)/signoff/ffe_lane_whole/power/instances.tsv | sed '$$s/\t[^\t]*\t[^\t]*$$//' \
 	    > $(CHANGES_DIR)/bad/truncated.tsv
 	$(call breakdown_fail,truncated,ffe_lane,--instances $(CHANGES_DIR)/bad/truncated.tsv,.*truncated.tsv:20000: cannot read)
 	test ! -e $(CHANGES_DIR)/bad/truncated.rst
-	sed '0,/^u_products\.product\[/s//stray_logic.product[/' $(BUILD)/signoff/ffe_lane/power/instances.tsv \
+	sed '0,/^u_products\.product\[/s//stray_logic.product[/' $(BUILD)/signoff/ffe_lane_whole/power/instances.tsv \
 	    > $(CHANGES_DIR)/bad/stray.tsv
-	! cmp -s $(BUILD)/signoff/ffe_lane/power/instances.tsv $(CHANGES_DIR)/bad/stray.tsv
+	! cmp -s $(BUILD)/signoff/ffe_lane_whole/power/instances.tsv $(CHANGES_DIR)/bad/stray.tsv
 	$(call breakdown_fail,stray,ffe_lane,--instances $(CHANGES_DIR)/bad/stray.tsv,no unit for instance stray_logic)
 	test ! -e $(CHANGES_DIR)/bad/stray.rst
 	$(call breakdown,ffe_lane,--out $(CHANGES_DIR)/bad/good.rst)

@@ -74,7 +74,7 @@ pictures: doc/images/ffe_lane.png doc/images/ffe_array.png picture-ir
 # Each level's sign-off, then the checks that the command does not make.
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := signoff-ffe_lane signoff-ffe_array signoff-ffe_lane_4g25 signoff-ffe_array_4g25 kept-layout kept-layout-bad \
-                 power-breakdown test-power-breakdown \
+                 power-whole power-breakdown test-power-breakdown \
                  timing-breakdown test-timing-breakdown tile-budgets test-tile-budgets test-budget-views flat-timing-941 test-flat-timing \
                  check-handoff-sdc test-check-handoff-sdc \
                  load-proof load-proof-bad cfg-proof cfg-proof-bad flat-timing flat-ir-map test-flat-ir-map \

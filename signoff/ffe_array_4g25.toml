@@ -1,5 +1,5 @@
 include = ["signoff/ffe_array_4g25.limits.toml", "signoff/ffe_array.bumps.toml", "signoff/ffe_array.project.toml",
-           "signoff/ffe_array.$variant.toml"]
+           "signoff/ffe_array.$variant.toml", "$window_file"]
 
 # ----------------------------------------------------------------------
 # ffe_array_4g25.toml: top sign-off, 4.25 GBd grade
@@ -16,19 +16,4 @@ config         = "ffe_array_4g25"
 tile_config    = "ffe_lane_4g25"
 grade_design   = "build/designs/ffe_array_4g25.json"
 core_period_ps = "941"
-
-# ----------------------------------------------------------------------
-# Energy goals
-# ----------------------------------------------------------------------
-
-# Workload power at TT no higher than release 1.5's array (run 033) and
-# than release 1.4's top cells (run 030). Targets of release 1.6, not
-# limits of the specification.
-[[goal]]
-figure = "power_mw"
-max    = 59.562
-
-[[goal]]
-figure = "top_cells_mw"
-value  = "power_mw - macro_power_mw"
-max    = 5.101
+window_file    = "signoff/workload.sustained.toml"

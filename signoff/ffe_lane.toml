@@ -1,4 +1,5 @@
-include = ["signoff/ffe_lane.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml"]
+include = ["signoff/ffe_lane.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml",
+           "$window_file"]
 
 # ----------------------------------------------------------------------
 # ffe_lane.toml: lane tile sign-off, 5.0 GBd grade
@@ -13,13 +14,4 @@ bench_define   = "ECO_NONE"
 config         = "ffe_lane"
 grade_design   = "designs/ffe_lane.json"
 core_period_ps = "800"
-
-# ----------------------------------------------------------------------
-# Energy goal
-# ----------------------------------------------------------------------
-
-# Workload power at TT no higher than release 1.4's 8.148 mW (run 030).
-# A target of this release, not a limit of the specification.
-[[goal]]
-figure = "power_mw"
-max    = 8.148
+window_file    = "signoff/workload.sustained.toml"

@@ -1,4 +1,5 @@
-include = ["signoff/ffe_lane_4g25.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml"]
+include = ["signoff/ffe_lane_4g25.limits.toml", "signoff/ffe_lane.project.toml", "signoff/ffe_lane.$variant.toml",
+           "$window_file"]
 
 # ----------------------------------------------------------------------
 # ffe_lane_4g25.toml: lane tile sign-off, 4.25 GBd grade
@@ -14,13 +15,4 @@ bench_define   = "ECO_NONE"
 config         = "ffe_lane_4g25"
 grade_design   = "build/designs/ffe_lane_4g25.json"
 core_period_ps = "941"
-
-# ----------------------------------------------------------------------
-# Energy goal of the grade
-# ----------------------------------------------------------------------
-
-# Workload power at TT no higher than release 1.4's 6.924 mW at 0.941 ns
-# (run 030).
-[[goal]]
-figure = "power_mw"
-max    = 6.924
+window_file    = "signoff/workload.sustained.toml"

@@ -3,6 +3,11 @@
 # power_breakdown.py: workload power by group, unit and register
 # ----------------------------------------------------------------------
 
+# Power and register change counts both cover the whole workload run (the
+# power check's run with -D window_file=signoff/NAME.whole.toml, make
+# power-whole), the window on which the project's power goals were set.
+# Sign-off's own power is that of the sustained window.
+
 import argparse
 import json
 import re
@@ -276,9 +281,11 @@ def main():
     parser.add_argument("--goal-mw", type=float, help="most power of the level's own cells")
     parser.add_argument("--grade", default="", help="suffix of the speed grade's sign-off names, such as _4g25")
     parser.add_argument("--period-ns", required=True, help="core clock period of the grade")
+    parser.add_argument("--suffix", default="_whole",
+                        help="suffix of the sign-off folders of the whole-run power check (make power-whole)")
     arguments = parser.parse_args()
 
-    signoff = Path(arguments.build) / "signoff" / (arguments.level + arguments.grade)
+    signoff = Path(arguments.build) / "signoff" / (arguments.level + arguments.grade + arguments.suffix)
     instances_path = Path(arguments.instances or signoff / "power/instances.tsv")
     netlist_path = Path(arguments.netlist or signoff / "layout/final.v")
     report_path = signoff / "report.json"
@@ -290,7 +297,7 @@ def main():
         group_rows, whole = power_rows(groups, [label for label, _ in GROUPS])
         unit_rows, _ = power_rows(units, [label for label, _ in UNITS[arguments.level]])
         if arguments.level == TOP:
-            tile_mw = read_power(Path(arguments.build) / "signoff" / (TILE + arguments.grade) / "report.json")
+            tile_mw = read_power(Path(arguments.build) / "signoff" / (TILE + arguments.grade + arguments.suffix) / "report.json")
             signoff_mw -= LANES * tile_mw
         if abs(whole[3] - signoff_mw) > TOLERANCE_MW:
             raise BreakdownError(f"total {whole[3]:.4f} mW of {instances_path} differs from sign-off's "
@@ -304,7 +311,7 @@ def main():
 
     # Tables
     run = arguments.run
-    at = f"at TT and {arguments.period_ns} ns"
+    at = f"at TT and {arguments.period_ns} ns over the whole run"
     header = ["Group", "Internal", "Switching", "Leakage", "Total", "Cells"]
     build = Path(arguments.build).absolute()
     show = lambda path: f"build/{Path(path).absolute().relative_to(build)}" \
