@@ -325,7 +325,9 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
+set_dont_use $rvt_buffers
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $rvt_buffers
 detailed_placement
 check_placement -verbose
 

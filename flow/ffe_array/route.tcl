@@ -32,7 +32,9 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
+set_dont_use $rvt_buffers
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $rvt_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -212,6 +212,12 @@ set balance_rounds    6
 
 set hold_margin       10
 
+# That repair pads with LVT buffers. The cfg_ input-port paths need some
+# 40 ps of hold delay at FF within about 100 ps of setup at SS, which is
+# 2.3 ps of setup a ps of hold at most; the RVT buffers that the repair
+# took cost about 2.4 there, and LVT BUFx2 cost 2.0 to 2.2 (run 036).
+set rvt_buffers       {BUFx*_ASAP7_75t_R}
+
 # The timing ECO may put two fast buffers before a guarded pin. The cfg_
 # paths' hold at shift FF needs up to 15 ps within their setup at SS, and
 # one buffer and its driver gave 11.7 ps in a trial of release 1.6. On
