@@ -2,7 +2,7 @@
 # kept_layout.mk: kept floorplan against a reference commit's layout
 # ----------------------------------------------------------------------
 
-KEPT_REF_COMMIT ?= 9b66c0b
+KEPT_REF_COMMIT ?= 134c514
 
 # An existing build of the reference commit at THREADS can be given as
 # KEPT_REF_BUILD, so that none is made here.

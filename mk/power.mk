@@ -5,7 +5,7 @@
 .PHONY: power-changes power-breakdown test-power-breakdown
 
 # Run whose sign-off the breakdown is read from, named in its tables
-BREAKDOWN_RUN    ?= 037
+BREAKDOWN_RUN    ?= 040
 BREAKDOWN_OUT    ?= doc/tables
 BREAKDOWN_SCRIPT := flow/common/power_breakdown.py
 BREAKDOWN_NAMES  := ffe_lane ffe_array ffe_lane_4g25 ffe_array_4g25

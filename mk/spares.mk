@@ -5,7 +5,7 @@
 .PHONY: spare-map test-spare-map
 
 # Run whose layouts the tables are read from, named in their titles
-SPARES_RUN ?= 037
+SPARES_RUN ?= 040
 SPARES_OUT ?= doc/tables
 SPARE_MAP  := tests/flow/spare_map.tcl
 

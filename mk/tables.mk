@@ -5,7 +5,7 @@
 .PHONY: power-corners handoff-tables test-handoff-tables
 
 # Run whose build the tables are read from, named in every table title
-TABLES_RUN    ?= 037
+TABLES_RUN    ?= 040
 TABLES_OUT    ?= doc/tables
 TABLES        := $(BUILD)/tables
 TABLES_SCRIPT := flow/common/handoff_tables.py

@@ -5,7 +5,7 @@
 .PHONY: timing-breakdown test-timing-breakdown
 
 # Run that the tables name, and the stage with a built tree at each level
-TIMING_RUN     ?= 037
+TIMING_RUN     ?= 040
 TIMING_OUT     ?= doc/tables
 TIMING_DIR     := $(BUILD)/timing_breakdown
 TIMING_SCRIPT  := flow/reports/timing_breakdown.py
