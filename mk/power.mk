@@ -51,17 +51,17 @@ power-changes: $(CHANGES)
 # Whole-run power and the energy goals
 # ----------------------------------------------------------------------
 
-# The power check and the goals of each configuration on the whole
-# workload run, each tile before the top of its grade, whose tiles count
-# with that run's power. Sign-off's own power takes the sustained window.
+# The power check of each configuration alone on the whole workload run.
+# Sign-off's own power takes the sustained window. The energy goals, set
+# on the whole run, are judged by the breakdown below on these runs; a
+# run of the power check alone counts no tile power at the top.
 POWER_WHOLE_NAMES := ffe_lane ffe_array ffe_lane_4g25 ffe_array_4g25
 
 .PHONY: power-whole
 power-whole: grade-designs
 	@mkdir -p $(BUILD)/signoff; failed=0; for name in $(POWER_WHOLE_NAMES); do \
-	  case $$name in ffe_array*) tile="-D tile_config=ffe_lane$${name#ffe_array}_whole";; *) tile="";; esac; \
 	  echo "== $$name, whole run"; \
-	  $(SIGNOFF) run signoff/$$name.toml --only power,goals -D window_file=signoff/$$name.whole.toml $$tile \
+	  $(SIGNOFF) run signoff/$$name.toml --only power -D window_file=signoff/$$name.whole.toml \
 	      -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${name}_whole > $(BUILD)/signoff/$${name}_whole.log 2>&1 \
 	    || failed=1; \
 	  grep -h "^SIGNOFF\|^figures:\|fail\|error" $(BUILD)/signoff/$${name}_whole.log | cut -c1-300; \
@@ -71,11 +71,15 @@ power-whole: grade-designs
 # Breakdown tables
 # ----------------------------------------------------------------------
 
-# Whole-run workload power of the top's own cells at TT no higher than
-# release 1.4's (run 030): 6.003 mW at 0.800 ns and 5.101 mW at 0.941 ns,
-# as in signoff/ffe_array*.whole.toml.
-BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.003
-BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 5.101
+# Energy goals on the whole workload run at TT, targets of the releases
+# and not limits of the specification: the tile no higher than release
+# 1.4's 8.148 and 6.924 mW (run 030), the top's own cells than release
+# 1.4's 6.003 and 5.101 mW, and the array than release 1.5's 70.088 and
+# 59.562 mW (run 033), at 0.800 and 0.941 ns.
+BREAKDOWN_GOAL_ffe_lane       := --goal-mw 8.148
+BREAKDOWN_GOAL_ffe_lane_4g25  := --goal-mw 6.924
+BREAKDOWN_GOAL_ffe_array      := --goal-mw 6.003 --array-goal-mw 70.088
+BREAKDOWN_GOAL_ffe_array_4g25 := --goal-mw 5.101 --array-goal-mw 59.562
 
 # Sign-off names of a grade: the level and the grade's suffix
 breakdown_level  = $(patsubst %_4g25,%,$(1))
@@ -123,11 +127,12 @@ define breakdown_fail
 endef
 
 # Both copies of the tile's list must fail without a table and the list
-# itself must pass, and the top's cells must fail a goal of 1 mW after
-# writing all three of their tables:
+# itself must pass, the top's cells must fail a goal of 1 mW after
+# writing all three of their tables, and the array a goal of 10 mW:
 #   FAIL .../truncated.tsv:20000: cannot read 'FILLER_157_36  FILLERxp5_ASAP7_75t_R  0.0  0.0'
 #   FAIL no unit for instance stray_logic.product[0]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R)
-#   FAIL the top cells draw 6.020 mW, over the goal of 1.000 mW
+#   FAIL the top cells draw 5.814 mW, over the goal of 1.000 mW
+#   FAIL the array draws 69.882 mW, over the goal of 10.000 mW
 test-power-breakdown: $(CHANGES)
 	@mkdir -p $(CHANGES_DIR)/bad
 	head -n 20000 $(BUILD)/signoff/ffe_lane_whole/power/instances.tsv | sed '$$s/\t[^\t]*\t[^\t]*$$//' \
@@ -143,3 +148,4 @@ test-power-breakdown: $(CHANGES)
 	$(call breakdown_fail,goal,ffe_array,--goal-mw 1.0,the top cells draw .* over the goal of 1.000 mW)
 	test "$$(grep -c '^\.\. table:: ' $(CHANGES_DIR)/bad/goal.rst)" = 3
 	grep -q '^   u_decoder\.buffer ' $(CHANGES_DIR)/bad/goal.rst
+	$(call breakdown_fail,array_goal,ffe_array,--array-goal-mw 10.0,the array draws .* over the goal of 10.000 mW)

@@ -127,11 +127,11 @@ def read_instances(path):
     return instances
 
 
-def read_power(path):
+def read_power(path, figure="power_mw"):
     try:
-        return float(json.loads(require(path).read_text())["figures"]["power_mw"])
+        return float(json.loads(require(path).read_text())["figures"][figure])
     except (KeyError, ValueError, TypeError):
-        raise BreakdownError(f"{path}: no power_mw figure") from None
+        raise BreakdownError(f"{path}: no {figure} figure") from None
 
 
 def read_netlist(path):
@@ -279,6 +279,7 @@ def main():
     parser.add_argument("--instances")
     parser.add_argument("--netlist")
     parser.add_argument("--goal-mw", type=float, help="most power of the level's own cells")
+    parser.add_argument("--array-goal-mw", type=float, help="most power of the array, its eight tiles included")
     parser.add_argument("--grade", default="", help="suffix of the speed grade's sign-off names, such as _4g25")
     parser.add_argument("--period-ns", required=True, help="core clock period of the grade")
     parser.add_argument("--suffix", default="_whole",
@@ -297,8 +298,10 @@ def main():
         group_rows, whole = power_rows(groups, [label for label, _ in GROUPS])
         unit_rows, _ = power_rows(units, [label for label, _ in UNITS[arguments.level]])
         if arguments.level == TOP:
+            # The power check alone counts no tile power (macro_power_mw 0),
+            # so the array adds the tile's own whole-run power eight times.
             tile_mw = read_power(Path(arguments.build) / "signoff" / (TILE + arguments.grade + arguments.suffix) / "report.json")
-            signoff_mw -= LANES * tile_mw
+            signoff_mw -= read_power(report_path, "macro_power_mw")
         if abs(whole[3] - signoff_mw) > TOLERANCE_MW:
             raise BreakdownError(f"total {whole[3]:.4f} mW of {instances_path} differs from sign-off's "
                                  f"{signoff_mw:.4f} mW for the {level_name}")
@@ -341,13 +344,21 @@ def main():
 
     # A missed goal fails only after the tables are written, so that they
     # show where the power went.
-    if arguments.goal_mw is None:
-        return 0
-    if whole[3] > arguments.goal_mw:
-        print(f"FAIL the {level_name} draw {whole[3]:.3f} mW, over the goal of {arguments.goal_mw:.3f} mW")
-        return 1
-    print(f"PASS the {level_name} draw {whole[3]:.3f} mW, within the goal of {arguments.goal_mw:.3f} mW")
-    return 0
+    goals = []
+    if arguments.goal_mw is not None:
+        goals.append((f"the {level_name} draw" if arguments.level == TOP else "the tile draws", whole[3], arguments.goal_mw))
+    if arguments.array_goal_mw is not None:
+        if arguments.level != TOP:
+            print("FAIL --array-goal-mw needs --level ffe_array")
+            return 1
+        goals.append(("the array draws", whole[3] + LANES * tile_mw, arguments.array_goal_mw))
+    failed = 0
+    for name, value, goal in goals:
+        verdict = "FAIL" if value > goal else "PASS"
+        relation = "over" if value > goal else "within"
+        print(f"{verdict} {name} {value:.3f} mW, {relation} the goal of {goal:.3f} mW")
+        failed |= value > goal
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
