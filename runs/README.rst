@@ -81,4 +81,10 @@ compares (its ``record`` check).
                   in both grades
    038  both      ECO sign-off PASS    +23.0 ps   0      +14.0 ps  0         0            2,181      metal-only
                   in both grades                                                                        rehearsal
+   039  top       routed, timing ECO   +22.2 ps   0      +11.7 ps  0         0            --         LVT hold
+                  (trials)             (ECO)                                                            padding
+   040  both      whole sign-off,      +22.1 ps   0      +11.7 ps  0         0            2,185      release 1.7,
+                  OPEN at 5.0 GBd                                                                       sustained
+                  (tile drop), PASS                                                                     power
+                  at 4.25 GBd
    ===  ========  ===================  =========  =====  ========  ========  ===========  =========  ===============
