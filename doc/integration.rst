@@ -111,11 +111,14 @@ specification, section 5.
    reset release             ``rst_n`` rises at any time, ``clk`` running
    first request word        taken at edge E5, the first edge with ``cfg_rx_ready`` 1
    first sample word         taken at edge E5 and later
-   reset in operation        ``rst_n`` may fall at any time; responses in progress are cut
+   reset in operation        ``rst_n`` may fall at any time and rise at any time after, a
+                             pulse shorter than a cycle included; E1 is the first edge
+                             after it rises; ``cfg_rx_ready`` is 0 after the first edge
+                             after it falls; responses in progress are cut
    enter shift mode          stop ``clk``, set ``test_mode`` 1, set ``scan_en`` 1, run
                              ``scan_clk``
    leave shift mode          stop ``scan_clk``, set ``scan_en`` 0 and ``test_mode`` 0, then
-                             reset the block before functional use
+                             reset the block as at power-up before functional use
    ========================  ===============================================================
 
 ``test_mode`` must change only while both clocks are stopped, because
@@ -129,20 +132,23 @@ no scan chain.
 ------------------
 
 The power below is that of the sustained workload (all eight lanes adapting
-on random full-scale data, bench run ``test=workload``) at each corner, for
-each grade at its own period. It comes from the switching activity and
-parasitics of that grade's sign-off run, whose bench runs at the grade's
-period, evaluated with each corner's Liberty. Sign-off itself reports the
-TT figure.
+on random full-scale data, bench run ``test=workload``, from 16 cycles into
+its 2,400 cycles of samples to their end) at each corner, for each grade at
+its own period. It comes from the switching activity over that window and
+the parasitics of that grade's sign-off run, whose bench runs at the
+grade's period, evaluated with each corner's Liberty. Sign-off itself
+reports the TT figure.
 
 .. include:: tables/power.rst
 
-At TT the 5.0 GBd grade draws 69.882 mW, 8.009 mW a tile and 5.814 mW the
-top cells. The 4.25 GBd grade draws 59.387 mW, 6.806 mW a tile and
-4.940 mW the top cells. Every figure meets its goal: the array release
-1.5's (70.088 and 59.562 mW), the tile and the top cells release 1.4's
-(8.148 and 6.003 mW, and 6.924 and 5.101 mW). The clock gate of the
-decoder's packet buffer, new in release 1.6, saves 0.146 and 0.124 mW.
+At TT the 5.0 GBd grade draws 102.765 mW, 11.971 mW a tile and 6.995 mW
+the top cells. The 4.25 GBd grade draws 87.312 mW, 10.171 mW a tile and
+5.943 mW the top cells (run 040). These are the figures to plan the supply
+for. Over the whole workload run, a third of whose cycles carry no samples,
+the grades draw 69.882 and 59.387 mW (tile 8.009 and 6.806 mW, top cells
+5.814 and 4.940 mW), which the release goals of the specification,
+section 15.2, are judged on; releases 1.6 and earlier gave those
+whole-run figures as the workload's power.
 
 The static drop of each grade is measured at its own workload power, in
 each level's sign-off at TT and flat at 1.25 times that power, on the bump
@@ -151,12 +157,17 @@ map of section 4.2 and against the limits of the specification, section 8.
 .. table:: Static drop by grade
 
    ==============================  =====  ==========================  ==========================
-   Static drop                     Limit  5.0 GBd (run 037)           4.25 GBd (run 037)
+   Static drop                     Limit  5.0 GBd (run 040)           4.25 GBd (run 040)
    ==============================  =====  ==========================  ==========================
-   tile, at the workload's power   0.5%   0.370%                      0.314%
-   top, at the workload's power    1.9%   1.147%                      0.974%
-   flat, at 1.25 times that power  3%     2.007% (VDD), 1.943% (VSS)  1.705% (VDD), 1.651% (VSS)
+   tile, at the workload's power   0.5%   0.568%, missed              0.483%
+   top, at the workload's power    1.9%   1.629%                      1.384%
+   flat, at 1.25 times that power  3%     2.904% (VDD), 2.880% (VSS)  2.467% (VDD), 2.447% (VSS)
    ==============================  =====  ==========================  ==========================
+
+At the sustained power the 5.0 GBd tile's drop misses its share of 0.5%:
+its grid was sized at the whole run's 8.0 mW. The top's share holds, and
+so does the flat drop at 1.25 times the power, which the requirements
+bound (3%), by 0.096 points at 5.0 GBd.
 
 The port budgets in picoseconds are those of release 1.2 and hold for both
 grades: 330 ps of input delay on ``adc_``, 420 ps of output delay on

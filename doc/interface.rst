@@ -12,10 +12,12 @@ KOFU-FFE Receive Equalizer Array Interface
 
 Every port is synchronous to the rising edge of ``clk`` (``scan_clk`` in
 shift mode). A transfer on a valid/ready pair happens at an edge where both
-are 1. Edges are counted as in the specification, section 2.3. All data
-outputs are driven to 0 in every cycle in which their valid is 0, so an
-output is defined in every cycle. Reserved register bits read 0 and ignore
-writes.
+are 1. A word offered while ``cfg_rx_ready`` is 0 is not taken, and the
+fabric may change or withdraw it. Edges are counted as in the
+specification, section 2.3. All data outputs, ``cfg_tx_first`` and
+``cfg_tx_last`` included, are driven to 0 in every cycle in which their
+valid is 0, so an output is defined in every cycle. Reserved register bits
+read 0 and ignore writes.
 
 2 Top-level ports (``ffe_array``)
 =================================
@@ -50,7 +52,10 @@ The top-level ports are listed below. ``L`` is the lane number (0 to 7).
    ``scan_out``           out    18     chain outputs, numbered as ``scan_in``
    =====================  =====  =====  ===================================================================
 
-``cfg_rx_ready`` and every ``cfg_tx_*`` and ``pcs_*`` output is a flop output.
+Every ``cfg_tx_*`` and ``pcs_*`` output is a flop output. ``cfg_rx_ready``
+is decoded from registers alone: the receive buffer's count of words held
+and the top reset register (specification, sections 5 and 11.4), so it
+is stable between edges.
 The samples are two's complement, from -32 to +31. A decision bit is 1 for
 +1 and 0 for -1. ``test_mode`` and ``scan_en`` are 0 in functional mode.
 
@@ -125,17 +130,28 @@ complete and framed correctly.
 3.4 Flow control
 ----------------
 
-``cfg_rx_ready`` comes from a two-word buffer. It is 0 during reset and rises
-at a fixed edge after reset (specification, section 5). While a request
-executes or its response is held by ``cfg_tx_ready``, the decoder takes no
-further words and ``cfg_rx_ready`` falls when the buffer is full.
+``cfg_rx_ready`` comes from a two-word buffer. It is 0 after every edge
+after which the top logic is in reset at the next edge: after the first
+edge after ``rst_n`` falls and until E4, so no word is taken at an edge at
+which the top logic is in reset (specification, section 5). It rises after
+E4 when ``rst_n`` stays high, and falls when the buffer is full.
+
+The decoder takes one buffered word at each edge at which it is idle or
+collecting a write's data, from the edge after the word's transfer (a
+header that ends a packet early waits until the decoder is idle). It is
+idle from the edge that loads a response's last word into the ``cfg_tx``
+registers, so it takes the next request while that word waits for
+``cfg_tx_ready``. Between those edges, while a request executes, it takes
+no word, and the buffer fills.
 
 The ``cfg_tx`` output registers load a new word at an edge where
 ``cfg_tx_valid`` is 0 or ``cfg_tx_ready`` is 1, so ``cfg_tx_ready`` acts at
 the same edge and every response word is sent exactly once and in order. A
-reset ends a response in progress. ``cfg_tx_valid`` is 0 from the first edge
-of reset, and requests outstanding at reset get no response. The fabric must
-drop a partial response when it sees ``cfg_tx_first``.
+reset ends a response in progress. ``cfg_tx_valid`` is 0 after the second
+edge after ``rst_n`` falls, the first at which the top logic is in reset
+(specification, section 5), and requests outstanding at reset get no
+response. The fabric must drop a partial response when it sees
+``cfg_tx_first``.
 
 4 Top registers (``TARGET`` 8)
 ==============================
@@ -153,13 +169,15 @@ The top registers are listed below. Each field is reset to the value shown.
    0x02     ``TRAIN_SHIFT``   RW      1        [3:0] step code in training
    0x03     ``TRACK_SHIFT``   RW      0        [3:0] step code in tracking
    0x04     ``TRACK_THRESH``  RW      0        [9:0] automatic change from training to tracking, 0 off
-   0x05     ``METAL_REV``     RO      0x0500   [15:8] base-layer revision, [7:0] metal revision
+   0x05     ``METAL_REV``     RO      0x0600   [15:8] base-layer revision, [7:0] metal revision
    0x06     ``ALIGN_LO``      RW      0        [4L+2:4L] output delay of lane L, lanes 0 to 3
    0x07     ``ALIGN_HI``      RW      0        [4(L-4)+2:4(L-4)] output delay of lane L, lanes 4 to 7
    0x08+L   ``ADAPT_L``       RW      0        write [1:0] command, read [1:0] state of lane L
    =======  ================  ======  =======  =======================================================
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. A written value takes effect
+after the write's execution edge, so the statistics counters (edge 7) and
+a training window's end use the old value at that edge.
 
 4.1 Adaptation commands and states
 ----------------------------------
@@ -170,14 +188,14 @@ edge the write executes.
 
 .. table:: Adaptation states and commands
 
-   ======  ===========  =============  ==========================================================
+   ======  ===========  =============  ====================================================================
    Code    State        Command        Lane behaviour
-   ======  ===========  =============  ==========================================================
+   ======  ===========  =============  ====================================================================
    0       ``FREEZE``   none           coefficients held, ``adapt_enable`` = 0
-   1       ``PRESET``   start          one cycle of ``adapt_load``, then ``TRAIN``
+   1       ``PRESET``   start          one cycle of ``adapt_load`` with ``adapt_enable`` 0, then ``TRAIN``
    2       ``TRAIN``    track          adapts with ``TRAIN_SHIFT``
    3       ``TRACK``    freeze         adapts with ``TRACK_SHIFT``
-   ======  ===========  =============  ==========================================================
+   ======  ===========  =============  ====================================================================
 
 The command codes are 1 (start: ``PRESET`` then ``TRAIN``), 2 (go to
 ``TRACK``) and 3 (go to ``FREEZE``). Code 0 leaves the state unchanged. A
@@ -187,7 +205,7 @@ is in ``FREEZE`` after reset.
 In ``TRAIN`` the supervisor sums ``err_abs`` over windows of 256 error words.
 At the end of a window it moves the lane to ``TRACK`` when bits [17:8] of the
 window's sum are below ``TRACK_THRESH``. The window restarts when the lane
-enters ``TRAIN``. A command written at the edge of such a change wins.
+enters ``TRAIN``, and the error word at that edge is not counted. A command written at the edge of such a change wins.
 
 The reset step codes keep the loop stable with the update's delay of 8 to
 10 cycles. At code 1 a coefficient moves by at most a quarter of its LSB per
@@ -203,11 +221,12 @@ mid training.
 
 ``METAL_REV`` lets software tell apart two builds of the array that share
 their base layers. Bits [15:8] hold the base-layer revision and bits [7:0]
-the metal revision. The value shown in the table is that of release 1.6
-(base-layer revision 0x05, metal revision 0x00). Release 1.5 read 0x0400,
-releases 1.4 and 1.3 0x0300, release 1.2 0x0200 and release 1.1 0x0100.
-No other register and no port changed its behaviour or cycle timing in
-releases 1.5 and 1.6.
+the metal revision. The value shown in the table is that of release 1.7
+(base-layer revision 0x06, metal revision 0x00). Release 1.6 read 0x0500,
+release 1.5 0x0400, releases 1.4 and 1.3 0x0300, release 1.2 0x0200 and
+release 1.1 0x0100. In release 1.7 ``cfg_rx_ready`` falls one edge
+earlier at a reset (section 3.4); no other register and no port changed
+its behaviour or cycle timing in releases 1.5 to 1.7.
 
 Every bit is wired to one of a pair of tie cells, a tie-high and a tie-low,
 that sit beside it in the base layers. The register holds no flops, so its
@@ -234,6 +253,8 @@ The address selects lane ``ADDR[5:3]`` and field ``ADDR[2:0]``.
    3        ``ERRSUM_HI``    RO      snapshot error sum [31:16]
    4        ``OVER``         RO      snapshot threshold-crossing count [15:0]
    =======  ===============  ======  =================================================================
+
+Fields 5 to 7 read 0 and ignore writes.
 
 The live counters count error words of the lane while its ``STATS_ENABLE``
 bit is 1. The word count adds 1 for each error word and the error sum adds
@@ -292,7 +313,7 @@ one cycle after that edge.
    0x10            ``LEVEL``       RW      0x0600   [15:0] slicer level L, unsigned
    0x11            ``ERR_THRESH``  RW      64       [6:0] threshold for ``err_over``
    0x20+k          ``ACC_k``       RO      note 1   accumulator of tap k, bits [19:4]
-   0x30            ``STATUS``      RO      --       [3:0] ``TAPS``, [8] window filled,
+   0x30            ``STATUS``      RO      --       [3:0] ``TAPS``, [8] window filled (note 2),
                                                     [9] registered ``adapt_enable``
    ==============  ==============  ======  =======  ==============================================
 
@@ -300,7 +321,11 @@ Note 1: the presets and the accumulators reset to the default coefficients,
 which are 64 at tap ``CURSOR`` and 0 at the other taps (accumulator value
 64 x 2^12 at tap ``CURSOR``).
 
-Other addresses read 0 and ignore writes.
+Note 2: 1 in a read that executes after the edge at which the
+``FILL_WORDS``-th valid word enters the history (that word's edge 1).
+
+Other addresses read 0 and ignore writes. Every read returns the register
+as it stands before its execution edge, as section 7.1 says of ``ACC_k``.
 
 7.1 Accesses that meet
 ----------------------

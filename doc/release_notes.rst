@@ -424,3 +424,66 @@ and signoff/pending is empty.
 The rehearsal (run 038) signed off both ECO variants in both grades with
 ``METAL_REV`` at 0x0501, all 14 of its steps passed, and all three bad
 change lists were caught.
+
+8 Release 1.7
+=============
+
+The figures in this section are those of the current release, from its
+release run 040.
+
+Release 1.7 is commit ``7d683cd``. Run 039 laid the top out again after
+the receive buffer's repair, and run 040 signed all four configurations
+off from a clean checkout.
+
+Release 1.7 keeps release 1.6's tile byte for byte and builds new base
+layers at the top, so ``METAL_REV`` reads 0x0600. The outline, grid, pins
+and spare clusters are release 1.6's (``make kept-layout`` against a build
+of ``134c514``). The changes are these:
+
+* ``cfg_rx_ready`` is 0 after the first edge after ``rst_n`` falls, so no
+  request word is taken at the edge at which the top logic takes its
+  reset; it still rises after E4 (specification, section 15.1). The array
+  testbench is the locked copy whose ``test=reset_traffic`` checks this.
+* Power, each level's drop and the flat drop are measured over the
+  sustained part of the workload run, with all eight lanes at full rate
+  (specification, section 15.2). The energy goals, set on the whole run,
+  are judged on a run of the power check over the whole run.
+* The two unreachable case defaults of the decoder each have a coverage
+  exclusion of their own, with their own reason.
+* The top's hold repair after the tree and on the global routes pads with
+  LVT buffers (specification, section 15.3).
+* The metal-only rehearsal case (tests/cases/eco_sat_sticky) names release
+  1.6's base layers and runs at commit ``0f25bb0`` only.
+
+.. table:: Release 1.7 (run 040)
+
+   =========================================  ====================  ====================
+   Figure                                     5.0 GBd               4.25 GBd
+   =========================================  ====================  ====================
+   sign-off, tile / array                     SIGNOFF OPEN, tile    SIGNOFF PASS, 27 and
+                                              drop missed, levels   30 checks
+                                              open with it
+   sustained power at TT, tile / top cells /  11.971 / 6.995 /      10.171 / 5.943 /
+   array                                      102.765 mW            87.312 mW
+   whole-run power at TT, tile / top cells /  8.009 / 5.814 /       6.806 / 4.940 /
+   array (goals)                              69.882 mW             59.387 mW
+   setup at SS, tile / array                  +36.7 / +22.1 ps      +177.7 / +163.1 ps
+   hold at FF, tile / array                   +14.0 / +11.7 ps      +14.0 / +11.7 ps
+   flat setup at SS, func / shift             +31.8 / +790.3 ps     +172.8 / +931.3 ps
+   flat hold at FF, func / shift              +12.3 / +12.3 ps      +12.3 / +12.3 ps
+   static drop at the sustained power, tile   0.568% (missed) /     0.483% / 1.384%
+   / top                                      1.629%
+   flat static drop at 1.25 times the power   2.904% (VDD)          2.467% (VDD)
+   =========================================  ====================  ====================
+
+Both grades share the layout figures: 224 and 301 hold buffers in the tile
+and at the top, of which 79 and 50 sit on scan links between flops. The
+tile inputs' least margins over their minimum budgets are +3.1 ps (samples,
+shift SS) to +16.5 ps (``rst_n``), and the samples' maximum margin is
++10.1 ps. Every energy goal is met on the whole run. Of ``make signoff``'s
+53 steps, 50 passed at ``ef0e022`` and the three power steps failed on a
+fault of their own; they passed at ``7d683cd`` on the same build.
+signoff/pending lists the 5.0 GBd tile's drop as a miss and the top's
+levels check with it. The whole-run power of the top cells equals release
+1.6's to three decimals (5.814 and 4.940 mW), although its groups moved
+(clock tree 1.648 to 1.635 mW, registers 2.963 to 2.979 mW at 0.800 ns).

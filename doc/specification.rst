@@ -196,8 +196,13 @@ word, or from the edge at which the top executes a register access:
    accumulators load or update with the new inputs    s + 4
    =================================================  ===================================
 
-A tile register access leaves the decoder's request register at edge r,
-passes the spine register at r + 1 and the tile's input register at r + 2,
+A request's first access leaves the decoder's request register (edge r)
+at the edge after the decoder takes the request's last word, so two edges
+after the port takes that word into an idle decoder (interface, section
+3.4). A write's further accesses leave on the following edges, and a
+read's next access at the edge after the previous read's data reaches
+the decoder. A tile register access leaves the request register at edge
+r, passes the spine register at r + 1 and the tile's input register at r + 2,
 executes at r + 3, passes the spine return register at r + 4, and its read
 data reaches the decoder at r + 5. A top register access executes at r + 1.
 A statistics access passes the spine register at r + 1, takes its snapshot
@@ -234,19 +239,20 @@ A release with new base layers raises the base-layer revision and sets the
 metal revision to 0x00, and a metal-only change raises the metal revision.
 Release 1.3 read 0x0300, release 1.2 0x0200 and release 1.1 0x0100.
 Release 1.4 kept the base layers of release 1.3 and read 0x0300 as well.
-Release 1.5 has new base layers (section 13), so it read 0x0400, and
-release 1.6 has new base layers at the top (section 14), so it reads
-0x0500. The ``VALUE`` parameters of the 16 instances set the value, and
-the bench's ``METAL_REV_VALUE`` define and the four-state reset run
-follow it. The values at release 1.6 are given below.
+Release 1.5 has new base layers (section 13), so it read 0x0400, release
+1.6 has new base layers at the top (section 14), so it read 0x0500, and
+release 1.7 has new base layers at the top again (section 15), so it
+reads 0x0600. The ``VALUE`` parameters of the 16 instances set the value,
+and the bench's ``METAL_REV_VALUE`` define and the four-state reset run
+follow it. The values at release 1.7 are given below.
 
-.. table:: ``METAL_REV`` at release 1.6
+.. table:: ``METAL_REV`` at release 1.7
 
    ===========  =======================  =======  ================================
    Bits         Field                    Value    Tie cells carrying the loads
    ===========  =======================  =======  ================================
-   [15:8]       base-layer revision      0x05     ``u_tiehi`` of bits 8 and 10,
-                                                  ``u_tielo`` of bits 9 and 11
+   [15:8]       base-layer revision      0x06     ``u_tiehi`` of bits 9 and 10,
+                                                  ``u_tielo`` of bits 8 and 11
                                                   to 15
    [7:0]        metal revision           0x00     ``u_tielo`` of bits 0 to 7
    ===========  =======================  =======  ================================
@@ -369,8 +375,13 @@ Edges below are counted from the release: E1 is the first rising edge of
 
 A request word can be taken at E5, the first edge at which ``cfg_rx_ready``
 is 1. After an assertion the top logic is in reset from the second edge and
-the tiles from the third, and until then both run normally. During reset no
-port takes a transfer, every valid output is 0, samples are dropped, the
+the tiles from the third, and until then both run normally, except that
+``cfg_rx_ready`` is 0 after the first edge: the top reset register, which
+is 1 after every edge after which the top logic is in reset at the next
+edge, holds it at 0, so no request word is taken at an edge at which the
+top logic is in reset. This holds after a low pulse of ``rst_n`` shorter
+than a cycle too, and at an E4 at which ``rst_n`` has fallen again. During
+reset no port takes a transfer, every valid output is 0, samples are dropped, the
 history holds 0, and registers take the reset values of the interface
 document. Reset ends a request or response in progress (interface,
 section 3).
@@ -851,19 +862,27 @@ and 028, with the lists renewed again, to release 1.3's (commits
 -------------------
 
 The workload is the array bench's sustained run: all eight lanes adapting
-on random full-scale samples, with ``adc_valid`` high on 64.4% of the
+on random full-scale samples. The run resets and configures the array,
+trains on samples for 2,400 cycles and then reads back and clears the
+statistics without samples, so ``adc_valid`` is high on 64.4% of its
 cycles. Sign-off's ``power`` check gives the figure at TT from that run's
-activity and its own extraction. Release 1.6's goals stand in each level's
-sign-off configuration of both grades: the tile no higher than release
-1.4's 8.148 and 6.924 mW (run 030), since its layout is release 1.5's, the
-array no higher than release 1.5's 70.088 and 59.562 mW (run 033), and
-the top cells, the array's power less its eight tiles
-(``power_mw - macro_power_mw``), no higher than release 1.4's 6.003 and
-5.101 mW, at 0.800 and 0.941 ns, each grade judged on its own bench run
-(section 12.3). The breakdown below checks the top cells' goal as well.
-Release 1.3's goals were 10% above release 1.2's energy per cycle. The table gives the power of both grades at each corner,
-from the layout tool's power report on the activity of each grade's
-sign-off run and on sign-off's extraction of that corner.
+activity over the sustained window (section 15.2), from ``FIGURE
+sustained_from_ns`` to ``FIGURE sustained_to_ns``, and its own extraction,
+and each level's drop and the flat drop are taken at that power. At 0.800
+ns the tile draws 11.971 mW, the top cells 6.995 mW and the array 102.765
+mW there; at 0.941 ns 10.171, 5.943 and 87.312 mW (run 040).
+
+The project's energy goals were set on the whole run, and are judged on
+it by the breakdown below, on a run of the power check alone over the
+whole run (``make power-whole``): the tile no higher than release 1.4's
+8.148 and 6.924 mW (run 030), the array than release 1.5's 70.088 and
+59.562 mW (run 033), and the top cells, the array's power less its eight
+tiles, than release 1.4's 6.003 and 5.101 mW, at 0.800 and 0.941 ns, each
+grade on its own bench run (section 12.3). Release 1.3's goals were 10%
+above release 1.2's energy per cycle. The table gives the sustained power
+of both grades at each corner, from the layout tool's power report on the
+activity of each grade's sign-off run and on sign-off's extraction of that
+corner.
 
 .. include:: tables/power.rst
 
@@ -882,7 +901,9 @@ sign-off at 0.941 ns. Release 1.5's tables of both levels and grades come
 from its release run's sign-off (run 033), written in run 035, and
 release 1.6's from run 037, whose tile tables equal release 1.5's
 (the tile is byte-equal), so only its array tables follow. Section 14.3
-compares the three releases.
+compares the three releases. Release 1.7's tables (run 040) read the power
+of the whole run (section 15.2), the window of all earlier tables, and
+only its array tables follow, its tile being release 1.6's.
 
 .. include:: tables/power_breakdown_016_ffe_lane.rst
 
@@ -911,6 +932,10 @@ compares the three releases.
 .. include:: tables/power_breakdown_037_ffe_array.rst
 
 .. include:: tables/power_breakdown_037_ffe_array_4g25.rst
+
+.. include:: tables/power_breakdown_040_ffe_array.rst
+
+.. include:: tables/power_breakdown_040_ffe_array_4g25.rst
 
 10.3 What is gated and why
 --------------------------
@@ -1713,4 +1738,104 @@ signoff`` passed all 52 of its steps.
    scan shift, capture, scan enable        pass, bad input fails  pass, bad inputs fail
    outline, pins, grid, spares             release 1.5's          equal
    tile's final DEF and netlist            release 1.5's          byte-equal
+   ======================================  =====================  ================================
+
+15 Release 1.7: ready at reset and sustained power
+==================================================
+
+Release 1.7 changes one line of the top's RTL and the window of the power
+measurement. The tile keeps release 1.6's RTL, constraints and layout (its
+final DEF and netlist equal a build of ``134c514`` byte for byte). The top
+gets new base layers, and ``METAL_REV`` reads 0x0600 (section 3.3).
+
+15.1 Receive ready at reset
+---------------------------
+
+``cfg_rx_ready`` is decoded from the receive buffer's registers and from
+the top reset register: it is 0 while that register is 1 (section 5). The
+register takes the synchronizer's output at the first edge after ``rst_n``
+falls and the top logic takes its reset at the second, so ready is 0 after
+the first edge and no request word is transferred at the edge at which the
+buffer is reset. One register orders the reset and closes the port, so
+they cannot disagree on the edge, which a second sampler of the
+asynchronously asserted synchronizer output could. The locked array bench
+checks every request word against the reset (``test=reset_traffic``), and
+``make cfg-proof`` proves the buffer equal to release 1.2's with ready
+masked by the reset register, and the decoder equal to release 1.2's
+around it.
+
+15.2 Sustained workload window
+------------------------------
+
+Power, and each level's static drop at that power, are taken over the
+sustained part of the workload run, from the bench's ``FIGURE
+sustained_from_ns`` (16 cycles into the 2,400 cycles of samples) to
+``FIGURE sustained_to_ns`` (their end), when all eight lanes take a word
+every cycle. Every sign-off configuration of both levels and grades
+includes ``signoff/workload.sustained.toml``, and the flat drop takes those
+runs' instance power at 1.25 times its value.
+
+The energy goals of releases 1.4 to 1.6 were set on the whole run, whose
+third without samples draws little. They are judged on that window:
+``make power-whole`` runs the power check alone with
+``signoff/NAME.whole.toml`` in place of the window, and the breakdown of
+section 10.2 reads those runs, with the register change counts of the
+same run, and judges the goals of the tile, the top cells and the array.
+A run of the power check alone counts no tile power at the top, so the
+array's whole-run power is the top cells' plus eight times the tile's.
+
+15.3 Hold padding at the top
+----------------------------
+
+The top's hold repair after the tree and on the global routes pads with
+LVT buffers. The ``cfg_`` input-port paths need about 40 ps of hold delay
+at FF within about 100 ps of setup at SS, so their padding may cost at
+most 2.3 ps of setup a ps of hold. RVT buffers cost 2.1 to 2.5 there and
+LVT ones 2.0 to 2.2 (run 036); with RVT padding the first top of this
+release left the timing ECO no room on eighteen ``cfg_tx_*`` endpoints at
+shift FF (run 039).
+
+15.4 Targets and results
+------------------------
+
+The release run (run 040) met every target and goal but one locked
+limit: the 5.0 GBd tile's drop at the sustained power, which
+signoff/pending lists, with the top's levels check that follows it.
+
+.. table:: Release 1.7's targets and results (run 040)
+
+   ======================================  =====================  ================================
+   Target                                  Limit or goal          Result
+   ======================================  =====================  ================================
+   no request word taken at an edge of     locked bench           pass, both grades
+   the top logic's reset
+   power at TT over the whole run, top     6.003 / 5.101 mW       5.814 / 4.940 mW
+   cells, 0.800 / 0.941 ns                 (release 1.4)
+   power at TT over the whole run, array,  70.088 / 59.562 mW     69.882 / 59.387 mW
+   0.800 / 0.941 ns                        (release 1.5)
+   power at TT over the whole run, tile,   8.148 / 6.924 mW       8.009 / 6.806 mW
+   0.800 / 0.941 ns                        (release 1.4)
+   sustained power at TT, tile / top       stated                 11.971 / 6.995 / 102.765 mW,
+   cells / array, 0.800 / 0.941 ns                                10.171 / 5.943 / 87.312 mW
+   static drop, tile, 0.800 / 0.941 ns     0.5%                   0.568% (missed) / 0.483%
+   static drop, top, 0.800 / 0.941 ns      1.9%                   1.629% / 1.384%
+   static drop, flat at 1.25 times the     3%                     2.904% / 2.467%
+   power, 0.800 / 0.941 ns
+   setup at SS, tile / array, 0.800 ns     +20 ps                 +36.7 / +22.1 ps
+   setup at SS, tile / array, 0.941 ns     +20 ps                 +177.7 / +163.1 ps
+   hold at SS and FF, tile / array, both   10 ps                  +14.0 / +11.7 ps
+   modes and grades
+   flat setup at SS, 0.800 / 0.941 ns      +20 ps                 +31.8 / +172.8 ps
+   flat hold at SS and FF, both modes      10 ps                  +12.3 ps (FF, both grades)
+   tile minimum budgets, least margin      0 or more              +3.1 ps (``adc_valid``, shift
+                                                                  SS)
+   tile maximum budgets, least margin      0 or more              +10.1 ps (``adc_data``, SS)
+   hold buffers, tile / top                250 / stated           224 / 301
+   SLVT share of the final netlist, tile   stated                 24.8% / 4.9%
+   / top
+   router violations, DRC, LVS             0, clean, pass         0, clean, pass
+   outline, pins, grid, spares             release 1.6's          equal
+   tile's final DEF and netlist            release 1.6's          byte-equal
+   ``METAL_REV``                           raised with new base   0x0600
+                                           layers
    ======================================  =====================  ================================
