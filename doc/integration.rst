@@ -14,8 +14,8 @@ The array is delivered as one hard block, ``ffe_array``, with the lane tile
 ``ffe_lane`` hardened inside it eight times, and it is sold in two speed
 grades on the same layout. ``make`` builds every view below from the
 repository into ``build/``. The figures in these notes are those of run
-037, the release 1.6 sign-off of both grades from a clean checkout,
-unless a table names another run.
+040, the release 1.7 sign-off of both grades from a clean checkout,
+unless the text names another run or release.
 
 .. table:: Hand-off views
 
@@ -230,29 +230,30 @@ and ``scan_en`` 1, with ``scan_clk`` running and ``clk`` stopped.
 
 .. include:: tables/scan.rst
 
-The lengths and inversions were derived again for release 1.3 from its
-stitched netlists. The tiles' chains keep release 1.2's lengths and
-inversions. The top's receive buffer and decoder gained 19 flops, and its
-two chains were stitched again: chains 16 and 17 now hold 1,456 flops each
-and neither inverts (release 1.2: 1,446 not inverting and 1,447
-inverting). A test program for release 1.2 needs the new lengths and
-polarity of chains 16 and 17.
+The chain walk of release 1.7's stitched netlists gives the table. Each
+chain takes the flops of one clock gate one after another (specification,
+section 13.1), the decoder's packet buffer forming a gate group of its own,
+and passes from one gate's group to the next 21 times in the whole tile and
+40 times at the top (31 on chain 16 and 9 on chain 17). The tile, and with
+it the order of chains 0 to 15 within each tile, is release 1.5's. The top
+was laid out again in release 1.7, so the order of the flops along chains
+16 and 17 is new, while their lengths and inversions are kept. A test
+program takes the flop order of every chain from the stitched netlists of
+the release that it tests. One written for an earlier release needs the
+following.
 
-Release 1.5 orders every chain by clock gate: the flops of one gate follow
-one another, and a chain passes from one gate's group to the next 21 times
-in the whole tile and 40 times at the top (specification, section 13.1).
-Every chain keeps its length and inversion, but the order of the flops
-along each chain is new, so a test program for release 1.4 or earlier
-needs the new flop order of every chain, taken from the stitched
-netlists.
+.. table:: What a test program of an earlier release needs for release 1.7
 
-Release 1.6 gives the decoder's packet buffer a clock gate of its own, so
-its 128 flops form a gate group of their own in the top's order. Chains 16
-and 17 keep their lengths (1,456 flops each) and inversions, and pass
-between gates 31 and 9 times (release 1.5: 34 and 6), but the order of
-their flops is new, and a test program for release 1.5 needs it from
-release 1.6's stitched netlist. The tiles' chains are those of release 1.5
-(run 037).
+   ===================  ===============================================
+   Written for release  Needs for release 1.7
+   ===================  ===============================================
+   1.2 or earlier       the lengths and polarity of chains 16 and 17
+                        (release 1.2: 1,446 flops not inverting and
+                        1,447 inverting) and the flop order of every
+                        chain
+   1.3 or 1.4           the flop order of every chain
+   1.5 or 1.6           the flop order of chains 16 and 17
+   ===================  ===============================================
 
 5.2 Capture
 -----------
@@ -270,14 +271,14 @@ the same way. A flop behind a closed clock gate keeps its loaded value in
 both runs, so the table gives the share of flops whose value the capture
 changed.
 
-.. table:: Scan capture at the top (run 037)
+.. table:: Scan capture at the top (run 040)
 
    ====  ==============  ======================  ==============  ======
    Seed  Flops unloaded  Changed by the capture  Unknown values  Result
    ====  ==============  ======================  ==============  ======
-   1     19,352          36.6%                   0               pass
-   2     19,352          36.9%                   0               pass
-   3     19,352          33.1%                   0               pass
+   1     19,352          36.8%                   0               pass
+   2     19,352          33.1%                   0               pass
+   3     19,352          37.0%                   0               pass
    ====  ==============  ======================  ==============  ======
 
 A random pattern shows a wrong scan enable only where a flop's data and
@@ -303,11 +304,12 @@ their reasons, and the port delays as numbers. Times are in ps and loads in
 fF.
 
 The port budgets count from the clock at a reference register whose arrival
-is nearest the mean, and that arrival differs by 168 ps between SS and FF at
-the array. Each corner therefore has its own file, whose comment names the
-reference register with its late and early arrival. An input delay is the
-budget plus the late arrival for ``-max`` and plus the early arrival for
-``-min``, and an output delay is the budget less the same arrival.
+is nearest the mean, and that arrival differs by 188 ps between SS and FF
+at the array (400.6 ps at SS, 212.7 ps at FF). Each corner therefore has
+its own file, whose comment names the reference register with its late and
+early arrival. An input delay is the budget plus the late arrival for
+``-max`` and plus the early arrival for ``-min``, and an output delay is
+the budget less the same arrival.
 
 In shift mode the files hold ``scan_en`` at 1 on the scan flops' enables
 rather than at the port, and cut paths through the clock gates' test
@@ -317,18 +319,18 @@ untimed. In release 1.1 it then read the array's worst shift-mode hold at
 SS, on a gated statistics register, as 31.1 ps instead of 27.5 ps.
 
 The tile's inputs carry minimum delays since release 1.5, from the earliest
-arrival that the routed top gives each group, less 10 ps: -30 ps on the
-samples, 17 ps on ``csr_valid``, ``csr_write``, ``csr_addr`` and
-``csr_wdata``, 35 ps on ``adapt_*``, 38 ps on ``rst_n`` and -25 ps on
-``scan_in``, with ``scan_en`` at 0 (specification, section 6). The tile's
-hold is closed against these, so a top that drives a tile input earlier
-than its minimum must add the difference itself. Since release 1.6 the
-array's own hold repair does so: it times the tiles by views whose input
-hold checks carry these budgets (specification, section 14.1).
-``make tile-budgets`` checks every tile pin of the routed top against
-them at SS and FF in both modes, and against the maximum delays, 410 ps
-on the samples and 450 ps on the other inputs, read from the tile's
-constraints.
+arrival that release 1.5's routed top (run 032) gave each group, less 10 ps
+and rounded down: -30 ps on the samples, 17 ps on ``csr_valid``,
+``csr_write``, ``csr_addr`` and ``csr_wdata``, 35 ps on ``adapt_*``, 38 ps
+on ``rst_n`` and -25 ps on ``scan_in``, with ``scan_en`` at 0
+(specification, section 6). The tile's hold is closed against these, so a
+top that drives a tile input earlier than its minimum must add the
+difference itself. Since release 1.6 the array's own hold repair does so:
+it times the tiles by views whose input hold checks carry these budgets
+(specification, section 14.1). ``make tile-budgets`` checks every tile pin
+of the routed top against them at SS and FF in both modes, and against the
+maximum delays, 410 ps on the samples and 450 ps on the other inputs, read
+from the tile's constraints.
 
 The files of the two grades differ only in the period of ``core_clk`` and,
 at the array, the ``rst_n`` bound that follows it (section 3.1). Each file was read by
@@ -351,9 +353,10 @@ constraints, so that the chip's own driver is not counted twice.
 
 The views are timed on the hand-off SPEF, which is extracted as sign-off
 extracts, so the array's layout, its sign-off and a chip team's timing all
-see the tile through the same parasitics. The layout tool's own extraction
-holds 10 to 12% more wire capacitance, and views timed on it were slower by
-up to 6 ps of setup slack at SS.
+see the tile through the same parasitics. When the views were moved to
+the hand-off SPEF in release 1.1, the layout tool's own extraction held 10
+to 12% more wire capacitance, and views timed on it were slower by up to
+6 ps of setup slack at SS (no run record).
 
 The views leave out the following.
 
@@ -390,10 +393,10 @@ The map of each level is measured on the final layout.
 8.2 Metal revision
 ------------------
 
-``METAL_REV`` (top address 0x05, read-only) reads 0x0500 at release 1.6,
-as base-layer revision 0x05 and metal revision 0x00. Release 1.5 read
-0x0400, releases 1.3 and 1.4, which share their base layers, 0x0300,
-release 1.2 0x0200 and release 1.1 0x0100. Each bit comes from a pair of
+``METAL_REV`` (top address 0x05, read-only) reads 0x0600 at release 1.7,
+as base-layer revision 0x06 and metal revision 0x00. Earlier releases read
+0x0500 (release 1.6), 0x0400 (1.5), 0x0300 (1.3 and 1.4, which share their
+base layers), 0x0200 (1.2) and 0x0100 (1.1). Each bit comes from a pair of
 tie cells
 (``u_top_regs.u_metal_rev_bit_N.u_tiehi`` and ``u_tielo``) placed side by
 side, one of them driving the bit. Software reads it to tell two metal
